@@ -1,0 +1,42 @@
+# Barcelos-HA home agent slice
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+export TMPDIR := /tmp
+
+CONFIG := signoff/ha_slice.toml
+JOBS ?= 8
+
+-include flow/flow.mk
+-include model/model.mk
+
+.PHONY: help lock bench unit mutants early ci signoff
+
+help:
+	@echo "targets: bench unit mutants synth floorplan pdn place flow-ci early ci model signoff"
+
+# Check the locked limits
+lock:
+	signoff lock
+
+# Run the testbench through sign-off
+bench:
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff-bench
+
+# Run the unit tests
+unit:
+	bash tests/unit/run.sh
+
+# Run the mutants
+mutants:
+	signoff run $(CONFIG) -j $(JOBS) --only mutants --out build/signoff-mutants
+
+# Judge constraints and taps on the placed database
+early: build/flow/4_place.odb
+	signoff run $(CONFIG) -j $(JOBS) --early build/flow/4_place.odb --out build/signoff-early
+
+# Integration checks
+ci: unit
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff-ci
+	$(MAKE) flow-ci
+	$(MAKE) early

@@ -1,0 +1,219 @@
+Integration notes for the home agent slice
+==========================================
+
+``ha_slice`` is the directory home agent for one DDR5 channel, and you place it twelve times in each socket, once for each channel.
+Each copy sits between its mesh stop, on its north edge, and its channel's memory controller, on its south edge.
+The register port and the scan chains enter from the west.
+The slice carries no line data, so its only wide paths are the mesh flits, the memory commands and the register port.
+
+The port list, the message formats and the registers are in *Interface of the home agent slice*.
+Sizes, budgets and the floorplan are derived in *Specification of the home agent slice*.
+Figures marked planned have not been measured yet.
+
+Outline and pins
+----------------
+
+The core is planned at 230 um (north and south) by 144 um, rounded to whole rows and sites by the floorplan run.
+Place each copy with its north edge toward its mesh stop and its south edge toward its memory controller.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Interface
+     - Edge
+     - Clock
+     - Pins
+   * - Request, response, snoop and completion channels
+     - north
+     - ``fclk``
+     - 207 ``mesh_`` pins
+   * - ``fclk``, ``rst_fclk_n``
+     - north
+     -
+     - 2
+   * - Memory command port
+     - south, centre
+     - ``uclk``
+     - 66 ``mc_`` pins
+   * - ``uclk``, ``rst_uclk_n``
+     - south, centre
+     -
+     - 2
+   * - Register port
+     - west
+     - ``cfg_clk``
+     - 84 ``cfg_`` pins
+   * - ``cfg_clk``, ``rst_cfg_n``
+     - west
+     -
+     - 2
+   * - Scan
+     - west
+     - ``scan_clk``
+     - 34 ``scan_`` pins and ``scan_clk``
+
+Each mesh input goes into a flop next to its pin, and each mesh and ``mc_`` output comes from a flop.
+Signal routing inside the slice stays on M1 to M7.
+M8 and M9 carry its supply straps, so plan chip-level signal routes around the slice rather than over it.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 14 32
+
+   * - Clock
+     - Source
+     - Frequency
+     - Insertion delay to match
+   * - ``fclk``
+     - socket fabric clock distribution
+     - 800 MHz
+     - 350 ps at SS, within 10%
+   * - ``uclk``
+     - the channel's memory controller, DDR5-5600 clock divided by 4
+     - 700 MHz
+     - 350 ps at SS, within 10%
+   * - ``cfg_clk``
+     - management network
+     - 100 MHz
+     - 350 ps at SS, within 10%
+   * - ``scan_clk``
+     - tester
+     - 100 MHz
+     - shift only
+
+The port budgets assume that the neighbours' flops are clocked at the same moment as the slice's registers.
+Drive each clock port so that the mean arrival at the slice's registers, 350 ps after the port, matches the arrival at the flops of the mesh stop, the memory controller or the register network on the other side.
+Each tree's skew is at most 80 ps at every corner.
+These insertion and skew figures are planned, and the clock-tree run will measure them.
+
+``uclk`` must reach the slice as the memory controller's divided clock, not as the DDR clock, because the slice holds no divider.
+``scan_clk`` drives all three trees in scan shift, through a multiplexer at each tree's root.
+
+Resets
+------
+
+The three resets are active low.
+You may assert them asynchronously and release them at any time, because each is synchronized inside.
+Each must be held for its minimum length, counted in cycles of clocks that are running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Reset
+     - Minimum length
+     - Clocks that must run during it
+   * - ``rst_fclk_n``
+     - 16 ``fclk`` cycles (20 ns)
+     - ``fclk`` and ``uclk``
+   * - ``rst_uclk_n``
+     - 8 ``uclk`` cycles (11.4 ns)
+     - ``uclk``
+   * - ``rst_cfg_n``
+     - 4 ``cfg_clk`` cycles (40 ns)
+     - ``cfg_clk`` and ``fclk``
+
+If you drive all three from one source with all clocks running, 40 ns meets all three minimums.
+
+You must also apply ``rst_fclk_n`` to the mesh stop's ends of the four north channels.
+The slice's credit counters and request buffer restart empty after an ``fclk`` reset, so the mesh stop's credits and flits in flight must restart with them.
+If the mesh stop kept its credits, it could send more requests than the slice has buffer slots.
+
+Start-up
+--------
+
+Bring the slice up in this order.
+
+#. Hold ``scan_mode`` and ``scan_en`` at 0.
+#. Start ``fclk``, ``uclk`` and ``cfg_clk``.
+#. Assert the three resets, and ``rst_fclk_n`` at the mesh stop's ends, for at least their minimum lengths, then release them in any order.
+#. The slice initializes its directory in 256 ``fclk`` cycles. The mesh stop returns its snoop and completion buffer depths as credit pulses.
+#. Software waits for ``STATUS`` bit 0, writes ``HOME_ID``, ``PRESENT0`` to ``PRESENT3`` and ``ERR_MASK`` as the system needs, and then sets ``CTRL`` bit 0.
+#. The slice returns its eight request credits, one per cycle, and traffic can start.
+
+After an fclk reset alone
+-------------------------
+
+A reset of ``fclk`` alone empties the directory while agents may still hold the channel's lines and old reads and snoops may still be in flight.
+The slice holds back its request credits until software sets the enable bit again.
+Until then it discards all responses and counts them in ``DISCARD_COUNT``.
+
+Before it sets the bit, software must make sure that every agent has dropped this channel's lines and that every old read and snoop has been answered.
+Otherwise a late acknowledge could retire a new transaction that reuses an entry, and the directory would miss holders that it never saw.
+How the agents drop their lines without this home is a matter for the system, outside the slice.
+
+A register access that was in progress when the reset came is completed without effect, with read data 0, and sets ``ACCESS_ABANDONED``.
+Software should repeat it.
+
+Resets of ``uclk`` or ``cfg_clk`` alone need no action from software.
+Queued memory commands resume after a ``uclk`` reset, and the registers keep their values through a ``cfg_clk`` reset.
+
+What the slice assumes of its neighbours
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Neighbour
+     - Assumption
+   * - Mesh stop
+     - Flops at its ends of the four north channels, reset by ``rst_fclk_n``. It uses 812 ps of each ``fclk`` cycle on each side, its outputs change no earlier than 60 ps after the edge, and its inputs need no more than 20 ps of hold. It sends at most one request per cycle and only while it holds a credit. After an ``fclk`` reset it holds no request credit and returns at most 31 snoop and 31 completion credits.
+   * - Mesh stop, throughput
+     - Eight request credits sustain the goal of 0.6 requests per cycle if the credit loop, from a request on ``mesh_req_data`` to the next request that uses its returned credit, takes at most 13 cycles. The slice's part is planned at two cycles when HEAD takes the request at once, which leaves up to 11 cycles to the mesh stop. One request per cycle would need the whole loop within 8 cycles.
+   * - Memory controller
+     - It uses 570 ps of each ``uclk`` cycle on each side. It takes a command when ``mc_cmd_valid`` and ``mc_cmd_ready`` are both high, keeps commands to one line in order, sends MemRd data straight to the named agent with its tag and index, and takes MemWr data from the named agent.
+   * - Management network
+     - It uses half of each ``cfg_clk`` cycle on each side. It holds ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` steady while ``cfg_req`` is high, keeps ``cfg_req`` high until ``cfg_ack`` rises, and raises it again only after ``cfg_ack`` has fallen. It treats ``cfg_irq`` as a level.
+   * - Tester
+     - It drives ``scan_clk`` at up to 100 MHz, and sets ``scan_mode`` and ``scan_en`` to 1 only in scan shift.
+   * - Caching agents
+     - They follow the agent rules in *Interface of the home agent slice*, section Agent rules.
+
+Power
+-----
+
+The slice's supply pins are straps on M8 and M9, over rails on M1 and M2 and straps on M5 and M6.
+Its static IR-drop analysis feeds each rail at bumps 50 um apart over the slice, landing on those straps.
+The drop must stay within 3% of the supply on each rail at the workload's power, with 2.0 mW for each directory macro and 0.6 mW for each two-port macro (18.4 mW for the twelve macros).
+
+The slice takes the whole 3%, because no chip-level grid lies between those bumps and its straps.
+If you feed the slice through a grid of your own, or space the bumps more widely, your drop adds to the slice's.
+Give the slice team the drop at its pins, and the slice's limit is then tightened by that amount in its sign-off configuration, so that the two levels together stay within 3%.
+
+The standard-cell power and the drop figure are planned, from the workload run on the final netlist.
+
+Views handed over
+-----------------
+
+The Makefile builds these views from the routed database.
+All of them are planned until the first full flow run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - View
+     - Content
+   * - GDS
+     - The slice's layout. The kit's fakeram macros have no layout, so the GDS holds only references to them.
+   * - LEF
+     - The abstract, with signal pins on their edges, supply pins on M8 and M9, and obstructions up to M7.
+   * - Liberty
+     - One for each mode (``func`` and ``shift``) at each corner (SS, TT and FF), each written in a session with only its own corner loaded.
+   * - Netlist
+     - The final Verilog netlist, with the scan chains.
+   * - SPEF
+     - Parasitics extracted from the final layout.
+   * - SDC
+     - One for each mode, ``func`` and ``shift``.
+   * - Routed database
+     - The OpenROAD database that the views come from.
+   * - Run record
+     - The hold-buffer share of standard-cell area and the hold slack at SS, TT and FF.
+
+The timing through the macros rests on the kit's single typical view of each macro, so the Liberty arcs that pass through a macro are estimates.

@@ -1,0 +1,877 @@
+Specification of the home agent slice
+=====================================
+
+``ha_slice`` is the home agent for the lines of one DDR5 channel.
+Each socket has twelve slices, one for each channel, and each slice keeps coherence for its channel's lines across up to 128 caching agents in all sockets.
+The slice keeps a sparse directory of which agents hold each line, orders the requests to each line, and sends snoops, memory commands and completions.
+Line data does not pass through it, because the memory controller sends read data straight to the requester and agents forward data to each other.
+
+The slice is one flat block in ASAP7 at 800 MHz, with about 50,000 placed cells and twelve SRAM macros.
+It is the unit that the chip places twelve times, and it is closed flat because a partition boundary would cut the busy check, the tightest loop in the design.
+
+What you see at the ports and registers, the message formats, the transaction rules and the outcome of each collision are in *Interface of the home agent slice*, which is normative.
+This document explains how the slice meets that interface, and derives its sizes and margins.
+Figures that no run has measured yet are marked as planned, with the run that will measure them.
+
+Pipeline
+--------
+
+A request is on the mesh pins in cycle 0.
+It passes through seven stages, one cycle each, and the slice accepts one request per cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - IN
+     - The mesh input register captures the request. It goes on to HEAD in the next cycle, or waits in one of the eight request buffer slots.
+   * - 1
+     - HEAD
+     - Choose one candidate. Compare its line with all valid table entries (busy check), its set with the sets in RD, EC, DEC, ISSUE and WR, and its bank with the bank that WR writes. Park it on a busy line's replay chain, or allocate a table entry and write the entry's address flops. Launch the directory read.
+   * - 2
+     - RD
+     - Read the bank's four macros, select the bank, and register the eight ways.
+   * - 3
+     - EC
+     - Decode and correct the eight ways, and compare the eight tags.
+   * - 4
+     - DEC
+     - Pick the hit way or a victim way, decide the messages, build the new entry and its check bits, and write the way into the entry's flops.
+   * - 5
+     - ISSUE
+     - Put the first snoop into the snoop output register, the memory command into the ``uclk`` queue, or the completion into its output register.
+   * - 6
+     - WR, OUT
+     - Write the 128-bit macro row that holds the way. The first snoop is on the mesh pins.
+
+The stages after HEAD never stall.
+All hold-ups are resolved in HEAD, so each later stage is one cycle behind the one before it, and the set and bank compares can rely on fixed positions.
+
+HEAD
+~~~~
+
+HEAD chooses among five sources, in this order of priority.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 70
+
+   * - Order
+     - Source
+     - Notes
+   * - 1
+     - Directory initialization
+     - After a reset of ``fclk``, 256 cycles that write an Invalid row to the same row of all eight macros. Nothing else enters until it is done.
+   * - 2
+     - Replay
+     - The oldest request parked on an entry that has just retired. It takes over the entry.
+   * - 3
+     - Retry
+     - A transaction that found no usable way, or no free entry for its victim, and kept its entry.
+   * - 4
+     - Register-port directory read
+     - A write of ``DIR_READ``. It reads one way and allocates nothing.
+   * - 5
+     - New request
+     - The oldest request in the request buffer.
+
+Replays go ahead of retries because a retry waits for ways that the replays hold.
+The line of a retiring entry stays busy through the hand-over, so its way stays in flight until the last parked request for that line has been served.
+If retries went first, a retry that failed every cycle could keep those replays out of HEAD for ever while they hold the ways it needs.
+That is a livelock, which a check for deadlock alone does not find.
+Retries in turn go ahead of new requests, so that a transaction that already holds an entry is finished before more entries are handed out.
+
+A candidate passes HEAD unless one of these holds:
+
+* its set is in RD, EC, DEC, ISSUE or WR,
+* WR writes its bank in this cycle,
+* it is a new request to a busy line and the parking space is full,
+* it is a new request to a free line and the victim reserve (below) refuses it an entry.
+
+A candidate that is held by the set or bank compare waits one cycle, and HEAD issues nothing in that cycle.
+A new request that is refused stays at the head of the buffer, and the requests behind it wait.
+
+The busy check and the allocation are in one stage.
+HEAD compares the new request's line with the address flops of all valid entries, and on a match appends the request to that entry's replay chain.
+Otherwise it allocates an entry and writes its address flops at the end of the cycle, so the request in the next cycle already sees them.
+This loop of a ``TABLE_DEPTH``-way, 33-bit compare, a priority pick and the write of one entry is the tightest path in the slice.
+
+The set compare covers RD to WR for two reasons.
+A macro row holds two ways and the fakeram has no write mask, so WR writes back the partner way as read in RD, and a second transaction on the same set would overwrite it with a stale copy.
+The set compare also hides the victim line from HEAD until DEC has written the victim's address into its back-invalidation entry (see Victims and retries), since the victim lies in the same set.
+
+HEAD launches the read from its register in each cycle in which WR does not write that bank.
+A read whose candidate does not enter is dropped in RD, so neither the busy check nor the compares stand in front of the macro pins.
+
+Directory write and bank timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+WR writes the row once, five cycles after HEAD, with the state that the line will have when its transaction ends.
+Later requests to the line wait behind the transaction, so nothing can see the early state.
+The write has priority over a HEAD read of the same bank.
+
+The distance of five cycles is odd, so a stream that alternates banks never meets a write in its own bank and enters at one request per cycle.
+With the write four cycles after HEAD, such a stream met its own write every fifth request and entered at 0.8 per cycle.
+A stream in one bank enters at one request every two cycles, because each request reads and writes the same single-port bank.
+Requests to one set enter six cycles apart.
+
+Cycle 0 to the first snoop on the pins is six cycles, and the memory command enters the ``uclk`` queue in cycle 5.
+The requirement allows seven cycles, and the spare cycle is held for splitting EC into two stages if its decoders and tag compares do not close at 800 MHz.
+``FIGURE first_snoop_cycles`` from ``test=latency`` measures the latency.
+
+Issue
+~~~~~
+
+Each output channel (snoops, completions and memory commands) sends in the order in which transactions reached ISSUE.
+ISSUE sends a message straight away only if nothing is waiting on its channel and the channel holds a credit or, for the memory queue, a free word.
+Otherwise the message is marked pending in the transaction's entry, and the channel's scheduler sends it in turn.
+Snoops leave one per cycle.
+The snoop sequencer reads the transaction's payload row B, decodes it again and walks its pointers, or walks the agents of its coarse groups that ``PRESENT`` marks present.
+
+A grant that must follow invalidations (the MemRd, the SnpUnique to the owner, or the CompUpgrade) joins its channel only after the transaction's response counter reaches zero.
+A transaction that is waiting for responses therefore does not hold up other transactions on that channel.
+
+Responses
+~~~~~~~~~
+
+``mesh_rsp`` is registered in IN and corrected with the (32,26) code in the next cycle.
+Its index selects the table entry, whose response counter counts down, or whose acknowledge flag is cleared.
+A response that arrives while the slice has not been enabled since an ``fclk`` reset is discarded and counted.
+
+Transaction table
+-----------------
+
+The table has ``TABLE_DEPTH`` entries.
+The requirement accepts 32 to 48, and the throughput goal below raises the floor to 42.
+The first synthesis run sets the final value (see Sizes and margins).
+
+Each entry is held in flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Field
+     - Bits
+     - Use
+   * - Valid, kind
+     - 2
+     - the entry is in use, and whether it serves a request or a back-invalidation
+   * - Line address
+     - 33
+     - compared with every new request in HEAD
+   * - Way
+     - 3
+     - written in DEC, so that victim choice can skip the ways in flight
+   * - Response counter
+     - 8
+     - snoop responses still expected, up to 128 for the back-invalidation of a line that every agent holds
+   * - Message flags
+     - 5
+     - snoops, memory command, completion or grant pending, acknowledge expected
+   * - Retry flags
+     - 2
+     - waiting for a way, waiting for a victim entry
+   * - Replay chain
+     - 13
+     - head and tail slot in the parking space, chain not empty
+
+The request's other fields go to payload row A, and the directory entry that the transaction read goes to payload row B.
+Entries are clock-gated, so an idle entry's flops do not toggle.
+
+Lifetime and hand-over
+~~~~~~~~~~~~~~~~~~~~~~
+
+An entry retires when the messages that it needs have left, all snoop responses have arrived and, for a read or an Upgrade, the requester's acknowledge has arrived.
+If its replay chain is empty, the entry is freed.
+Otherwise the oldest parked request takes it over and enters HEAD as a replay, and the line stays busy throughout, so requests to one line are served in the order in which they arrived.
+A request that parks in the cycle in which its entry retires is seen by the hand-over, so it is served next as if it had arrived a cycle earlier.
+
+Replay chains
+~~~~~~~~~~~~~
+
+The parking space holds 64 requests in the two replay macros.
+Each slot has a 6-bit link to the next slot in its chain, and free slots form a list of their own.
+A parked request keeps everything but its line address, which is the line of the entry it waits on.
+Before a replay reaches HEAD, its row is read from the replay macro and corrected, in a staging register that the replay scheduler fills ahead of time.
+
+Victims and retries
+~~~~~~~~~~~~~~~~~~~
+
+A read or Upgrade that misses in a full set needs a victim.
+DEC picks a valid way whose line has no transaction in flight, skipping the ways that entries of the same bank and set hold in their way flops.
+It then allocates a second entry for the victim's back-invalidation.
+That entry's address flops hold the victim's line and its payload row B holds the victim's directory entry, so the victim line is busy from the next cycle until its back-invalidation ends.
+
+A transaction that finds all eight ways in flight, or finds no free entry for its victim, keeps its entry and is retried.
+A transaction waiting for a way is offered to HEAD again after an entry of its bank and set retires, and one waiting for a victim entry after any entry is freed.
+
+HEAD gives a new request an entry only while at least two entries are free and more entries are free than transactions waiting for a victim entry.
+The second condition keeps one entry for each transaction that already waits for a victim.
+The first is needed because a replay inherits an entry and may then need a victim entry too, which the second condition does not foresee.
+Without it, all entries could end up holding a transaction that waits for a victim entry, and nothing could retire.
+The pipeline model checks that the table always drains under this rule (see Verification).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 8 50
+
+   * - Use
+     - Macro
+     - Count
+     - Organization
+   * - Directory
+     - ``fakeram_256x128``, single port
+     - 8
+     - Two banks of four macros, chosen by line address bit 0. Row r holds set r (address bits 8:1). Macro m of a bank holds ways 2m and 2m+1, each a 64-bit code word.
+   * - Transaction payload
+     - ``fakeregfile_64x64``, two port
+     - 2
+     - One row per table entry. Macro A holds the request's bits 38:0 with their 7 check bits in bits 45:0. Macro B holds the 64-bit directory entry that the transaction read, still encoded.
+   * - Replay queue
+     - ``fakeregfile_32x46``, two port
+     - 2
+     - 32 parking slots each, 64 in all. A row holds a request's bits 38:0 and 7 check bits.
+
+The directory tracks 4,096 lines (2 banks, 256 sets, 8 ways).
+An entry holds a 24-bit tag (line address bits 32:9), the state, an owner pointer, a count of sharer pointers, and 21 bits that hold three sharer pointers or, after overflow, a 16-bit vector with one bit for each group of eight agents.
+The field layout is in *Interface of the home agent slice*, section Error protection.
+
+The fakeram write has no mask, so WR writes the whole 128-bit row, with the partner way as read in RD.
+Initialization writes zeros, which is the code word of an Invalid entry.
+The kit's behavioural model of the fakeram ORs a write into the old contents, and its two-port models have ports that differ from the LEF, so the project writes its own macro models for simulation.
+The kit gives each macro one typical timing view, so timing figures through the macros are estimates, and signoff derates those instances by 10%.
+
+All macros are disabled while ``scan_en`` is high, so that shifting neither writes it nor toggles its outputs.
+
+Error protection
+~~~~~~~~~~~~~~~~
+
+Directory entries, payload rows, parking rows and responses carry Hsiao SEC-DED codes.
+A Hsiao code has distinct odd-weight columns in its parity-check matrix, which gives a minimum distance of four, and it takes the lightest columns first to keep the matrix sparse, as set out in *A Universal, Low-Delay, SEC-DEC-TAEC Code for State Register Protection*, section II.C (Hsiao code).
+
+All the matrices are built the same way.
+The check bits take the columns of weight one.
+Data bit i takes the i-th column of weight three, then of weight five, then of weight seven, each weight in ascending order of the column read as a binary number with check bit 0 as its least significant bit.
+Check bit j is the exclusive OR of the data bits whose column has bit j set, and the code word places the check bits above the data bits.
+A nonzero syndrome equal to a column is corrected, and any other nonzero syndrome is uncorrectable.
+
+The (64,57) and (32,26) codes use all odd-weight columns, so each check bit covers the same number of data bits.
+The (46,39) code takes all 35 columns of weight three and the first four of weight five, so its check bits cover 15 to 19 data bits.
+This departs from the balanced rows that the reference recommends, but 18 and 19 inputs need the same five levels of two-input XOR, so the decoder is no slower.
+
+The equations below were generated by ``scripts/hsiao_table.py`` from the construction above.
+Run the script to regenerate them, and run it with ``--check`` on this document to confirm that they are unchanged.
+
+.. Generated by scripts/hsiao_table.py. Run it again rather than edit these tables.
+
+.. list-table:: Directory entry and payload row B, (64,57)
+   :header-rows: 1
+   :widths: 12 76 12
+
+   * - Check bit
+     - Data bits
+     - Count
+   * - 0 (code bit 57)
+     - 0, 1, 2, 4, 5, 7, 10, 11, 13, 16, 20, 21, 23, 26, 30, 35, 36, 37, 38, 39, 41, 42, 43, 44, 46, 47, 48, 50, 51, 53, 56
+     - 31
+   * - 1 (code bit 58)
+     - 0, 1, 3, 4, 6, 8, 10, 12, 14, 17, 20, 22, 24, 27, 31, 35, 36, 37, 38, 40, 41, 42, 43, 45, 46, 47, 49, 50, 52, 54, 56
+     - 31
+   * - 2 (code bit 59)
+     - 0, 2, 3, 5, 6, 9, 11, 12, 15, 18, 21, 22, 25, 28, 32, 35, 36, 37, 39, 40, 41, 42, 44, 45, 46, 48, 49, 51, 52, 55, 56
+     - 31
+   * - 3 (code bit 60)
+     - 1, 2, 3, 7, 8, 9, 13, 14, 15, 19, 23, 24, 25, 29, 33, 35, 36, 38, 39, 40, 41, 43, 44, 45, 47, 48, 49, 53, 54, 55, 56
+     - 31
+   * - 4 (code bit 61)
+     - 4, 5, 6, 7, 8, 9, 16, 17, 18, 19, 26, 27, 28, 29, 34, 35, 37, 38, 39, 40, 42, 43, 44, 45, 50, 51, 52, 53, 54, 55, 56
+     - 31
+   * - 5 (code bit 62)
+     - 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 30, 31, 32, 33, 34, 36, 37, 38, 39, 40, 46, 47, 48, 49, 50, 51, 52, 53, 54, 55, 56
+     - 31
+   * - 6 (code bit 63)
+     - 20, 21, 22, 23, 24, 25, 26, 27, 28, 29, 30, 31, 32, 33, 34, 41, 42, 43, 44, 45, 46, 47, 48, 49, 50, 51, 52, 53, 54, 55, 56
+     - 31
+
+.. list-table:: Payload row A and parking row, (46,39)
+   :header-rows: 1
+   :widths: 12 76 12
+
+   * - Check bit
+     - Data bits
+     - Count
+   * - 0 (code bit 39)
+     - 0, 1, 2, 4, 5, 7, 10, 11, 13, 16, 20, 21, 23, 26, 30, 35, 36, 37, 38
+     - 19
+   * - 1 (code bit 40)
+     - 0, 1, 3, 4, 6, 8, 10, 12, 14, 17, 20, 22, 24, 27, 31, 35, 36, 37, 38
+     - 19
+   * - 2 (code bit 41)
+     - 0, 2, 3, 5, 6, 9, 11, 12, 15, 18, 21, 22, 25, 28, 32, 35, 36, 37
+     - 18
+   * - 3 (code bit 42)
+     - 1, 2, 3, 7, 8, 9, 13, 14, 15, 19, 23, 24, 25, 29, 33, 35, 36, 38
+     - 18
+   * - 4 (code bit 43)
+     - 4, 5, 6, 7, 8, 9, 16, 17, 18, 19, 26, 27, 28, 29, 34, 35, 37, 38
+     - 18
+   * - 5 (code bit 44)
+     - 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 30, 31, 32, 33, 34, 36, 37, 38
+     - 18
+   * - 6 (code bit 45)
+     - 20, 21, 22, 23, 24, 25, 26, 27, 28, 29, 30, 31, 32, 33, 34
+     - 15
+
+.. list-table:: Response, (32,26)
+   :header-rows: 1
+   :widths: 12 76 12
+
+   * - Check bit
+     - Data bits
+     - Count
+   * - 0 (code bit 26)
+     - 0, 1, 2, 4, 5, 7, 10, 11, 13, 16, 20, 21, 22, 23, 24
+     - 15
+   * - 1 (code bit 27)
+     - 0, 1, 3, 4, 6, 8, 10, 12, 14, 17, 20, 21, 22, 23, 25
+     - 15
+   * - 2 (code bit 28)
+     - 0, 2, 3, 5, 6, 9, 11, 12, 15, 18, 20, 21, 22, 24, 25
+     - 15
+   * - 3 (code bit 29)
+     - 1, 2, 3, 7, 8, 9, 13, 14, 15, 19, 20, 21, 23, 24, 25
+     - 15
+   * - 4 (code bit 30)
+     - 4, 5, 6, 7, 8, 9, 16, 17, 18, 19, 20, 22, 23, 24, 25
+     - 15
+   * - 5 (code bit 31)
+     - 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 21, 22, 23, 24, 25
+     - 15
+
+Syndrome bit j is check bit j of the stored word XOR the same equation over the stored data bits.
+EC runs eight (64,57) decoders in parallel, one per way, and the snoop sequencer runs a ninth on payload row B.
+
+Protocol
+--------
+
+The directory states, the requests, snoops, completions and memory commands, and the full table of transitions are in *Interface of the home agent slice*, sections Directory states and Transactions.
+In short, a line is Invalid, Exclusive to one owner, Shared by sharers, or Owned by an owner that may hold dirty data alongside sharers.
+The Shared and Owned states have coarse forms, entered when a fourth sharer overflows the three pointers.
+The decisions below are the ones that the slice's structure forced, and each closes a failing case from the design review.
+
+SnpShared leaves the owner Owned
+  A RdShared to an Exclusive line snoops the owner, which may be in E or M, and only its response tells which.
+  The directory is written once, in WR, before that response returns, so it cannot wait for it.
+  A SnpShared therefore always leaves the owner as the Owned holder, which may be clean.
+  Its later Evict is legal and leaves the sharers Shared.
+  The cost is that a clean owner, rather than memory, supplies later readers.
+
+Grants follow invalidations
+  Where a request must invalidate other holders, the message that grants data or ownership (the MemRd, the SnpUnique to the owner, or the CompUpgrade) leaves only after every invalidation response is in.
+  Without this, a RdUnique to a coarse line could hand unique data to the requester while the last of up to 127 SnpInval messages was still queued, and two agents would hold the line at once.
+
+A true Upgrade for the owner of a coarse entry
+  The owner pointer stays exact in OwnedCoarse, and memory may be stale there.
+  An Upgrade from the owner of an Owned or OwnedCoarse entry is therefore a true Upgrade, answered by CompUpgrade after the invalidations.
+  Serving it as RdUnique would read memory and give the owner stale data.
+
+Other Upgrades served as RdUnique
+  An Upgrade from an agent that the entry does not list, and every Upgrade to a SharedCoarse entry, is served as RdUnique, so the requester receives data.
+  A group bit cannot show that the requester still holds the line, since another agent of the group may have set it again after the requester was invalidated.
+  The same rule settles an Upgrade that crosses an invalidation.
+
+Back-invalidation names the owner
+  A victim's holders get SnpInval, and where the victim has an owner, a MemWr names that owner.
+  The directory cannot tell E from M, so the owner always sends its line to the memory controller, clean or dirty.
+  The memory controller keeps commands to one line in order, so a later MemRd of the victim line returns the written data.
+
+CompError for requests that break the rules
+  A reserved opcode, or a RdShared or RdUnique from an agent that the entry already lists, is refused with CompError.
+  The directory is left as it was, because serving such a request would list one agent twice, and ``PROTOCOL`` is set for software.
+
+The protocol is model-checked before its RTL is written (see Verification).
+The decisions taken while writing the models, and each counterexample, are recorded in *Protocol model results*, and each counterexample also becomes a testbench case.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 14 36
+
+   * - Clock
+     - Source
+     - Period
+     - Relation
+   * - ``fclk``
+     - socket fabric distribution
+     - 1.25 ns
+     - main clock, all mesh ports
+   * - ``uclk``
+     - memory controller, DDR5-5600 clock divided by 4
+     - 1.4286 ns
+     - asynchronous, ``mc_`` ports
+   * - ``cfg_clk``
+     - management network
+     - 10 ns
+     - asynchronous, register port
+   * - ``scan_clk``
+     - tester
+     - 10 ns
+     - scan shift only
+
+``uclk`` arrives as a clock port from the memory controller, already divided, so the slice holds no divider and times the ``mc_`` port against the same clock that the controller uses.
+
+Modes
+~~~~~
+
+Each of the three functional trees has a multiplexer at its root, behind the ``clock_mux`` wrapper, selected by ``scan_mode``.
+In the ``func`` mode ``scan_mode`` and ``scan_en`` are 0.
+In the ``shift`` mode both are 1, and all three trees run from ``scan_clk``.
+The crossings and the chain hops between trees are then paths within one clock, and their hold is timed.
+The ``shift`` constraints set only ``scan_mode``, so both the functional and the scan input of each flop are timed on ``scan_clk``, which also covers capture cycles.
+
+Crossings
+~~~~~~~~~
+
+There are four crossings.
+Each is bounded by ``set_max_delay -ignore_clock_latency`` of 1.25 ns with ``set_false_path -hold`` in the ``func`` mode, and not by clock groups.
+Synchronizers are two flops behind a wrapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Crossing
+     - Direction
+     - Structure
+   * - Memory command queue
+     - ``fclk`` to ``uclk``, pointer back
+     - Eight 64-bit words in ``fclk`` flops. The 4-bit write pointer crosses in Gray code to ``uclk``, and the read pointer crosses back in Gray code to ``fclk``. The ``uclk`` side reads the word at its read pointer into the output register.
+   * - Register request
+     - ``cfg_clk`` to ``fclk``
+     - Four-phase handshake. ``cfg_req`` is synchronized, and ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` are held by the requester while it is high.
+   * - Acknowledge and read data
+     - ``fclk`` to ``cfg_clk``
+     - The acknowledge level is synchronized, and the read data is held while it is high.
+   * - Interrupt
+     - ``fclk`` to ``cfg_clk``
+     - The error level is synchronized into the ``cfg_irq`` output register.
+
+The bound of 1.25 ns is one ``fclk`` period, the shortest time between two steps of either Gray pointer, so a capture cannot mix two steps.
+A queue word is written at the same edge as the pointer step that publishes it, and the pointer needs at least two ``uclk`` edges to reach the read side, so the word has settled long before it is read.
+The held buses of the register port are stable for at least two cycles of the receiving clock before they are used.
+
+The two reset copies (``rst_fclk_n`` into ``uclk``, and ``rst_cfg_n`` into ``fclk``) cross through synchronizers of their own.
+
+Resets
+~~~~~~
+
+Each reset pin is asserted asynchronously and released through its own synchronizer, which uses the kit's flop with an asynchronous reset and is bypassed in ``scan_mode``.
+All other flops have synchronous resets, because no ASAP7 scan flop has an asynchronous one.
+Synchronizer flops on the crossings carry no reset, because a reset gate between the two stages would shorten the settling time.
+They flush by clocking instead, and the minimum lengths below allow for that.
+
+Each reset acts alone as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``rst_fclk_n``
+     - The table, the parking space, the pipeline, the request buffer, the credit counters and all registers, then the directory by initialization. The ``uclk`` side of the command queue through its synchronized copy.
+     - Nothing in the slice. A register access in progress is completed without effect after the reset.
+   * - ``rst_uclk_n``
+     - The ``uclk`` output register and its handshake state, so ``mc_cmd_valid`` is low.
+     - The queue words, both pointers and the write-pointer synchronizer, so queued commands resume in order.
+   * - ``rst_cfg_n``
+     - The ``cfg_clk`` half of the register port, and through a synchronized copy the ``fclk`` half, which cancels a queued access and drops its acknowledge.
+     - All registers, since they are in the ``fclk`` domain.
+
+Each minimum length is chosen so that the reset is complete when the pin is released.
+By then the flops that the reset controls hold their reset values, and the synchronizers that carry state out of those flops hold the new values.
+The lengths count cycles of running clocks, so the clocks that a reset reaches must run while it is asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 14 16
+
+   * - Reset
+     - Longest chain after assertion
+     - Needed
+     - Minimum
+   * - ``rst_fclk_n``
+     - The copy passes the ``uclk`` synchronizer and clears the ``uclk`` side at the fourth ``uclk`` edge (5.71 ns). The cleared read pointer then passes the ``fclk`` side's synchronizer in three ``fclk`` edges (3.75 ns). The ``fclk`` flops clear within two edges, in parallel.
+     - 9.5 ns
+     - 16 ``fclk`` cycles, 20 ns
+   * - ``rst_uclk_n``
+     - The output register clears at the first ``uclk`` edge, and one more edge covers the synchronizer. No crossing has to flush, since the pointers are kept.
+     - 2 ``uclk`` cycles, 2.9 ns
+     - 8 ``uclk`` cycles, 11.4 ns
+   * - ``rst_cfg_n``
+     - The ``fclk`` copy drops the acknowledge at the first ``fclk`` edge (1.25 ns). The ``cfg_clk`` side's acknowledge synchronizer then flushes in three ``cfg_clk`` edges (30 ns).
+     - 31.25 ns
+     - 4 ``cfg_clk`` cycles, 40 ns
+
+The ``rst_fclk_n`` minimum leaves 10.5 ns of margin, and still holds with a ``uclk`` period of up to 4 ns (250 MHz).
+The ``rst_uclk_n`` minimum is four times what the slice needs.
+The ``rst_cfg_n`` minimum leaves 8.75 ns.
+If you drive all three resets from one source with all clocks running, 40 ns meets all three minimums.
+
+After ``rst_fclk_n`` is released, the slice initializes the directory in 256 cycles and returns its first request credit only when software has set the enable bit.
+After ``rst_uclk_n`` is released, the synchronizer takes two edges and the output register reloads at the third, so ``mc_cmd_valid`` rises no earlier than the third ``uclk`` cycle.
+After ``rst_cfg_n`` is released, the ``cfg_clk`` half picks up a request that is already high once its synchronizer has released, since the four-phase handshake holds the request until it is acknowledged.
+
+After an ``fclk`` reset, the ``fclk`` half of the register port does not act on a request that it has not yet seen low.
+It completes such a request without effect, with read data 0, and sets ``ACCESS_ABANDONED``, so a write caught by the reset cannot enable the slice early.
+Responses are discarded only between an ``fclk`` reset and the first setting of the enable bit after it.
+Clearing the enable bit later only holds back request credits, and transactions already accepted complete normally.
+
+Sizes and margins
+-----------------
+
+Mesh ports
+~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the slice's registers.
+That stands for the mesh stop's own flops, since both trees have the same 350 ps insertion delay.
+The mesh stop uses 812 ps of each 1,250 ps cycle for its route and arbitration, which leaves 438 ps inside the slice, or 400 ps after the 38 ps setup uncertainty.
+That must hold the wire from the north edge, the flop's setup time and the clock's offset from the mean, so each mesh input goes into a flop next to its pin and each mesh output comes from one, with at most a buffer between.
+
+Data from the mesh stop may change 60 ps after the edge.
+At the fast corner a pin-to-flop path of one buffer is much shorter than that, so the hold margin is 60 ps less the flop's hold time, the 8 ps hold uncertainty, and how late the flop's clock is against the mean.
+The clock-tree run therefore keeps the mesh input flops no later than the mean, and adds delay in front of a flop only where the fast corner needs it, which the 400 ps of setup room can pay for.
+On the way out, the mesh stop needs 20 ps of hold, so an output flop's clock-to-output delay and wire must reach 28 ps (the hold and the 8 ps uncertainty) plus however early its clock arrives against the mean.
+The output flops therefore sit no earlier than the mean.
+
+Memory controller and register ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On ``uclk`` the controller uses 570 ps each way, which leaves 1,428.6 - 570 - 43 = 815.6 ps inside.
+``mc_cmd_ready`` can therefore drive the queue's read decision directly, and ``mc_cmd_valid`` and ``mc_cmd_data`` come from the output register.
+
+The register port has half of the 10 ns ``cfg_clk`` period each way, so 4,957 ps inside after the 43 ps uncertainty, and its inputs go straight into the handshake register.
+
+Throughput
+~~~~~~~~~~
+
+By Little's law, the sustained request rate is the number of table entries divided by the time each spends in the slice.
+For a read that needs one memory read, that time runs from the allocation in HEAD to the requester's acknowledge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Part
+     - ``uclk`` cycles
+     - ``fclk`` cycles
+   * - Queue crossing to the memory controller
+     - 3 to 4
+     - 3.4 to 4.6
+   * - Testbench memory model, command to data
+     - 52
+     - 59.4
+   * - Round trip, queue write to acknowledge on ``mesh_rsp``
+     -
+     - about 64
+   * - HEAD to queue write, and the acknowledge register
+     -
+     - about 5
+   * - Entry lifetime
+     -
+     - about 69
+
+At 0.6 requests per cycle, 0.6 x 69 = 41.4 entries are busy, so ``TABLE_DEPTH`` must be at least 42.
+Forty entries would give 40 / 69 = 0.58 requests per cycle.
+The goal is 600 requests per 1,000 ``fclk`` cycles on a stream of reads to distinct lines that fit the directory's free ways.
+``FIGURE requests_per_kcycle`` from ``test=workload`` measures it, and is planned.
+
+``TABLE_DEPTH`` is set from the first synthesis run's cell count, to the depth that brings the placed count nearest 50,000, but not below 42.
+Each entry costs about 75 flops and 350 synthesized cells.
+
+Cells and area
+~~~~~~~~~~~~~~
+
+The planned budget by unit is below, for 40 entries.
+The first synthesis run replaces it with the real counts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Unit
+     - Flops
+     - Cells
+   * - Mesh input, request buffer, response register
+     - 700
+     - 2,500
+   * - Transaction table (address compare, state, counters, chains, schedulers)
+     - 3,000
+     - 14,000
+   * - Directory pipeline (stages, decoders, tag compares, victim choice, encoder, initialization)
+     - 1,600
+     - 12,000
+   * - Replay queue control and codec
+     - 500
+     - 2,500
+   * - Snoop, completion and memory command issue
+     - 400
+     - 4,000
+   * - Memory command crossing and ``uclk`` side
+     - 620
+     - 2,000
+   * - Register port and registers
+     - 500
+     - 2,500
+   * - Payload codec and wrappers
+     - 200
+     - 1,500
+   * - Total synthesized
+     - 7,500
+     - 41,000
+   * - Placed, with buffers, clock tree and hold repair
+     -
+     - about 50,000
+
+At 48 entries there are about 8,100 flops.
+As SDFH scan flops of 0.36 um2 they take about 2,950 um2, and the other 42,000 cells at an estimated 0.07 um2 each take about as much again, so standard cells need about 6,000 um2 (planned, from the first synthesis run).
+
+The macro areas come from the kit's LEF sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 10 30
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 8
+     - 11,235.84
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28.00
+     - 2
+     - 468.16
+   * - ``fakeregfile_32x46``
+     - 6.08 x 16.80
+     - 2
+     - 204.29
+   * - Total
+     -
+     - 12
+     - 11,908.29
+
+At 54% starting utilization, (6,000 + 11,908) / 0.54 = 33,163 um2 of core.
+A 1.6:1 rectangle of that area is 230.4 um by 144.0 um.
+The core is 230 um wide (north and south) and 144 um high, which the floorplan run rounds to whole sites (0.054 um) and rows (0.27 um), giving 229.99 um by 143.91 um and 54.1% utilization.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from the mesh at the north edge, through the table and the directory pipeline, to the macros and the memory controller at the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 56
+
+   * - Interface
+     - Edge
+     - Pins
+   * - Mesh channels, ``fclk``, ``rst_fclk_n``
+     - north
+     - 209
+   * - Memory command port, ``uclk``, ``rst_uclk_n``
+     - south, centre
+     - 68
+   * - Register port, ``cfg_clk``, ``rst_cfg_n``
+     - west
+     - 86
+   * - Scan, ``scan_clk``
+     - west
+     - 35
+
+The directory macros stand in one row along the south edge, flush with the core, upright.
+Their pins are on one long side, on M4, so each bank is two face-to-face pairs (MY, a channel 14 um wide, R0), and each channel serves the pins of two macros.
+The pairs of a bank stand back to back.
+Bank 0 is in the west half and bank 1 in the east half.
+Eight macros (133.76 um), four channels (56 um) and a centre gap of 30 um take 219.76 um of the 230 um.
+Placing the pins outward instead would need six channels, 247.8 um in all, which does not fit.
+
+The macros' address, enable and clock pins are at their north ends, next to HEAD.
+Read data leaves low on the pin side and climbs the channel to the RD registers, and write data enters in the middle of the side.
+A channel carries 532 signal pins of two macros, against about 900 vertical tracks on M3, M5 and M7 before the straps, and routing also crosses the macros on M5 to M7, since their obstructions cover M1 to M4.
+
+The centre gap holds the memory command queue and the ``uclk`` logic under the ``mc_`` pins.
+The band above the macros, about 60 um high, holds the mesh registers along the north edge, the transaction table in the centre, the RD registers and the eight decoders over the inner pairs of both banks, where the read data of the two banks meets, and the payload and replay macros beside the table with their pins toward it.
+The register port logic and its synchronizers are at the west edge.
+Soft blockages keep the channel mouths open for routing.
+Signal routing uses M1 to M7.
+The floorplan run places the macros by script, by query on its master, and the CI floorplan check holds the outline, utilization, keep-outs, pin sides and macro orientation to this section.
+
+Power grid and IR drop
+----------------------
+
+Rails are on M1 and M2.
+Straps on M5 and M6 run over the core and over the macros, whose supply pins are M4 stripes.
+The block's supply pins are straps on M8 and M9.
+The chip feeds them at bumps assumed 50 um apart for each rail, which the signoff configuration gives as the power sources.
+
+The static drop must stay within 3% of the supply on each rail at the workload's power, counting 2.0 mW for each directory macro and 0.6 mW for each two-port macro, 18.4 mW for the twelve.
+The standard-cell power comes from the workload run on the final netlist, and signoff's IR-drop check gives the drop (both planned).
+
+In a hierarchy the drops of the levels add, so the limit is shared between them.
+The slice takes the whole 3%, because its analysis starts at the bumps, which sit on its own M8 and M9 straps, so no chip-level grid lies in series with it.
+If the chip instead feeds the slice through a grid of its own, that grid's drop adds to the slice's, and the slice's share must be tightened by the same amount (see *Integration notes for the home agent slice*).
+
+Clock trees
+-----------
+
+Each tree is built from its port, with ``set_wire_rc -clock`` taken from M5 or above.
+Its mean insertion delay is 350 ps at the slow corner, within 10% (315 ps to 385 ps), to match the neighbours, and its skew is at most 80 ps at every corner.
+The small ``uclk`` and ``cfg_clk`` trees are padded at the root to reach 350 ps.
+
+The macros' clock pins are sinks of the ``fclk`` tree, balanced to arrive no later than the registers that drive them, about 20 ps early.
+Each macro input needs 50 ps of hold in the kit's Liberty.
+With the macro clocks anywhere in the 80 ps skew window, a late macro clock would need about eight hold buffers on each of the 1,024 directory write-data pins, nearly the whole hold-buffer budget.
+Arriving early also gives the RD stage 20 ps more.
+
+The clock gates use the kit's ICG cell behind a ``clock_gate`` wrapper, with the test enable on ``scan_en``.
+They gate each table entry's address and payload registers, the request buffer slots and the queue words.
+
+Insertion, skew and the macro clock offset are planned figures that the clock-tree run will measure.
+
+Scan
+----
+
+Scan uses mux-D scan flops (SDFH) with synchronous functional resets.
+There are 16 chains, on ``scan_in`` and ``scan_out`` at the west edge, balanced within 5%, about 510 flops each at 48 entries.
+Chains are stitched in placement order, with a lockup latch wherever a chain passes from one clock tree to another.
+The reset synchronizers are the only flops outside the chains.
+All macros are disabled while ``scan_en`` is high.
+
+In ``shift`` the three trees hang from one ``scan_clk`` net, so their insertions differ by the route from the ``scan_clk`` port to each root multiplexer.
+The lockup latches absorb this on chain hops, and the functional crossings take hold buffers from the same budget if they need them.
+
+Timing targets
+--------------
+
+Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow, typical (0.70 V) and fast (0.77 V) corners, all with 5% on-chip variation early and late.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Target
+     - Value
+     - Checked by
+   * - Setup uncertainty
+     - 38 ps on ``fclk``, 43 ps on ``uclk``, ``cfg_clk`` and ``scan_clk``
+     - signoff timing
+   * - Hold uncertainty
+     - 8 ps
+     - signoff timing
+   * - Mesh input and output delay
+     - 812 ps, minimum input delay 60 ps, hold at the mesh stop 20 ps
+     - signoff timing
+   * - Memory controller input and output delay
+     - 570 ps on ``uclk``
+     - signoff timing
+   * - Register port input and output delay
+     - 5 ns, half the ``cfg_clk`` period
+     - signoff timing
+   * - Crossing bound
+     - 1.25 ns
+     - signoff timing
+   * - Clock insertion delay
+     - 350 ps at SS, within 10%
+     - clock-tree run script
+   * - Clock skew in each domain
+     - 80 ps
+     - clock-tree run script
+   * - Hold buffers
+     - under 10% of standard-cell area
+     - script after routing
+   * - SLVT cells
+     - at most 35% of cells, LVT unrestricted
+     - script after routing
+   * - Routing layers
+     - M1 to M7 for signals
+     - signoff routing, CI floorplan check
+   * - Static IR drop
+     - 3% of the supply on each rail
+     - signoff IR drop
+   * - Outline
+     - 1.6:1, long side north, 54% starting utilization
+     - CI floorplan check
+   * - Throughput
+     - at least 600 requests per 1,000 ``fclk`` cycles
+     - signoff goals, ``test=workload``
+   * - Mesh request to first snoop
+     - at most 7 ``fclk`` cycles
+     - signoff goals, ``test=latency``
+
+The figures in this table are planned until the run named beside it has measured it.
+
+Verification
+------------
+
+The top-level testbench is self-checking.
+It carries its own reference model of the directory and the transaction rules, written from *Interface of the home agent slice* alone and independently of the RTL, and it predicts each snoop, memory command, completion and register value.
+Its memory model accepts commands and returns data 52 ``uclk`` cycles later, and its agents follow the interface's agent rules and acknowledge at once.
+Each run is selected by a plusarg.
+Only ``test=workload`` prints ``requests_per_kcycle`` and only ``test=latency`` prints ``first_snoop_cycles``, because signoff takes a figure from the workload run before any other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - ``test=workload``
+     - Sustained reads to distinct lines, then mixed traffic for power. Prints ``FIGURE requests_per_kcycle``.
+   * - ``test=latency``
+     - Uncontended requests, and streams that alternate banks or stay in one bank. Prints ``FIGURE first_snoop_cycles`` and checks the entry rates.
+   * - ``test=collide``
+     - Every row of the collision table in the interface, including WrBack, Evict and Upgrade crossing snoops, and RdShared to E and M lines followed by a read and the owner's eviction.
+   * - ``test=victims``
+     - A full directory with misses to many sets, misses in a full set with another way in flight, same-set replays behind a retry, and a full table.
+   * - ``test=coarse``
+     - Overflow to the coarse states, RdUnique and Upgrades to coarse lines, an Upgrade from the owner of an OwnedCoarse line, and a partial ``PRESENT`` mask.
+   * - ``test=starve``
+     - Snoop and completion credits withheld, ``mc_cmd_ready`` low, the parking space full, and the enable bit cleared during traffic.
+   * - ``test=errors``
+     - Injected single and double errors in each protected memory and in responses, protocol errors and credit overflow.
+   * - ``test=reset_fclk``
+     - An ``fclk`` reset in mid-traffic, with late acknowledges and a register write caught by the reset, and a request in the first cycle after it.
+   * - ``test=reset_other``
+     - ``uclk`` and ``cfg_clk`` resets alone in mid-traffic, including during a queued directory read, each followed by an access in its first cycle.
+   * - ``test=reset_min``
+     - Each reset at its minimum length, alone and together, from a random state, and in each cycle of a transfer between clocks.
+   * - ``test=random``
+     - Random traffic on few lines and sets, with random credit and ready stalls.
+
+Two Murphi models, run by ``make model``, check ownership, data, order and deadlock.
+The message model has three agents, one home, two lines and one sharer pointer, so that the coarse states are reached, and a message that a state does not expect is an error.
+The pipeline model follows the pipeline cycle by cycle, with the table, the replay chains and only the stalls above, at two one-way sets, four lines, two table entries and one parking slot, so that victims, retries and the victim reserve are reached.
+Their results, their limits and what their writer had to decide are in *Protocol model results*.
+
+The sign-off is ``signoff run`` on the slice's configuration.
+CI runs its ``lock``, ``design`` and ``bench`` checks (with mutants once the testbench passes, and coverage from RTL freeze on), ``--early`` on the placed database, and the flow through global placement.
+``make model`` and the full ``make signoff`` run outside CI.
+The project's own scripts cover a scan shift simulation through all chains, a four-state simulation in which no control output is unknown after reset, the floorplan and scan targets, clock insertion and macro clock offset, the hold-buffer and SLVT shares, and this document's Hsiao tables.
+
+Only the Hsiao table script has been run so far.
+No synthesis, flow, testbench or model run has been made, so the figures in this document that a run would measure are planned.
