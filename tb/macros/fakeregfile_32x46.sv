@@ -1,0 +1,31 @@
+// Replay macro model
+
+module fakeregfile_32x46 (
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [4:0]  waddr_in,
+  input  logic [45:0] wdata_in,
+  input  logic [45:0] wmask_in,
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [4:0]  raddr_in,
+  output logic [45:0] rdata_out
+);
+
+  logic [45:0] memory [0:31];
+
+  // Write the masked bits
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Read the old row when both ports meet on one row
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule
