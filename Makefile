@@ -10,10 +10,10 @@ JOBS ?= 8
 -include flow/flow.mk
 -include model/model.mk
 
-.PHONY: help lock bench unit mutants early ci signoff
+.PHONY: help lock bench unit xcheck mutants early ci signoff
 
 help:
-	@echo "targets: bench unit mutants synth floorplan pdn place flow-ci early ci model signoff"
+	@echo "targets: bench unit xcheck mutants synth floorplan pdn place flow-ci early ci model signoff"
 
 # Check the locked limits
 lock:
@@ -26,6 +26,10 @@ bench:
 # Run the unit tests
 unit:
 	bash tests/unit/run.sh
+
+# Check that no control output is unknown after reset
+xcheck:
+	bash tests/xcheck/run.sh
 
 # Run the mutants
 mutants:
