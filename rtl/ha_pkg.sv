@@ -212,15 +212,14 @@ package ha_pkg;
   endfunction
 
   function automatic logic is_sharer(entry_t entry, logic [6:0] agent);
+    logic [20:0] sharers;
     logic precise;
     logic found;
+    sharers = entry.sharers;
     precise = entry.state == DIR_SHARED || entry.state == DIR_OWNED;
-    found = 1'b0;
-    for (int pointer = 0; pointer < 3; pointer++) begin
-      if (pointer < 32'(entry.count) && entry.sharers[pointer*7 +: 7] == agent) begin
-        found = 1'b1;
-      end
-    end
+    found = (entry.count > 2'd0 && sharers[6:0] == agent)
+            || (entry.count > 2'd1 && sharers[13:7] == agent)
+            || (entry.count > 2'd2 && sharers[20:14] == agent);
     return precise && found;
   endfunction
 
@@ -233,22 +232,28 @@ package ha_pkg;
     logic [127:0] present
   );
     logic [127:0] mask;
+    logic [20:0] sharers;
     logic precise;
     logic coarse;
     logic owned;
+    sharers = entry.sharers;
     precise = entry.state == DIR_SHARED || entry.state == DIR_OWNED;
     coarse = entry.state == DIR_SHARED_COARSE || entry.state == DIR_OWNED_COARSE;
     owned = entry.state == DIR_EXCLUSIVE || entry.state == DIR_OWNED || entry.state == DIR_OWNED_COARSE;
     mask = '0;
 
     // Sharer pointers or groups
-    for (int pointer = 0; pointer < 3; pointer++) begin
-      if (precise && pointer < 32'(entry.count)) begin
-        mask[entry.sharers[pointer*7 +: 7]] = 1'b1;
-      end
+    if (precise && entry.count > 2'd0) begin
+      mask[sharers[6:0]] = 1'b1;
+    end
+    if (precise && entry.count > 2'd1) begin
+      mask[sharers[13:7]] = 1'b1;
+    end
+    if (precise && entry.count > 2'd2) begin
+      mask[sharers[20:14]] = 1'b1;
     end
     for (int agent = 0; agent < AGENTS; agent++) begin
-      if (coarse && entry.sharers[agent/8] && present[agent]) begin
+      if (coarse && sharers[agent/8] && present[agent]) begin
         mask[agent] = 1'b1;
       end
     end
@@ -266,23 +271,30 @@ package ha_pkg;
   // Add a sharer, overflowing to the coarse vector
   function automatic entry_t add_sharer(entry_t entry, logic [6:0] agent);
     entry_t result;
+    logic [20:0] sharers;
     logic [15:0] groups;
     result = entry;
+    sharers = entry.sharers;
     groups = '0;
     groups[agent[6:3]] = 1'b1;
     if (entry.state == DIR_SHARED_COARSE || entry.state == DIR_OWNED_COARSE) begin
-      result.sharers[15:0] = entry.sharers[15:0] | groups;
+      sharers[15:0] = sharers[15:0] | groups;
     end else if (entry.count == 2'd3) begin
-      groups[entry.sharers[6:3]] = 1'b1;
-      groups[entry.sharers[13:10]] = 1'b1;
-      groups[entry.sharers[20:17]] = 1'b1;
+      groups[sharers[6:3]] = 1'b1;
+      groups[sharers[13:10]] = 1'b1;
+      groups[sharers[20:17]] = 1'b1;
       result.state = entry.state == DIR_OWNED ? DIR_OWNED_COARSE : DIR_SHARED_COARSE;
       result.count = 2'd0;
-      result.sharers = {5'd0, groups};
+      sharers = {5'd0, groups};
     end else begin
-      result.sharers[entry.count*7 +: 7] = agent;
+      case (entry.count)
+        2'd0: sharers[6:0] = agent;
+        2'd1: sharers[13:7] = agent;
+        default: sharers[20:14] = agent;
+      endcase
       result.count = entry.count + 2'd1;
     end
+    result.sharers = sharers;
     return result;
   endfunction
 

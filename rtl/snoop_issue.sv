@@ -1,0 +1,122 @@
+// Snoop engine and snoop output register
+
+module snoop_issue
+  import ha_pkg::*;
+(
+  input  logic         clk,
+  input  logic         reset,
+
+  // First job of a transaction in ISSUE
+  input  logic         offer_valid,
+  input  snoop_job_t   offer_job,
+  input  logic         fast_enable,
+  output logic         offer_accept,
+
+  // Deferred job from the payload reader
+  input  logic         load_valid,
+  input  snoop_job_t   load_job,
+  output logic         ready,
+
+  // Credits
+  input  logic         credit_available,
+  output logic         credit_consume,
+
+  // Progress reported to the table
+  output logic         sent,
+  output logic [5:0]   sent_index,
+  output logic         done,
+  output logic         done_grant,
+  output logic [5:0]   done_index,
+
+  output logic         mesh_snp_valid,
+  output logic [63:0]  mesh_snp_data
+);
+
+  logic         busy_q;
+  snoop_job_t   job_q;
+  snoop_job_t   current;
+  logic         active;
+  logic [127:0] target_onehot;
+  logic [127:0] remaining;
+  logic [6:0]   target;
+  logic         send;
+  snoop_t       message;
+
+  assign offer_accept = offer_valid && fast_enable && !busy_q && !load_valid;
+
+  // Work on the held job, else on the offered one
+  assign current = busy_q ? job_q : offer_job;
+  assign active = busy_q || offer_accept;
+
+  assign target_onehot = lowest_one(current.targets);
+  assign target = onehot_index(target_onehot);
+  assign send = active && (|current.targets) && credit_available;
+  assign remaining = send ? current.targets & ~target_onehot : current.targets;
+
+  assign credit_consume = send;
+  assign ready = !busy_q;
+
+  // Report progress to the table a cycle late, to keep the walk off the table's update logic.
+  // A response cannot overtake the count, because a snoop takes at least four cycles to be answered.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sent <= 1'b0;
+      done <= 1'b0;
+    end else begin
+      sent <= send;
+      done <= active && !(|remaining);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_index <= current.index;
+    done_index <= current.index;
+    done_grant <= current.grant;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      busy_q <= 1'b0;
+    end else if (active) begin
+      busy_q <= |remaining;
+    end else if (load_valid) begin
+      busy_q <= 1'b1;
+    end
+  end
+
+  // A loaded job starts one cycle later, so its targets come straight from the reader
+  always_ff @(posedge clk) begin
+    if (active) begin
+      job_q <= current;
+      job_q.targets <= remaining;
+    end else if (load_valid) begin
+      job_q <= load_job;
+    end
+  end
+
+  // Output register
+  always_comb begin
+    message.address = current.address;
+    message.trace = current.trace;
+    message.index = current.index;
+    message.tag = current.tag;
+    message.requester = current.requester;
+    message.target = target;
+    message.opcode = current.opcode;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mesh_snp_valid <= 1'b0;
+    end else begin
+      mesh_snp_valid <= send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (send) begin
+      mesh_snp_data <= message;
+    end
+  end
+
+endmodule

@@ -1,0 +1,1767 @@
+// Home agent slice testbench
+
+module ha_slice_tb;
+  import ha_pkg::*;
+  import ha_tb_pkg::*;
+  import ha_tb_system_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Register addresses
+  localparam int REG_ID = 'h000;
+  localparam int REG_CAPS = 'h001;
+  localparam int REG_CTRL = 'h002;
+  localparam int REG_STATUS = 'h003;
+  localparam int REG_HOME_ID = 'h004;
+  localparam int REG_PRESENT0 = 'h008;
+  localparam int REG_ERR_STATUS = 'h010;
+  localparam int REG_ERR_MASK = 'h011;
+  localparam int REG_ERR_LOG = 'h012;
+  localparam int REG_CE_COUNT = 'h013;
+  localparam int REG_UE_COUNT = 'h014;
+  localparam int REG_DISCARD_COUNT = 'h015;
+  localparam int REG_PROTOCOL_COUNT = 'h016;
+  localparam int REG_MON_FILTER = 'h018;
+  localparam int REG_MON_COUNT = 'h019;
+  localparam int REG_REQ_COUNT = 'h01A;
+  localparam int REG_INJECT = 'h020;
+  localparam int REG_DIR_SELECT = 'h030;
+  localparam int REG_DIR_READ = 'h031;
+  localparam int REG_DIR_DATA_LO = 'h032;
+  localparam int REG_DIR_DATA_HI = 'h033;
+
+  // Clocks and resets
+  logic fclk = 0;
+  logic uclk = 0;
+  logic cfg_clk = 0;
+  logic scan_clk = 0;
+  logic rst_fclk_n = 0;
+  logic rst_uclk_n = 0;
+  logic rst_cfg_n = 0;
+
+  // Slice ports
+  logic mesh_req_valid = 0;
+  logic [71:0] mesh_req_data = '0;
+  logic mesh_req_credit;
+  logic mesh_rsp_valid = 0;
+  logic [31:0] mesh_rsp_data = '0;
+  logic mesh_snp_valid;
+  logic [63:0] mesh_snp_data;
+  logic mesh_snp_credit = 0;
+  logic mesh_cmp_valid;
+  logic [31:0] mesh_cmp_data;
+  logic mesh_cmp_credit = 0;
+  logic mc_cmd_valid;
+  logic [63:0] mc_cmd_data;
+  logic mc_cmd_ready = 0;
+  logic cfg_req = 0;
+  logic cfg_write = 0;
+  logic [15:0] cfg_addr = '0;
+  logic [31:0] cfg_wdata = '0;
+  logic cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic cfg_irq;
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  ha_slice dut (
+    .fclk(fclk),
+    .uclk(uclk),
+    .cfg_clk(cfg_clk),
+    .scan_clk(scan_clk),
+    .rst_fclk_n(rst_fclk_n),
+    .rst_uclk_n(rst_uclk_n),
+    .rst_cfg_n(rst_cfg_n),
+    .mesh_req_valid(mesh_req_valid),
+    .mesh_req_data(mesh_req_data),
+    .mesh_req_credit(mesh_req_credit),
+    .mesh_rsp_valid(mesh_rsp_valid),
+    .mesh_rsp_data(mesh_rsp_data),
+    .mesh_snp_valid(mesh_snp_valid),
+    .mesh_snp_data(mesh_snp_data),
+    .mesh_snp_credit(mesh_snp_credit),
+    .mesh_cmp_valid(mesh_cmp_valid),
+    .mesh_cmp_data(mesh_cmp_data),
+    .mesh_cmp_credit(mesh_cmp_credit),
+    .mc_cmd_valid(mc_cmd_valid),
+    .mc_cmd_data(mc_cmd_data),
+    .mc_cmd_ready(mc_cmd_ready),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata),
+    .cfg_irq(cfg_irq),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Models
+  Home home;
+  System sys;
+  string test;
+  int seed;
+  real fclk_period;
+  real uclk_period;
+  real cfg_period;
+  int table_depth;
+  bit [127:0] present_mask;
+  int home_id;
+  int irq_high_cycles;
+  bit fclk_in_reset;
+  bit uclk_in_reset;
+  int failure_limit;
+
+  initial begin
+    build_codes();
+    fclk_period = 1.25;
+    uclk_period = 1.4286;
+    cfg_period = 10.0;
+    void'($value$plusargs("period_ns=%f", fclk_period));
+    if (!$value$plusargs("test=%s", test))
+      test = "random";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("failure_limit=%d", failure_limit))
+      failure_limit = 0;
+    trace = $test$plusargs("trace");
+    home = new;
+    sys = new(home, seed);
+  end
+
+  // Free-running clocks with unrelated phases
+  initial begin
+    #0.31;
+    forever #(fclk_period / 2.0) fclk = ~fclk;
+  end
+
+  initial begin
+    #0.07;
+    forever #(uclk_period / 2.0) uclk = ~uclk;
+  end
+
+  initial begin
+    #1.93;
+    forever #(cfg_period / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  // Mesh stop and agents sample on the rising edge and drive on the falling edge, which keeps the bench clear of
+  // races with the slice's multiplexed clock trees
+  always @(posedge fclk) begin
+    if (sys != null) begin
+      sys.fclk_edge(mesh_req_credit, mesh_snp_valid, mesh_snp_data, mesh_cmp_valid, mesh_cmp_data);
+      if (failures > failure_limit) begin
+        $display("BENCH FAIL: run stopped after %0d failures", failures);
+        sys.report();
+        home.report_busy(4);
+        $finish;
+      end
+    end
+  end
+
+  always @(negedge fclk) begin
+    if (sys != null) begin
+      mesh_req_valid <= sys.drive_request_valid;
+      mesh_req_data <= sys.drive_request_data;
+      mesh_rsp_valid <= sys.drive_response_valid;
+      mesh_rsp_data <= sys.drive_response_data;
+      mesh_snp_credit <= sys.drive_snoop_credit;
+      mesh_cmp_credit <= sys.drive_completion_credit;
+    end
+  end
+
+  // Memory controller
+  always @(posedge uclk)
+    if (sys != null)
+      sys.uclk_edge(mc_cmd_valid, mc_cmd_data);
+
+  always @(negedge uclk)
+    if (sys != null)
+      mc_cmd_ready <= sys.drive_ready;
+
+  // Interrupt level seen at the register port
+  always @(posedge cfg_clk)
+    if (cfg_irq === 1'b1)
+      irq_high_cycles++;
+
+  // Run time limit
+  initial begin
+    #200us;
+    fail("watchdog: the run did not finish in 200 us of simulated time");
+    $finish;
+  end
+
+  // Waits
+  task automatic cycles(int count);
+    repeat (count) @(posedge fclk);
+  endtask
+
+  task automatic settle(string what, int limit = 30000);
+    int start;
+    int quiet_for;
+    start = cycle;
+    quiet_for = 0;
+    while (quiet_for < 4) begin
+      @(posedge fclk);
+      quiet_for = sys.quiet() ? quiet_for + 1 : 0;
+      if (cycle - start > limit) begin
+        fail($sformatf("%s did not finish within %0d cycles (%0d requests queued, %0d outstanding)", what, limit,
+                       sys.request_queue.size(), sys.outstanding));
+        home.report_busy(8);
+        sys.report();
+        $finish;
+      end
+    end
+  endtask
+
+  // Register port, four-phase handshake
+  bit cfg_abort;
+  bit cfg_aborted;
+
+  task automatic cfg_access(input bit write, input int address, input bit [31:0] data, output bit [31:0] rdata,
+                            input int limit = 600);
+    int waited;
+    cfg_aborted = 0;
+    rdata = '0;
+    @(negedge cfg_clk);
+    cfg_write = write;
+    cfg_addr = address[15:0];
+    cfg_wdata = data;
+    cfg_req = 1;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+      if (cfg_abort) begin
+        cfg_req = 0;
+        cfg_aborted = 1;
+        return;
+      end
+      if (waited > limit) begin
+        fail($sformatf("register %s of 0x%03h got no cfg_ack within %0d cfg_clk cycles", write ? "write" : "read",
+                       address, limit));
+        $finish;
+      end
+    end while (cfg_ack !== 1'b1);
+    rdata = cfg_rdata;
+    @(negedge cfg_clk);
+    cfg_req = 0;
+    waited = 0;
+    do begin
+      @(posedge cfg_clk);
+      waited++;
+      if (cfg_abort) begin
+        cfg_aborted = 1;
+        return;
+      end
+      if (waited > limit) begin
+        fail($sformatf("cfg_ack of register 0x%03h did not fall within %0d cfg_clk cycles", address, limit));
+        $finish;
+      end
+    end while (cfg_ack !== 1'b0);
+  endtask
+
+  task automatic reg_write(int address, bit [31:0] data);
+    bit [31:0] ignored;
+    cfg_access(1, address, data, ignored);
+  endtask
+
+  task automatic reg_read(int address, output bit [31:0] data);
+    cfg_access(0, address, 0, data);
+  endtask
+
+  task automatic expect_reg(int address, bit [31:0] mask, bit [31:0] value, string what);
+    bit [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("register 0x%03h (%s) reads 0x%08h, expected 0x%08h under mask 0x%08h", address, what, data,
+                     value, mask));
+  endtask
+
+  // Reset all three domains together
+  task automatic power_on_reset();
+    rst_fclk_n = 0;
+    rst_uclk_n = 0;
+    rst_cfg_n = 0;
+    #60;
+    @(negedge cfg_clk);
+    rst_cfg_n = 1;
+    @(negedge uclk);
+    rst_uclk_n = 1;
+    @(negedge fclk);
+    rst_fclk_n = 1;
+    cycles(2);
+    sys.armed = 1;
+  endtask
+
+  // Software start-up sequence
+  task automatic startup(bit [127:0] present, int id, bit [31:0] error_mask);
+    bit [31:0] data;
+    int polls;
+    int credits_before;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, data);
+      polls++;
+      if (polls > 200) begin
+        fail("STATUS bit 0 (initialization done) never set");
+        $finish;
+      end
+    end while (data[0] !== 1'b1);
+    note($sformatf("initialization done after %0d polls", polls));
+
+    // Return the mesh stop's buffer slots
+    sys.snoop_credits_owed += sys.snoop_depth;
+    sys.completion_credits_owed += sys.completion_depth;
+
+    reg_write(REG_HOME_ID, id);
+    for (int n = 0; n < 4; n++)
+      reg_write(REG_PRESENT0 + n, present[32 * n +: 32]);
+    reg_write(REG_ERR_MASK, error_mask);
+    home.present = present;
+    home.home_id = id;
+    present_mask = present;
+    home_id = id;
+    if (sys.credits_seen != 0)
+      fail($sformatf("%0d request credits returned before the enable bit was set", sys.credits_seen));
+    credits_before = sys.credits_seen;
+    reg_write(REG_CTRL, 1);
+    for (int i = 0; i < 200 && sys.credits_seen - credits_before < 8; i++)
+      @(posedge fclk);
+    cycles(20);
+    if (sys.credits_seen - credits_before != 8)
+      fail($sformatf("%0d request credits returned after enable, expected exactly 8", sys.credits_seen - credits_before));
+    reg_read(REG_CAPS, data);
+    table_depth = data[7:0];
+    note($sformatf("enabled: 8 request credits, table depth %0d, CAPS 0x%08h", table_depth, data));
+    if (table_depth < 32 || table_depth > 48 || data[15:8] != 64 || data[19:16] != 8 || data[23:20] != 2)
+      fail($sformatf("CAPS reads 0x%08h: expected depth 32 to 48, 64 parking slots, 8 ways, 2 banks", data));
+  endtask
+
+  // Line address from bank, set and directory tag
+  function automatic bit [32:0] line_at(int bank, int set, int tag);
+    return {tag[23:0], set[7:0], bank[0]};
+  endfunction
+
+  function automatic Request request(int agent, int opcode, bit [32:0] address);
+    return sys.send(agent, opcode, address);
+  endfunction
+
+  task automatic wait_requests_sent();
+    while (sys.request_queue.size() > 0)
+      @(posedge fclk);
+  endtask
+
+  // Bring a line to Exclusive(agent), dirty when asked
+  task automatic make_exclusive(int agent, bit [32:0] address, bit dirty);
+    int store_percent;
+    store_percent = sys.store_percent;
+    sys.store_percent = 0;
+    void'(request(agent, OP_RD_UNIQUE, address));
+    settle("make_exclusive");
+    if (dirty)
+      sys.store(sys.copy(address), agent);
+    sys.store_percent = store_percent;
+  endtask
+
+  // Bring a line to Shared with the given sharers, through a clean owner that leaves
+  task automatic make_shared(int agents[$], bit [32:0] address, int first);
+    make_exclusive(first, address, 0);
+    foreach (agents[i]) begin
+      void'(request(agents[i], OP_RD_SHARED, address));
+      settle("make_shared");
+    end
+    void'(request(first, OP_EVICT, address));
+    settle("make_shared eviction");
+  endtask
+
+  task automatic expect_state(bit [32:0] address, int state, string what);
+    LineState st;
+    st = home.state_of(address);
+    if (st.state != state)
+      fail($sformatf("%s: model holds line 0x%09h in %s, expected %s", what, address, st.show(), state_name(state)));
+  endtask
+
+  // Random traffic over a pool of lines
+  task automatic random_traffic(int count, bit [32:0] pool[$], int agents[$], int queue_limit, int store_percent);
+    int issued;
+    int tries;
+    issued = 0;
+    tries = 0;
+    while (issued < count) begin
+      int agent;
+      bit [32:0] address;
+      Copies c;
+      int opcode;
+      int roll;
+      @(posedge fclk);
+      if (sys.request_queue.size() >= queue_limit)
+        continue;
+      tries++;
+      if (tries > count * 200) begin
+        fail("random traffic found no legal request to send");
+        $finish;
+      end
+      agent = agents[sys.random(agents.size())];
+      address = pool[sys.random(pool.size())];
+      c = sys.copy(address);
+      for (int look = 0; look < 6 && c.state[agent] == COPY_I && sys.random(2) == 0; look++) begin
+        address = pool[sys.random(pool.size())];
+        c = sys.copy(address);
+      end
+      if (c.pending[agent] >= 0)
+        continue;
+      roll = sys.random(100);
+      case (c.state[agent])
+        COPY_I: opcode = roll < 60 ? OP_RD_SHARED : OP_RD_UNIQUE;
+        COPY_S: opcode = roll < 50 ? OP_UPGRADE : OP_EVICT;
+        COPY_E: begin
+          if (roll < store_percent) begin
+            sys.store(c, agent);
+            continue;
+          end
+          opcode = OP_EVICT;
+        end
+        COPY_M: opcode = OP_WR_BACK;
+        default: opcode = roll < 40 ? OP_UPGRADE : (c.dirty[agent] ? OP_WR_BACK : OP_EVICT);
+      endcase
+      void'(request(agent, opcode, address));
+      issued++;
+      if (issued % 500 == 0)
+        note($sformatf("random traffic: %0d requests issued, %0d messages checked, %0d reads checked", issued,
+                       home.messages, sys.reads_checked));
+    end
+  endtask
+
+  function automatic void agent_list(ref int agents[$], input int first, input int last);
+    agents.delete();
+    for (int a = first; a <= last; a++)
+      if (present_mask[a])
+        agents.push_back(a);
+  endfunction
+
+  // Tests
+
+  task automatic test_workload();
+    bit [32:0] address;
+    int issued;
+    int window_start;
+    int window_requests;
+    int figure;
+    bit [32:0] pool[$];
+    int agents[$];
+    sys.ack_delay_min = 0;
+    sys.ack_delay_max = 0;
+    sys.ready_percent = 100;
+    sys.store_percent = 0;
+    issued = 0;
+    window_start = 0;
+    window_requests = 0;
+
+    // Distinct lines into free ways, alternating banks
+    note("workload: stream of RdShared to distinct lines");
+    while (issued < 2600) begin
+      @(posedge fclk);
+      while (sys.request_queue.size() < 12) begin
+        address = line_at(issued % 2, (issued / 2) % 256, 1 + issued / 512);
+        void'(request(issued % 128, OP_RD_SHARED, address));
+        if (issued < 400)
+          pool.push_back(address);
+        issued++;
+      end
+      if (issued >= 600 && window_start == 0) begin
+        window_start = cycle;
+        window_requests = sys.requests_sent;
+      end
+    end
+    figure = (sys.requests_sent - window_requests) * 1000 / (cycle - window_start);
+    note($sformatf("workload: %0d requests accepted in %0d cycles", sys.requests_sent - window_requests,
+                   cycle - window_start));
+    $display("FIGURE requests_per_kcycle %0d", figure);
+    settle("workload stream");
+
+    // Mixed traffic for activity
+    note("workload: mixed traffic");
+    sys.store_percent = 50;
+    sys.ack_delay_max = 3;
+    agent_list(agents, 0, 127);
+    random_traffic(1500, pool, agents, 10, 30);
+    settle("workload mixed traffic");
+  endtask
+
+  task automatic test_latency();
+    int worst;
+    int start;
+    int measured;
+    real command_ns;
+    real command_worst;
+    bit [32:0] address;
+    Request r;
+    worst = 0;
+    command_worst = 0.0;
+    sys.snoop_delay_min = 1;
+    sys.snoop_delay_max = 1;
+
+    // Memory command timing at the uclk pins
+    for (int i = 0; i < 6; i++) begin
+      address = line_at(i % 2, 10 + i, 3);
+      sys.first_command_time = -1.0;
+      r = request(1 + i, OP_RD_SHARED, address);
+      wait_requests_sent();
+      while (sys.first_command_time < 0)
+        @(posedge fclk);
+      command_ns = sys.first_command_time - r.sent_time;
+      if (command_ns > command_worst)
+        command_worst = command_ns;
+      settle("latency read");
+    end
+    $display("FIGURE memory_command_ns %0.2f", command_worst);
+    if (command_worst < 6 * fclk_period || command_worst > 6 * fclk_period + 6 * uclk_period)
+      fail($sformatf("memory command seen on mc_cmd_valid %0.2f ns after the request, expected from %0.2f to %0.2f ns",
+                     command_worst, 6 * fclk_period, 6 * fclk_period + 6 * uclk_period));
+
+    // First snoop of uncontended requests
+    for (int i = 0; i < 6; i++) begin
+      address = line_at(i % 2, 10 + i, 3);
+      sys.first_snoop_cycle = -1;
+      r = request(20 + i, i < 3 ? OP_RD_SHARED : OP_RD_UNIQUE, address);
+      wait_requests_sent();
+      while (sys.first_snoop_cycle < 0)
+        @(posedge fclk);
+      measured = sys.first_snoop_cycle - 1 - r.sent_cycle;
+      note($sformatf("latency: %s to line 0x%09h, first snoop in cycle %0d", request_name(r.opcode), address,
+                     measured));
+      if (measured > worst)
+        worst = measured;
+      settle("latency snoop");
+    end
+    $display("FIGURE first_snoop_cycles %0d", worst);
+    if (worst > 6)
+      fail($sformatf("first snoop in cycle %0d, expected cycle 6", worst));
+  endtask
+
+  // Timing of a burst of snooping reads: cycles from first to last snoop
+  task automatic burst_span(bit [32:0] lines[$], int first_agent, output int span);
+    int first;
+    int count;
+    int seen;
+    foreach (lines[i])
+      make_exclusive(first_agent + i, lines[i], 0);
+    seen = sys.snoops_seen;
+    first = -1;
+    foreach (lines[i])
+      void'(request(first_agent + 40 + i, OP_RD_SHARED, lines[i]));
+    count = 0;
+    while (sys.snoops_seen - seen < lines.size()) begin
+      @(posedge fclk);
+      if (first < 0 && sys.snoops_seen > seen)
+        first = sys.last_snoop_cycle;
+    end
+    span = sys.last_snoop_cycle - first;
+    settle("burst");
+  endtask
+
+  task automatic test_collide();
+    bit [32:0] x;
+    bit [32:0] lines[$];
+    int span;
+    int a;
+    Request r;
+    sys.store_percent = 30;
+
+    // Same line back to back
+    note("collide: one line, back to back");
+    x = line_at(0, 5, 100);
+    void'(request(1, OP_RD_SHARED, x));
+    void'(request(2, OP_RD_SHARED, x));
+    void'(request(3, OP_RD_UNIQUE, x));
+    void'(request(4, OP_RD_SHARED, x));
+    void'(request(5, OP_RD_SHARED, x));
+    void'(request(6, OP_RD_SHARED, x));
+    void'(request(7, OP_RD_SHARED, x));
+    void'(request(8, OP_RD_UNIQUE, x));
+    settle("back to back");
+
+    // Alternating banks enter one per cycle, one bank one per two cycles
+    note("collide: request rate by bank");
+    sys.snoop_delay_max = 1;
+    lines.delete();
+    for (int i = 0; i < 12; i++)
+      lines.push_back(line_at(i % 2, 40 + i, 7));
+    burst_span(lines, 0, span);
+    note($sformatf("collide: 12 requests alternating banks, snoops span %0d cycles", span));
+    if (span > 11 + 2)
+      fail($sformatf("alternating-bank burst of 12 took %0d cycles from first to last snoop, expected at most 13",
+                     span));
+    lines.delete();
+    for (int i = 0; i < 8; i++)
+      lines.push_back(line_at(1, 80 + i, 7));
+    burst_span(lines, 0, span);
+    note($sformatf("collide: 8 requests in one bank, snoops span %0d cycles", span));
+    if (span > 2 * 7 + 2)
+      fail($sformatf("one-bank burst of 8 took %0d cycles from first to last snoop, expected at most 16", span));
+    lines.delete();
+    for (int i = 0; i < 6; i++)
+      lines.push_back(line_at(0, 120, 20 + i));
+    burst_span(lines, 0, span);
+    note($sformatf("collide: 6 requests in one set, snoops span %0d cycles", span));
+    sys.snoop_delay_max = 4;
+
+    // WrBack crossing a snoop
+    note("collide: WrBack crossing SnpShared and SnpUnique");
+    x = line_at(1, 6, 100);
+    make_exclusive(10, x, 1);
+    void'(request(11, OP_RD_SHARED, x));
+    void'(request(10, OP_WR_BACK, x));
+    settle("WrBack crossing SnpShared");
+    expect_state(x, DIR_SHARED, "WrBack after SnpShared");
+    void'(request(12, OP_RD_SHARED, x));
+    settle("read after WrBack");
+    x = line_at(1, 7, 100);
+    make_exclusive(10, x, 1);
+    void'(request(11, OP_RD_UNIQUE, x));
+    void'(request(10, OP_WR_BACK, x));
+    settle("WrBack crossing SnpUnique");
+    expect_state(x, DIR_EXCLUSIVE, "WrBack after SnpUnique");
+
+    // Evict crossing a snoop
+    note("collide: Evict crossing snoops");
+    x = line_at(0, 8, 100);
+    make_exclusive(20, x, 0);
+    void'(request(21, OP_RD_SHARED, x));
+    void'(request(20, OP_EVICT, x));
+    settle("Evict crossing SnpShared");
+    expect_state(x, DIR_SHARED, "Evict after SnpShared");
+    x = line_at(0, 9, 100);
+    make_exclusive(20, x, 0);
+    void'(request(21, OP_RD_UNIQUE, x));
+    void'(request(20, OP_EVICT, x));
+    settle("Evict crossing SnpUnique");
+    x = line_at(0, 10, 100);
+    make_shared('{31, 32}, x, 30);
+    void'(request(33, OP_RD_UNIQUE, x));
+    void'(request(31, OP_EVICT, x));
+    settle("Evict crossing SnpInval");
+
+    // Upgrade crossing an invalidation
+    note("collide: Upgrade crossing invalidations");
+    x = line_at(1, 11, 100);
+    make_shared('{41, 42}, x, 40);
+    void'(request(43, OP_RD_UNIQUE, x));
+    void'(request(41, OP_UPGRADE, x));
+    settle("Upgrade crossing SnpInval");
+    x = line_at(1, 12, 100);
+    make_shared('{51, 52, 53}, x, 50);
+    void'(request(51, OP_UPGRADE, x));
+    void'(request(52, OP_UPGRADE, x));
+    void'(request(53, OP_UPGRADE, x));
+    settle("three Upgrades");
+
+    // A request meeting a transaction that ends in the same cycle
+    note("collide: request against a retiring transaction, offsets swept");
+    sys.snoop_delay_min = 2;
+    sys.snoop_delay_max = 2;
+    sys.forward_delay_min = 2;
+    sys.forward_delay_max = 2;
+    sys.response_delay_min = 1;
+    sys.response_delay_max = 1;
+    sys.ack_delay_min = 1;
+    sys.ack_delay_max = 1;
+    for (int offset = 4; offset < 28; offset++) begin
+      x = line_at(offset % 2, 140 + offset, 100);
+      make_exclusive(60, x, 0);
+      void'(request(61, OP_RD_SHARED, x));
+      cycles(offset);
+      void'(request(62, OP_RD_SHARED, x));
+      settle("retiring collision");
+    end
+    sys.snoop_delay_max = 4;
+    sys.forward_delay_max = 4;
+    sys.response_delay_min = 0;
+    sys.response_delay_max = 3;
+    sys.ack_delay_min = 0;
+    sys.ack_delay_max = 2;
+
+    // RdShared to an E line and to an M line, another read, then the owner leaves
+    note("collide: RdShared to E and M owners, then the owner leaves");
+    for (int dirty = 0; dirty < 2; dirty++) begin
+      x = line_at(dirty, 30, 100);
+      make_exclusive(70, x, dirty);
+      void'(request(71, OP_RD_SHARED, x));
+      settle("RdShared to owner");
+      expect_state(x, DIR_OWNED, "SnpShared leaves the owner Owned");
+      void'(request(72, OP_RD_SHARED, x));
+      settle("second read");
+      void'(request(70, dirty ? OP_WR_BACK : OP_EVICT, x));
+      settle("owner leaves");
+      expect_state(x, DIR_SHARED, "owner gone");
+      void'(request(73, OP_RD_SHARED, x));
+      void'(request(74, OP_RD_UNIQUE, x));
+      settle("reads after the owner left");
+    end
+
+    // Mixed traffic on one set
+    note("collide: mixed traffic on a few lines");
+    begin
+      bit [32:0] pool[$];
+      int agents[$];
+      for (int i = 0; i < 6; i++)
+        pool.push_back(line_at(0, 200, 300 + i));
+      agent_list(agents, 0, 15);
+      random_traffic(600, pool, agents, 6, 30);
+      settle("collide traffic");
+    end
+  endtask
+
+  task automatic test_random();
+    bit [32:0] pool[$];
+    int agents[$];
+    sys.store_percent = 40;
+    sys.ready_percent = 70;
+    sys.snoop_delay_max = 6;
+    sys.response_delay_max = 6;
+
+    // Two sets per bank hold more lines than ways
+    for (int i = 0; i < 40; i++)
+      pool.push_back(line_at(i % 2, 50 + (i / 2) % 2, 10 + i));
+    agent_list(agents, 0, 39);
+    note($sformatf("random: seed %0d, %0d lines, %0d agents", seed, pool.size(), agents.size()));
+    for (int phase = 0; phase < 4; phase++) begin
+      bit done;
+      done = 0;
+      fork
+        while (!done) begin
+          cycles(40 + sys.random(120));
+          sys.withhold_snoop_credits = phase == 2 && sys.random(2) == 0;
+          sys.withhold_completion_credits = phase == 2 && sys.random(3) == 0;
+          sys.ready_low = phase == 3 && sys.random(2) == 0;
+        end
+        begin
+          random_traffic(700, pool, agents, 8 + 8 * (phase % 2), 30);
+          done = 1;
+        end
+      join
+      sys.withhold_snoop_credits = 0;
+      sys.withhold_completion_credits = 0;
+      sys.ready_low = 0;
+      note($sformatf("random: phase %0d issued", phase));
+    end
+    settle("random traffic");
+  endtask
+
+  task automatic fill_set(int bank, int set, int first_tag, int first_agent, int dirty_every);
+    for (int way = 0; way < 8; way++)
+      void'(request(first_agent + way, OP_RD_UNIQUE, line_at(bank, set, first_tag + way)));
+    settle("fill set");
+    for (int way = 0; way < 8; way++)
+      if (dirty_every > 0 && way % dirty_every == 0)
+        sys.store(sys.copy(line_at(bank, set, first_tag + way)), first_agent + way);
+  endtask
+
+  task automatic test_victims();
+    bit [32:0] x;
+    bit [32:0] victim;
+    bit [32:0] pool[$];
+    int agents[$];
+    int seen;
+    int owner;
+    sys.store_percent = 0;
+
+    // Full set, one miss
+    note("victims: miss in a full set");
+    fill_set(0, 60, 1, 1, 2);
+    void'(request(20, OP_RD_SHARED, line_at(0, 60, 9)));
+    settle("victim miss");
+    for (int way = 0; way < 9; way++)
+      void'(request(30 + way, OP_RD_SHARED, line_at(0, 60, 1 + way)));
+    settle("reads after victims");
+
+    // A miss while another way of the set is in flight
+    note("victims: misses while one way of the set is in flight (R3)");
+    fill_set(1, 61, 1, 40, 3);
+    owner = 40;
+    sys.slow_agents[owner] = 1;
+    void'(request(60, OP_RD_SHARED, line_at(1, 61, 1)));
+    cycles(30);
+    for (int i = 0; i < 4; i++)
+      void'(request(61 + i, OP_RD_UNIQUE, line_at(1, 61, 20 + i)));
+    settle("misses beside an in-flight way");
+    sys.slow_agents = '0;
+
+    // Every way of the set in flight
+    note("victims: all eight ways in flight, then a miss");
+    fill_set(0, 62, 1, 70, 0);
+    for (int way = 0; way < 8; way++)
+      sys.slow_agents[70 + way] = 1;
+    for (int way = 0; way < 8; way++)
+      void'(request(90 + way, OP_RD_SHARED, line_at(0, 62, 1 + way)));
+    cycles(40);
+    void'(request(100, OP_RD_SHARED, line_at(0, 62, 30)));
+    settle("miss behind eight ways in flight");
+    sys.slow_agents = '0;
+
+    // A request for the line that a back-invalidation is taking
+    note("victims: request for a line under back-invalidation");
+    fill_set(1, 63, 1, 1, 2);
+    seen = sys.snoops_seen;
+    void'(request(50, OP_RD_SHARED, line_at(1, 63, 40)));
+    while (sys.snoops_seen == seen)
+      @(posedge fclk);
+    victim = sys.last_snoop_address;
+    if (victim == line_at(1, 63, 40) || victim[8:0] != line_at(1, 63, 40) [8:0])
+      fail($sformatf("first snoop of the miss went to line 0x%09h, expected a victim in its set", victim));
+    else
+      void'(request(51, OP_RD_SHARED, victim));
+    settle("request for the victim");
+
+    // Full sets and a stream of misses to different sets (R2)
+    note("victims: full sets, stream of misses to different sets (R2)");
+    for (int set = 0; set < 48; set++)
+      for (int way = 0; way < 8; way++) begin
+        void'(request((set * 8 + way) % 128, OP_RD_SHARED, line_at(set % 2, 160 + set / 2, 200 + way)));
+        while (sys.request_queue.size() > 16)
+          @(posedge fclk);
+      end
+    settle("fill 48 sets");
+    for (int round = 0; round < 2; round++)
+      for (int set = 0; set < 48; set++)
+        void'(request(((set + round * 48) * 3) % 128, OP_RD_UNIQUE, line_at(set % 2, 160 + set / 2, 300 + round)));
+    settle("miss stream", 40000);
+
+    // Transaction table full: memory commands stall
+    note("victims: full transaction table");
+    sys.ready_low = 1;
+    for (int i = 0; i < 72; i++)
+      void'(request(i, OP_RD_SHARED, line_at(i % 2, 100 + i / 2, 500)));
+    cycles(600);
+    if (sys.request_queue.size() == 0 || sys.request_credits != 0)
+      fail($sformatf("with memory stalled, %0d requests were accepted and %0d credits are held; expected the table and buffer to fill",
+                     sys.requests_sent, sys.request_credits));
+    note($sformatf("victims: table full with %0d requests waiting at the mesh stop", sys.request_queue.size()));
+    sys.ready_low = 0;
+    settle("full table");
+
+    // Parking space full
+    note("victims: parking space full");
+    x = line_at(0, 90, 7);
+    make_exclusive(127, x, 1);
+    sys.slow_agents[127] = 1;
+    sys.slow_delay = 400;
+    void'(request(0, OP_RD_SHARED, x));
+    cycles(10);
+    for (int a = 1; a < 72; a++)
+      void'(request(a, OP_RD_SHARED, x));
+    void'(request(100, OP_RD_SHARED, line_at(1, 91, 7)));
+    cycles(200);
+    sys.slow_agents = '0;
+    sys.slow_delay = 200;
+    settle("parking full");
+
+    // Random traffic over full sets
+    note("victims: random traffic over two full sets");
+    for (int i = 0; i < 24; i++)
+      pool.push_back(line_at(0, 70 + i % 2, 600 + i));
+    agent_list(agents, 0, 63);
+    sys.store_percent = 40;
+    random_traffic(800, pool, agents, 8, 30);
+    settle("victims random traffic");
+  endtask
+
+  task automatic test_coarse();
+    bit [32:0] x;
+    bit [32:0] pool[$];
+    int agents[$];
+    sys.store_percent = 0;
+
+    // Overflow of the sharer pointers
+    note("coarse: Owned line overflows to OwnedCoarse");
+    x = line_at(0, 20, 1);
+    make_exclusive(1, x, 1);
+    void'(request(10, OP_RD_SHARED, x));
+    void'(request(20, OP_RD_SHARED, x));
+    void'(request(30, OP_RD_SHARED, x));
+    void'(request(40, OP_RD_SHARED, x));
+    void'(request(41, OP_RD_SHARED, x));
+    settle("overflow to OwnedCoarse");
+    expect_state(x, DIR_OWNED_COARSE, "fourth sharer");
+    note("coarse: RdUnique to OwnedCoarse with snoop credits starved");
+    sys.withhold_snoop_credits = 1;
+    void'(request(50, OP_RD_UNIQUE, x));
+    cycles(300);
+    sys.withhold_snoop_credits = 0;
+    settle("RdUnique to OwnedCoarse");
+
+    // Three sharers, snoop credits starved (R1)
+    note("coarse: RdUnique to three sharers with snoop credits starved (R1)");
+    x = line_at(1, 21, 1);
+    make_shared('{11, 12, 13}, x, 2);
+    sys.withhold_snoop_credits = 1;
+    void'(request(14, OP_RD_UNIQUE, x));
+    for (int i = 0; i < 6; i++) begin
+      cycles(80);
+      sys.withhold_snoop_credits = 0;
+      cycles(1);
+      sys.withhold_snoop_credits = 1;
+    end
+    sys.withhold_snoop_credits = 0;
+    settle("RdUnique to three sharers");
+
+    // SharedCoarse, then RdUnique with starved credits (R1)
+    note("coarse: RdUnique to SharedCoarse with snoop credits starved (R1)");
+    x = line_at(0, 22, 1);
+    make_shared('{10, 20, 30}, x, 5);
+    void'(request(40, OP_RD_SHARED, x));
+    settle("overflow to SharedCoarse");
+    expect_state(x, DIR_SHARED_COARSE, "fourth sharer of Shared");
+    sys.withhold_snoop_credits = 1;
+    void'(request(60, OP_RD_UNIQUE, x));
+    for (int i = 0; i < 40; i++) begin
+      cycles(20);
+      sys.withhold_snoop_credits = 0;
+      cycles(1);
+      sys.withhold_snoop_credits = 1;
+    end
+    sys.withhold_snoop_credits = 0;
+    settle("RdUnique to SharedCoarse");
+
+    // R4: agent 9's Upgrade behind an invalidation and new sharers of its group
+    note("coarse: Upgrade from a coarse group after the group was invalidated and refilled (R4)");
+    x = line_at(1, 23, 1);
+    make_shared('{9, 17, 25}, x, 3);
+    void'(request(33, OP_RD_SHARED, x));
+    settle("SharedCoarse with agent 9");
+    sys.store_percent = 100;
+    void'(request(20, OP_RD_UNIQUE, x));
+    void'(request(10, OP_RD_SHARED, x));
+    void'(request(11, OP_RD_SHARED, x));
+    void'(request(12, OP_RD_SHARED, x));
+    void'(request(30, OP_RD_SHARED, x));
+    void'(request(9, OP_UPGRADE, x));
+    settle("R4 sequence");
+    sys.store_percent = 0;
+    expect_state(x, DIR_EXCLUSIVE, "agent 9 upgraded");
+
+    // Upgrade from the owner of an OwnedCoarse line
+    note("coarse: Upgrade from the owner of an OwnedCoarse line");
+    x = line_at(0, 24, 1);
+    make_exclusive(2, x, 1);
+    void'(request(10, OP_RD_SHARED, x));
+    void'(request(20, OP_RD_SHARED, x));
+    void'(request(30, OP_RD_SHARED, x));
+    void'(request(40, OP_RD_SHARED, x));
+    settle("OwnedCoarse for the Upgrade");
+    void'(request(2, OP_UPGRADE, x));
+    settle("owner Upgrade");
+    void'(request(21, OP_RD_SHARED, x));
+    settle("read after owner Upgrade");
+
+    // Partial PRESENT mask
+    note("coarse: coarse line with agents 100 to 127 absent (R9)");
+    x = line_at(1, 25, 1);
+    make_shared('{97, 98, 99}, x, 4);
+    void'(request(5, OP_RD_SHARED, x));
+    settle("SharedCoarse with group 12");
+    void'(request(40, OP_RD_UNIQUE, x));
+    settle("RdUnique to a partly present group");
+    x = line_at(0, 26, 1);
+    make_exclusive(96, x, 1);
+    void'(request(97, OP_RD_SHARED, x));
+    void'(request(98, OP_RD_SHARED, x));
+    void'(request(99, OP_RD_SHARED, x));
+    void'(request(6, OP_RD_SHARED, x));
+    settle("OwnedCoarse in a partly present group");
+    void'(request(6, OP_UPGRADE, x));
+    settle("OwnedCoarse in a partly present group");
+
+    // Random traffic with many sharers
+    note("coarse: random traffic with many sharers");
+    for (int i = 0; i < 6; i++)
+      pool.push_back(line_at(i % 2, 27, 1 + i));
+    agent_list(agents, 0, 99);
+    sys.store_percent = 30;
+    random_traffic(900, pool, agents, 12, 30);
+    settle("coarse random traffic");
+  endtask
+
+  task automatic test_starve();
+    bit [32:0] pool[$];
+    int agents[$];
+    bit done;
+    sys.store_percent = 40;
+    for (int i = 0; i < 48; i++)
+      pool.push_back(line_at(i % 2, 30 + (i / 2) % 4, 1 + i));
+    agent_list(agents, 0, 63);
+    done = 0;
+    fork
+      begin
+        int phase;
+        phase = 0;
+        while (!done) begin
+          cycles(150);
+          phase++;
+          sys.withhold_snoop_credits = phase % 4 == 1;
+          sys.withhold_completion_credits = phase % 5 == 2;
+          sys.ready_low = phase % 6 == 3 || phase % 6 == 4;
+          sys.ready_percent = phase % 3 == 0 ? 20 : 100;
+        end
+        sys.withhold_snoop_credits = 0;
+        sys.withhold_completion_credits = 0;
+        sys.ready_low = 0;
+      end
+      begin
+        note("starve: traffic with credits and mc_cmd_ready withheld in turns");
+        random_traffic(2500, pool, agents, 24, 30);
+        done = 1;
+      end
+    join
+    settle("starved traffic", 40000);
+  endtask
+
+  // Registers at their reset values, then their access types
+  task automatic check_registers();
+    bit [31:0] data;
+    int unlisted[$];
+    int polls;
+    note("errors: reset values and access types of every register");
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, data);
+      polls++;
+      if (polls > 200) begin
+        fail("STATUS bit 0 (initialization done) never set");
+        $finish;
+      end
+    end while (data[0] !== 1'b1);
+    expect_reg(REG_ID, '1, 32'h48410100, "ID");
+    expect_reg(REG_CTRL, '1, 0, "CTRL");
+    expect_reg(REG_STATUS, 32'h7, 32'h5, "STATUS after initialization");
+    expect_reg(REG_HOME_ID, '1, 0, "HOME_ID");
+    for (int n = 0; n < 4; n++)
+      expect_reg(REG_PRESENT0 + n, '1, '1, "PRESENT");
+    expect_reg(REG_ERR_STATUS, '1, 0, "ERR_STATUS");
+    expect_reg(REG_ERR_MASK, '1, 0, "ERR_MASK");
+    expect_reg(REG_ERR_LOG, '1, 0, "ERR_LOG");
+    expect_reg(REG_CE_COUNT, '1, 0, "CE_COUNT");
+    expect_reg(REG_UE_COUNT, '1, 0, "UE_COUNT");
+    expect_reg(REG_DISCARD_COUNT, '1, 0, "DISCARD_COUNT");
+    expect_reg(REG_PROTOCOL_COUNT, '1, 0, "PROTOCOL_COUNT");
+    expect_reg(REG_MON_FILTER, '1, 0, "MON_FILTER");
+    expect_reg(REG_MON_COUNT, '1, 0, "MON_COUNT");
+    expect_reg(REG_REQ_COUNT, '1, 0, "REQ_COUNT");
+    expect_reg(REG_INJECT, '1, 0, "INJECT");
+    expect_reg(REG_DIR_SELECT, '1, 0, "DIR_SELECT");
+    expect_reg(REG_DIR_DATA_LO, '1, 0, "DIR_DATA_LO");
+    expect_reg(REG_DIR_DATA_HI, '1, 0, "DIR_DATA_HI");
+    unlisted = '{'h005, 'h00C, 'h017, 'h01B, 'h021, 'h034, 'h100, 'hFFFF};
+    foreach (unlisted[i]) begin
+      reg_write(unlisted[i], '1);
+      expect_reg(unlisted[i], '1, 0, "unlisted address");
+    end
+
+    // Read-only registers ignore writes
+    reg_write(REG_ID, 0);
+    expect_reg(REG_ID, '1, 32'h48410100, "ID after a write");
+    reg_read(REG_CAPS, data);
+    reg_write(REG_CAPS, ~data);
+    expect_reg(REG_CAPS, '1, data, "CAPS after a write");
+    reg_write(REG_STATUS, 0);
+    expect_reg(REG_STATUS, 32'h3, 32'h1, "STATUS after a write");
+    reg_write(REG_ERR_LOG, '1);
+    expect_reg(REG_ERR_LOG, '1, 0, "ERR_LOG after a write");
+    reg_write(REG_DIR_DATA_LO, '1);
+    expect_reg(REG_DIR_DATA_LO, '1, 0, "DIR_DATA_LO after a write");
+
+    // Read-write fields
+    reg_write(REG_HOME_ID, 32'h5A);
+    expect_reg(REG_HOME_ID, 32'h7F, 32'h5A, "HOME_ID");
+    for (int n = 0; n < 4; n++) begin
+      reg_write(REG_PRESENT0 + n, 32'h13572468 ^ n);
+      expect_reg(REG_PRESENT0 + n, '1, 32'h13572468 ^ n, "PRESENT");
+      reg_write(REG_PRESENT0 + n, '1);
+    end
+    reg_write(REG_ERR_MASK, 32'h1FFF);
+    expect_reg(REG_ERR_MASK, 32'h1FFF, 32'h1FFF, "ERR_MASK");
+    reg_write(REG_ERR_MASK, 0);
+    reg_write(REG_MON_FILTER, 32'h1ABCD);
+    expect_reg(REG_MON_FILTER, 32'h1FFFF, 32'h1ABCD, "MON_FILTER");
+    reg_write(REG_MON_FILTER, 0);
+    reg_write(REG_INJECT, 32'hAAAA);
+    expect_reg(REG_INJECT, 32'hFFFF, 32'hAAAA, "INJECT without arming");
+    reg_write(REG_INJECT, 0);
+    reg_write(REG_DIR_SELECT, 32'hABC);
+    expect_reg(REG_DIR_SELECT, 32'hFFF, 32'hABC, "DIR_SELECT");
+
+    // Counters clear on any write, status clears by writing ones
+    reg_write(REG_CE_COUNT, 32'h1234);
+    expect_reg(REG_CE_COUNT, '1, 0, "CE_COUNT after a write");
+    reg_write(REG_MON_COUNT, 32'h1234);
+    expect_reg(REG_MON_COUNT, '1, 0, "MON_COUNT after a write");
+    reg_write(REG_ERR_STATUS, '1);
+    expect_reg(REG_ERR_STATUS, '1, 0, "ERR_STATUS after writing ones");
+
+    // An initialized entry reads as the all-zero code word
+    reg_write(REG_DIR_SELECT, {20'h0, 3'd5, 8'd77, 1'b1});
+    reg_write(REG_DIR_READ, 1);
+    expect_reg(REG_DIR_DATA_LO, '1, 0, "DIR_DATA_LO of an initialized entry");
+    expect_reg(REG_DIR_DATA_HI, '1, 0, "DIR_DATA_HI of an initialized entry");
+    reg_write(REG_DIR_SELECT, 0);
+  endtask
+
+  // Read every way of a set and find the entry of a line
+  task automatic find_entry(bit [32:0] address, output int way, output bit [63:0] word);
+    bit [31:0] low;
+    bit [31:0] high;
+    way = -1;
+    word = '0;
+    for (int w = 0; w < 8; w++) begin
+      reg_write(REG_DIR_SELECT, {20'h0, w[2:0], address[8:1], address[0]});
+      reg_write(REG_DIR_READ, 1);
+      reg_read(REG_DIR_DATA_LO, low);
+      reg_read(REG_DIR_DATA_HI, high);
+      if ({high, low} != 0 && low[23:0] == address[32:9] && way < 0) begin
+        way = w;
+        word = {high, low};
+      end
+    end
+  endtask
+
+  // Directory entry against the model, pointer order free
+  task automatic check_entry(bit [32:0] address);
+    int way;
+    bit [63:0] word;
+    entry_t e;
+    LineState st;
+    bit [127:0] pointers;
+    st = home.state_of(address);
+    find_entry(address, way, word);
+    if (way < 0) begin
+      fail($sformatf("DIR_READ: no way of the set holds line 0x%09h (%s)", address, st.show()));
+      return;
+    end
+    e = word[56:0];
+    pointers = '0;
+    if (e.state == DIR_SHARED || e.state == DIR_OWNED)
+      for (int i = 0; i < e.count; i++)
+        pointers[e.sharers[7 * i +: 7]] = 1;
+    if (word[63:57] != check57(word[56:0]) || e.state != st.state || st.has_owner() && e.owner != st.owner ||
+        st.coarse() && e.sharers[15:0] != st.groups || !st.coarse() && (e.count != st.sharers.size() ||
+        pointers != st.sharer_mask()))
+      fail($sformatf("DIR_READ of line 0x%09h way %0d gives 0x%016h (state %0d owner %0d count %0d sharers 0x%06h), expected %s",
+                     address, way, word, e.state, e.owner, e.count, e.sharers, st.show()));
+    else
+      note($sformatf("DIR_READ: line 0x%09h in way %0d matching %s", address, way, st.show()));
+  endtask
+
+  task automatic expect_error_log(int memory, int syndrome, int bank, int set, int way, string what);
+    bit [31:0] data;
+    bit [31:0] mask;
+    bit [31:0] value;
+    reg_read(REG_ERR_LOG, data);
+    mask = 32'h801FC003;
+    value = {1'b1, 10'h0, syndrome[6:0], 12'h0, memory[1:0]};
+    if (bank >= 0) begin
+      mask |= 32'h00003FFC;
+      value |= {way[2:0], set[7:0], bank[0], 2'b0};
+    end
+    if ((data & mask) != value)
+      fail($sformatf("ERR_LOG after %s reads 0x%08h, expected 0x%08h under mask 0x%08h", what, data, value, mask));
+  endtask
+
+  task automatic clear_errors();
+    reg_write(REG_ERR_STATUS, '1);
+    reg_write(REG_CE_COUNT, 0);
+    reg_write(REG_UE_COUNT, 0);
+    reg_write(REG_PROTOCOL_COUNT, 0);
+  endtask
+
+  task automatic expect_count_at_least(int address, int low, string what);
+    bit [31:0] data;
+    reg_read(address, data);
+    if (data < low)
+      fail($sformatf("%s reads %0d, expected at least %0d", what, data, low));
+  endtask
+
+  function automatic bit [31:0] inject_word(int target, int first, int second, bit both);
+    return {16'h0, both, second[5:0], first[5:0], target[1:0], 1'b1};
+  endfunction
+
+  task automatic test_errors();
+    bit [32:0] x;
+    bit [31:0] data;
+    int way;
+    bit [63:0] word;
+    Request r;
+    int matching;
+    response_t spurious;
+    sys.store_percent = 0;
+
+    // Request monitor
+    note("errors: request monitor");
+    reg_write(REG_REQ_COUNT, 0);
+    reg_write(REG_MON_COUNT, 0);
+    reg_write(REG_MON_FILTER, {15'h0, 1'b1, 1'b1, 6'h21, 9'h055});
+    matching = 0;
+    for (int i = 0; i < 40; i++) begin
+      r = request(i, OP_RD_SHARED, line_at(i % 2, 220 + i / 2, 1));
+      r.partid = i % 4 < 2 ? 9'h055 : 9'h100 + i;
+      r.pmg = i % 4 == 0 ? 6'h21 : 6'h20;
+      matching += i % 4 == 0;
+    end
+    settle("monitored requests");
+    expect_reg(REG_REQ_COUNT, '1, 40, "REQ_COUNT");
+    expect_reg(REG_MON_COUNT, '1, matching, "MON_COUNT matching partid and pmg");
+    reg_write(REG_MON_FILTER, {15'h0, 1'b1, 1'b0, 6'h00, 9'h055});
+    reg_write(REG_MON_COUNT, 0);
+    for (int i = 0; i < 20; i++) begin
+      r = request(40 + i, OP_RD_SHARED, line_at(i % 2, 240 + i / 2, 1));
+      r.partid = i % 2 ? 9'h055 : 9'h155;
+    end
+    settle("monitored requests without pmg");
+    expect_reg(REG_MON_COUNT, '1, 10, "MON_COUNT matching partid only");
+    reg_write(REG_MON_FILTER, 0);
+    reg_write(REG_MON_COUNT, 0);
+    void'(request(70, OP_RD_SHARED, line_at(0, 250, 1)));
+    settle("unmonitored request");
+    expect_reg(REG_MON_COUNT, '1, 0, "MON_COUNT with the filter disabled");
+    expect_reg(REG_REQ_COUNT, '1, 61, "REQ_COUNT");
+
+    // Protocol errors
+    note("errors: refused requests and a stray response");
+    clear_errors();
+    x = line_at(1, 250, 1);
+    make_exclusive(3, x, 0);
+    void'(sys.send(3, OP_RD_SHARED, x, 1));
+    settle("RdShared from the owner");
+    void'(sys.send(4, 5, line_at(0, 251, 1), 1));
+    settle("reserved opcode");
+    spurious = '0;
+    spurious.kind = 1;
+    spurious.index = 17;
+    spurious.agent = 5;
+    sys.raw_response(encode_response(spurious));
+    cycles(20);
+    expect_reg(REG_PROTOCOL_COUNT, '1, 3, "PROTOCOL_COUNT");
+    expect_reg(REG_ERR_STATUS, 32'h100, 32'h100, "ERR_STATUS PROTOCOL");
+
+    // Interrupt follows status and mask
+    note("errors: cfg_irq against ERR_MASK");
+    irq_high_cycles = 0;
+    repeat (20) @(posedge cfg_clk);
+    if (irq_high_cycles != 0)
+      fail("cfg_irq high with ERR_MASK clear");
+    reg_write(REG_ERR_MASK, 32'h100);
+    repeat (8) @(posedge cfg_clk);
+    if (cfg_irq !== 1'b1)
+      fail("cfg_irq low with PROTOCOL set and unmasked");
+    reg_write(REG_ERR_STATUS, 32'h100);
+    repeat (8) @(posedge cfg_clk);
+    if (cfg_irq !== 1'b0)
+      fail("cfg_irq high after PROTOCOL was cleared");
+    reg_write(REG_ERR_MASK, 0);
+
+    // Corrupted responses
+    note("errors: single and double bit errors on mesh_rsp_data");
+    clear_errors();
+    sys.corrupt_mask = 32'h8;
+    void'(request(8, OP_RD_SHARED, line_at(0, 252, 1)));
+    sys.corrupt_armed = 1;
+    settle("response with one flipped bit");
+    expect_reg(REG_ERR_STATUS, 32'hC0, 32'h40, "ERR_STATUS RSP_CE");
+    expect_reg(REG_CE_COUNT, '1, 1, "CE_COUNT");
+    sys.corrupt_mask = 32'h0010_0004;
+    void'(request(9, OP_RD_SHARED, line_at(1, 252, 1)));
+    sys.corrupt_armed = 1;
+    settle("response with two flipped bits");
+    expect_reg(REG_ERR_STATUS, 32'hC0, 32'hC0, "ERR_STATUS RSP_UE");
+    expect_reg(REG_UE_COUNT, '1, 1, "UE_COUNT");
+    expect_error_log(3, flip_syndrome6(2) ^ flip_syndrome6(20), -1, 0, 0, "a double-bit response error");
+
+    // Directory entry, one bit
+    note("errors: injected directory errors");
+    clear_errors();
+    x = line_at(0, 210, 1);
+    reg_write(REG_INJECT, inject_word(0, 30, 0, 0));
+    void'(request(11, OP_RD_UNIQUE, x));
+    settle("directory write with one flipped bit");
+    expect_reg(REG_INJECT, 32'h1, 0, "INJECT armed bit after the write");
+    find_entry(x, way, word);
+    if (way < 0 || word != (encode_entry(home.state_of(x).entry(x[32:9])) ^ (64'h1 << 30)))
+      fail($sformatf("DIR_READ of line 0x%09h gives way %0d word 0x%016h, expected the entry with bit 30 flipped",
+                     x, way, word));
+    void'(request(12, OP_RD_SHARED, x));
+    settle("read of the corrected entry");
+    expect_reg(REG_ERR_STATUS, 32'h3, 32'h1, "ERR_STATUS DIR_CE");
+    expect_count_at_least(REG_CE_COUNT, 1, "CE_COUNT");
+
+    // Directory entry, two bits: the line is lost and served from Invalid
+    clear_errors();
+    x = line_at(1, 211, 1);
+    reg_write(REG_INJECT, inject_word(0, 28, 29, 1));
+    void'(request(13, OP_RD_UNIQUE, x));
+    settle("directory write with two flipped bits");
+    find_entry(x, way, word);
+    if (way < 0 || word != (encode_entry(home.state_of(x).entry(x[32:9])) ^ (64'h3 << 28)))
+      fail($sformatf("DIR_READ of line 0x%09h gives way %0d word 0x%016h, expected the entry with bits 28 and 29 flipped",
+                     x, way, word));
+    home.lines[x].branches[0].state = new;
+    sys.copy(x).state[13] = COPY_I;
+    void'(request(14, OP_RD_SHARED, x));
+    settle("read of the uncorrectable entry");
+    expect_reg(REG_ERR_STATUS, 32'h3, 32'h2, "ERR_STATUS DIR_UE");
+    expect_count_at_least(REG_UE_COUNT, 1, "UE_COUNT");
+    expect_error_log(0, flip_syndrome7(28, 57) ^ flip_syndrome7(29, 57), 1, 211, way < 0 ? 0 : way,
+                     "a double-bit directory error");
+
+    // Payload row A, read for the snoop of a RdShared to an Exclusive line
+    note("errors: injected payload and parking errors");
+    clear_errors();
+    x = line_at(0, 212, 1);
+    make_exclusive(23, x, 1);
+    reg_write(REG_INJECT, inject_word(1, 12, 0, 0));
+    void'(request(15, OP_RD_SHARED, x));
+    settle("payload A with one flipped bit");
+    expect_reg(REG_ERR_STATUS, 32'hC, 32'h4, "ERR_STATUS PAYLOAD_CE");
+    expect_count_at_least(REG_CE_COUNT, 1, "CE_COUNT");
+    clear_errors();
+    x = line_at(1, 212, 1);
+    make_exclusive(23, x, 1);
+    reg_write(REG_INJECT, inject_word(1, 12, 13, 1));
+    r = request(16, OP_RD_SHARED, x);
+    sys.retag(r, r.tag ^ 'h0C);
+    settle("payload A with two flipped bits");
+    expect_reg(REG_ERR_STATUS, 32'hC, 32'h8, "ERR_STATUS PAYLOAD_UE");
+    expect_error_log(1, flip_syndrome7(12, 39) ^ flip_syndrome7(13, 39), -1, 0, 0, "a double-bit payload A error");
+
+    // Payload row B, check bits only
+    clear_errors();
+    x = line_at(0, 213, 1);
+    make_exclusive(17, x, 1);
+    reg_write(REG_INJECT, inject_word(2, 60, 0, 0));
+    void'(request(18, OP_RD_SHARED, x));
+    settle("payload B with one flipped bit");
+    expect_reg(REG_ERR_STATUS, 32'hC, 32'h4, "ERR_STATUS PAYLOAD_CE from row B");
+    clear_errors();
+    x = line_at(1, 213, 1);
+    make_exclusive(17, x, 1);
+    reg_write(REG_INJECT, inject_word(2, 58, 59, 1));
+    void'(request(19, OP_RD_SHARED, x));
+    settle("payload B with two flipped bits");
+    expect_reg(REG_ERR_STATUS, 32'hC, 32'h8, "ERR_STATUS PAYLOAD_UE from row B");
+    expect_error_log(1, flip_syndrome7(58, 57) ^ flip_syndrome7(59, 57), -1, 0, 0, "a double-bit payload B error");
+
+    // Parking row: a request waits behind a slow snoop
+    for (int both = 0; both < 2; both++) begin
+      clear_errors();
+      x = line_at(both, 214, 1);
+      make_exclusive(20, x, 1);
+      sys.slow_agents[20] = 1;
+      sys.slow_delay = 300;
+      void'(request(21, OP_RD_SHARED, x));
+      cycles(20);
+      reg_write(REG_INJECT, both ? inject_word(3, 12, 13, 1) : inject_word(3, 14, 0, 0));
+      r = request(22, OP_RD_SHARED, x);
+      if (both)
+        sys.retag(r, r.tag ^ 'h0C);
+      settle("parked request with an injected error");
+      sys.slow_agents = '0;
+      sys.slow_delay = 200;
+      if (both) begin
+        expect_reg(REG_ERR_STATUS, 32'h30, 32'h20, "ERR_STATUS PARK_UE");
+        expect_error_log(2, flip_syndrome7(12, 39) ^ flip_syndrome7(13, 39), -1, 0, 0, "a double-bit parking error");
+      end else
+        expect_reg(REG_ERR_STATUS, 32'h30, 32'h10, "ERR_STATUS PARK_CE");
+    end
+    reg_write(REG_INJECT, 0);
+
+    // Directory reads of lines in several states
+    note("errors: DIR_READ of lines in each state");
+    clear_errors();
+    x = line_at(0, 215, 2);
+    make_exclusive(30, x, 0);
+    check_entry(x);
+    void'(request(31, OP_RD_SHARED, x));
+    void'(request(32, OP_RD_SHARED, x));
+    settle("Owned line");
+    check_entry(x);
+    void'(request(33, OP_RD_SHARED, x));
+    void'(request(50, OP_RD_SHARED, x));
+    settle("OwnedCoarse line");
+    check_entry(x);
+    void'(request(30, OP_EVICT, x));
+    settle("SharedCoarse line");
+    check_entry(x);
+    x = line_at(1, 215, 2);
+    make_shared('{40, 41}, x, 42);
+    check_entry(x);
+    expect_reg(REG_ERR_STATUS, '1, 0, "ERR_STATUS after clean traffic");
+  endtask
+
+  // Reset of fclk alone, with the mesh stop's channel ends
+  int release_responses;
+  int settled_responses;
+
+  task automatic assert_fclk_reset();
+    rst_fclk_n = 0;
+    sys.enter_fclk_reset();
+  endtask
+
+  task automatic release_fclk_reset();
+    rst_fclk_n = 1;
+    sys.fclk_reset = 0;
+    release_responses = sys.responses_sent;
+    fork
+      begin
+        cycles(6);
+        settled_responses = sys.responses_sent;
+      end
+    join_none
+  endtask
+
+  task automatic pulse_uclk_reset(real length);
+    rst_uclk_n = 0;
+    sys.uclk_reset = 1;
+    sys.uclk_reset_cycles = 0;
+    #(length);
+    rst_uclk_n = 1;
+    sys.uclk_reset = 0;
+  endtask
+
+  // Old reads and acks drain, then software enables again
+  task automatic recover_fclk(string what);
+    bit [31:0] data;
+    int waited;
+    int low;
+    int high;
+    waited = 0;
+    while (sys.events_pending()) begin
+      @(posedge fclk);
+      waited++;
+      if (waited == 3000)
+        sys.drop_stale_commands();
+      if (waited > 6000) begin
+        fail($sformatf("%s: old memory reads and acks did not drain", what));
+        $finish;
+      end
+    end
+    cycles(10);
+    reg_read(REG_DISCARD_COUNT, data);
+    low = sys.responses_sent - settled_responses;
+    high = sys.responses_sent - release_responses;
+    note($sformatf("%s: %0d responses after the reset, DISCARD_COUNT %0d", what, high, data));
+    if (data < low || data > high)
+      fail($sformatf("%s: DISCARD_COUNT reads %0d, expected %0d to %0d responses driven after the reset", what, data,
+                     low, high));
+    if (high > 0)
+      expect_reg(REG_ERR_STATUS, 32'h400, 32'h400, "ERR_STATUS RSP_DISCARDED");
+    sys.resynchronize();
+    startup(present_mask, home_id, 0);
+    reg_write(REG_ERR_STATUS, '1);
+  endtask
+
+  task automatic background_traffic(int count, int first_set);
+    bit [32:0] pool[$];
+    int agents[$];
+    for (int i = 0; i < 24; i++)
+      pool.push_back(line_at(i % 2, first_set + (i / 2) % 3, 1 + i));
+    agent_list(agents, 0, 47);
+    random_traffic(count, pool, agents, 10, 30);
+  endtask
+
+  task automatic test_reset_fclk();
+    bit [31:0] data;
+    sys.store_percent = 40;
+    sys.ack_delay_max = 6;
+
+    // A register write caught by the reset in mid-traffic
+    note("reset_fclk: fclk reset in mid-traffic during a register write");
+    background_traffic(300, 10);
+    fork
+      reg_write(REG_PRESENT0, 32'h1234);
+      begin
+        wait (cfg_req === 1'b1);
+        cycles(1);
+        assert_fclk_reset();
+        #(16 * fclk_period + 3.0);
+        release_fclk_reset();
+      end
+    join
+    if (sys.credits_seen != 0)
+      fail("request credit returned after the reset before the enable bit was set");
+    expect_reg(REG_ERR_STATUS, 32'h800, 32'h800, "ERR_STATUS ACCESS_ABANDONED");
+    expect_reg(REG_PRESENT0, '1, '1, "PRESENT0 after a write caught by the reset");
+    expect_reg(REG_CTRL, '1, 0, "CTRL after the reset");
+    recover_fclk("reset during a write");
+    background_traffic(300, 20);
+    settle("traffic after the first reset");
+
+    // A register read caught by the reset
+    note("reset_fclk: fclk reset during a register read");
+    background_traffic(200, 30);
+    fork
+      reg_read(REG_ID, data);
+      begin
+        wait (cfg_req === 1'b1);
+        cycles(2);
+        assert_fclk_reset();
+        #(20 * fclk_period);
+        release_fclk_reset();
+      end
+    join
+    if (data != 0)
+      fail($sformatf("register read caught by the fclk reset returned 0x%08h, expected 0", data));
+    recover_fclk("reset during a read");
+
+    // An access in the first fclk cycle after the reset ends
+    note("reset_fclk: register access in the first cycle after the reset");
+    background_traffic(200, 40);
+    assert_fclk_reset();
+    #(16 * fclk_period);
+    @(posedge cfg_clk);
+    #(cfg_period - 0.5);
+    release_fclk_reset();
+    reg_read(REG_ID, data);
+    if (data != 32'h48410100)
+      fail($sformatf("ID read in the first cycle after the fclk reset returned 0x%08h", data));
+    recover_fclk("reset with an access after it");
+    background_traffic(400, 50);
+    settle("traffic after the last reset");
+  endtask
+
+  task automatic test_reset_other();
+    bit [31:0] data;
+    bit [32:0] x;
+    sys.store_percent = 40;
+
+    // Reset of uclk alone with commands queued
+    for (int round = 0; round < 3; round++) begin
+      note($sformatf("reset_other: uclk reset %0d with commands queued", round));
+      sys.ready_low = 1;
+      background_traffic(60, 10 + 4 * round);
+      cycles(40 + 13 * round);
+      pulse_uclk_reset(10 * uclk_period + 0.3 * round);
+      sys.ready_low = 0;
+      settle("commands after the uclk reset");
+    end
+
+    // Reset of cfg_clk alone during an access
+    note("reset_other: cfg_clk reset during an access");
+    reg_write(REG_HOME_ID, 33);
+    home.home_id = 33;
+    home_id = 33;
+    fork
+      reg_read(REG_CAPS, data);
+      begin
+        wait (cfg_req === 1'b1);
+        @(posedge cfg_clk);
+        cfg_abort = 1;
+        rst_cfg_n = 0;
+        repeat (5) @(posedge cfg_clk);
+        #(cfg_period - 0.5);
+        rst_cfg_n = 1;
+        cfg_abort = 0;
+      end
+    join
+    reg_write(REG_MON_FILTER, 32'h1234);
+    expect_reg(REG_MON_FILTER, '1, 32'h1234, "MON_FILTER written first after the cfg_clk reset");
+    expect_reg(REG_HOME_ID, 32'h7F, 33, "HOME_ID kept through the cfg_clk reset");
+    background_traffic(200, 30);
+    settle("traffic after the cfg_clk reset");
+
+    // Reset of cfg_clk alone during a queued directory read (R8)
+    note("reset_other: cfg_clk reset during a directory read behind parked requests (R8)");
+    x = line_at(0, 90, 3);
+    make_exclusive(60, x, 1);
+    sys.slow_agents[60] = 1;
+    void'(request(61, OP_RD_SHARED, x));
+    for (int a = 62; a < 90; a++)
+      void'(request(a, OP_RD_SHARED, x));
+    cycles(60);
+    reg_write(REG_DIR_SELECT, {20'h0, 3'd0, x[8:1], x[0]});
+    fork
+      reg_write(REG_DIR_READ, 1);
+      begin
+        wait (cfg_req === 1'b1);
+        @(posedge cfg_clk);
+        cfg_abort = 1;
+        rst_cfg_n = 0;
+        repeat (4) @(posedge cfg_clk);
+        #(cfg_period - 0.5);
+        rst_cfg_n = 1;
+        cfg_abort = 0;
+      end
+    join
+    reg_write(REG_MON_FILTER, 32'h5678);
+    expect_reg(REG_MON_FILTER, '1, 32'h5678, "MON_FILTER written after a cancelled directory read");
+    sys.slow_agents = '0;
+    settle("parked requests after the cfg_clk reset");
+    reg_write(REG_MON_FILTER, 0);
+  endtask
+
+  task automatic test_reset_min();
+    bit [31:0] data;
+    sys.store_percent = 40;
+
+    // Each reset alone at its minimum length, from traffic
+    note("reset_min: fclk reset of exactly 16 cycles");
+    background_traffic(200, 10);
+    cycles(sys.random(40));
+    assert_fclk_reset();
+    #(16 * fclk_period);
+    release_fclk_reset();
+    recover_fclk("minimum fclk reset");
+    note("reset_min: uclk reset of exactly 8 cycles");
+    sys.ready_percent = 30;
+    background_traffic(200, 14);
+    cycles(sys.random(40));
+    pulse_uclk_reset(8 * uclk_period);
+    sys.ready_percent = 100;
+    settle("after the minimum uclk reset");
+    note("reset_min: cfg_clk reset of exactly 4 cycles");
+    fork
+      reg_read(REG_CAPS, data);
+      begin
+        wait (cfg_req === 1'b1);
+        #3.1;
+        cfg_abort = 1;
+        rst_cfg_n = 0;
+        #(4 * cfg_period);
+        rst_cfg_n = 1;
+        cfg_abort = 0;
+      end
+    join
+    reg_write(REG_MON_FILTER, 32'h4321);
+    expect_reg(REG_MON_FILTER, '1, 32'h4321, "MON_FILTER after the minimum cfg_clk reset");
+
+    // All three together at their own minimum lengths
+    note("reset_min: all three resets together");
+    background_traffic(200, 18);
+    cycles(sys.random(40));
+    assert_fclk_reset();
+    rst_uclk_n = 0;
+    sys.uclk_reset = 1;
+    sys.uclk_reset_cycles = 0;
+    rst_cfg_n = 0;
+    fork
+      begin
+        #(8 * uclk_period);
+        rst_uclk_n = 1;
+        sys.uclk_reset = 0;
+      end
+      begin
+        #(16 * fclk_period);
+        release_fclk_reset();
+      end
+      begin
+        #(4 * cfg_period);
+        rst_cfg_n = 1;
+      end
+    join
+    recover_fclk("all resets together");
+
+    // cfg_clk reset swept across a register handshake
+    note("reset_min: cfg_clk reset swept across a register handshake");
+    for (int offset = 0; offset < 32; offset += 2) begin
+      bit [31:0] before_mask;
+      reg_read(REG_ERR_MASK, before_mask);
+      fork
+        reg_write(REG_ERR_MASK, offset);
+        begin
+          wait (cfg_req === 1'b1);
+          cycles(offset);
+          cfg_abort = 1;
+          rst_cfg_n = 0;
+          #(4 * cfg_period);
+          rst_cfg_n = 1;
+          cfg_abort = 0;
+        end
+      join
+      reg_write(REG_MON_FILTER, 32'h100 + offset);
+      expect_reg(REG_MON_FILTER, '1, 32'h100 + offset, "MON_FILTER after a swept cfg_clk reset");
+      reg_read(REG_ERR_MASK, data);
+      if (data != offset && data != before_mask)
+        fail($sformatf("ERR_MASK reads 0x%08h after a write cut by a cfg_clk reset, expected %0d or the previous 0x%08h",
+                       data, offset, before_mask));
+    end
+    reg_write(REG_ERR_MASK, 0);
+    reg_write(REG_MON_FILTER, 0);
+
+    // uclk reset swept across a memory command crossing
+    note("reset_min: uclk reset swept across a memory command crossing");
+    for (int offset = 0; offset < 12; offset++) begin
+      Request r;
+      r = request(offset, OP_RD_SHARED, line_at(offset % 2, 120 + offset, 9));
+      wait_requests_sent();
+      cycles(offset);
+      pulse_uclk_reset(8 * uclk_period);
+      settle("read across a uclk reset");
+    end
+
+    // fclk reset swept across a register handshake
+    note("reset_min: fclk reset swept across a register handshake");
+    for (int offset = 1; offset < 14; offset += 4) begin
+      fork
+        reg_read(REG_ID, data);
+        begin
+          wait (cfg_req === 1'b1);
+          cycles(offset);
+          assert_fclk_reset();
+          #(16 * fclk_period);
+          release_fclk_reset();
+        end
+      join
+      if (data != 0 && data != 32'h48410100)
+        fail($sformatf("ID read cut by an fclk reset returned 0x%08h, expected 0 or the ID", data));
+      recover_fclk("fclk reset across a handshake");
+    end
+    background_traffic(300, 30);
+    settle("traffic after the resets");
+  endtask
+
+  // Run
+  initial begin
+    #0.01;
+    note($sformatf("test %s, seed %0d, fclk period %0.4f ns", test, seed, fclk_period));
+    case (test)
+      "collide": sys.snoop_depth = 16;
+      "coarse": sys.snoop_depth = 2;
+      "starve": begin
+        sys.snoop_depth = 2;
+        sys.completion_depth = 1;
+      end
+      default: ;
+    endcase
+    power_on_reset();
+    if (test == "errors")
+      check_registers();
+    startup(test == "coarse" ? {28'h0, {100{1'b1}}} : '1, 5 + seed, 0);
+    case (test)
+      "workload": test_workload();
+      "latency": test_latency();
+      "collide": test_collide();
+      "victims": test_victims();
+      "coarse": test_coarse();
+      "starve": test_starve();
+      "errors": test_errors();
+      "reset_fclk": test_reset_fclk();
+      "reset_other": test_reset_other();
+      "reset_min": test_reset_min();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    settle("end of run");
+    cycles(20);
+    note($sformatf("%0d requests, %0d snoops, %0d completions, %0d memory commands, %0d back-invalidations, %0d reads checked",
+                   sys.requests_sent, sys.snoops_seen, sys.completions_seen, sys.commands_seen, home.back_invalidations,
+                   sys.reads_checked));
+    if (failures == 0)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
