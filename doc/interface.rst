@@ -252,7 +252,7 @@ Snoop (``mesh_snp_data``, 64 bits)
      - Meaning
    * - 1:0
      - ``opcode``
-     - 0 SnpShared (forward the line to the requester and keep it as owner), 1 SnpUnique (forward the line to the requester and invalidate), 2 SnpInval (invalidate), 3 never sent
+     - 0 SnpShared (forward the line to the requester and keep it as owner), 1 SnpUnique (forward the line to the requester and invalidate), 2 SnpInval (invalidate), 3 SnpFlush (invalidate and send the line to the memory controller)
    * - 8:2
      - ``target``
      - snooped agent
@@ -356,7 +356,7 @@ The slice relies on these rules, which every caching agent follows.
 * An agent has at most one request outstanding for a line, from sending it until its completion, its data or, for an Evict or WrBack, its completion.
 * An agent never drops a line silently. A clean line leaves with Evict, a dirty one with WrBack.
 * Until the completion of its WrBack or Evict arrives, the agent keeps the line's data and answers snoops for it as if it still held the line in its previous state.
-* An agent answers every snoop with exactly one snoop response. SnpShared leaves it in O, SnpUnique and SnpInval in I. An owner in E, M or O that receives SnpInval sends its line, clean or dirty, to the memory controller for the MemWr that names it.
+* An agent answers every snoop with exactly one snoop response. SnpShared leaves it in O, SnpUnique, SnpInval and SnpFlush in I. An agent that receives SnpFlush sends its line, clean or dirty, to the memory controller for the MemWr that names it. SnpInval never moves data.
 * An agent acknowledges every line that it receives (from memory or forwarded) and every CompUpgrade, with the index that came with it.
 * An Upgrade is answered either by CompUpgrade or by data, after which the agent holds the line unique and dirty.
 
@@ -440,7 +440,7 @@ Where a row sends invalidations and a grant, the grant (MemRd, SnpUnique to the 
      - Exclusive(R)
    * - Upgrade from a listed sharer or from the owner of an Owned or OwnedCoarse entry
      - Shared, Owned, OwnedCoarse
-     - SnpInval to every other holder, with MemWr(O) where another agent O is the owner, then CompUpgrade
+     - SnpInval to every other holder, then CompUpgrade
      - Exclusive(R)
    * - Upgrade from the owner of an Exclusive entry
      - Exclusive(R)
@@ -484,7 +484,7 @@ Victims and back-invalidation
 Each set holds eight ways.
 A read or Upgrade that misses in a set uses an invalid way if there is one.
 Otherwise it evicts a victim, which is any valid way whose line has no transaction in flight; which one is not specified.
-The victim's holders are invalidated by a back-invalidation: SnpInval to every holder, and, where the victim has an owner, a MemWr naming the owner.
+The victim's holders are invalidated by a back-invalidation: SnpInval to every sharer and, where the victim has an owner, SnpFlush to the owner with a MemWr naming it.
 Until every response of the back-invalidation has arrived, the victim line counts as busy, and requests for it wait.
 A WrBack or Evict that misses in the directory allocates no way and is answered with CompStale or CompEvict.
 A request that finds all eight ways of its set in flight waits and is tried again.

@@ -1,0 +1,43 @@
+# Protocol and pipeline models
+
+MODEL_DIR := build/model
+MODEL_THREADS := 4
+MODEL_TIMEOUT := 300
+RUMUR := rumur
+
+# Check one model or variant: NAME, SOURCE, switch to clear, expected failure
+define model_check
+	@echo "model: $(1)"
+	@sed '$(if $(3),s/^  $(3): true;/  $(3): false;/)' model/$(2).m > $(MODEL_DIR)/$(1).m
+	@$(if $(3),grep -q '^  $(3): false;' $(MODEL_DIR)/$(1).m || { echo "model: $(1): switch $(3) not found" >&2; exit 1; })
+	@$(RUMUR) --quiet --colour off --threads $(MODEL_THREADS) --deadlock-detection stuck \
+	  --output $(MODEL_DIR)/$(1).c $(MODEL_DIR)/$(1).m
+	@cc -O2 -mcx16 -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread
+	@status=0; timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$(1) > $(MODEL_DIR)/$(1).log 2>&1 || status=$$?; \
+	  grep -v 'states explored in' $(MODEL_DIR)/$(1).log | grep -E 'error|failed|violated|No error|states,' | sed 's/^/  /'; \
+	  if [ $$status -eq 124 ]; then echo "model: $(1) did not finish in $(MODEL_TIMEOUT) s" >&2; exit 1; fi; \
+	  $(if $(4),grep -qF '$(4)' $(MODEL_DIR)/$(1).log || { echo "model: $(1) did not fail as expected" >&2; exit 1; }; \
+	    echo "model: $(1) fails as expected",\
+	  grep -q 'No error found' $(MODEL_DIR)/$(1).log || { echo "model: $(1) FAILED, see $(MODEL_DIR)/$(1).log" >&2; exit 1; }; \
+	    echo "model: $(1) passes")
+endef
+
+.PHONY: model model-tool model-messages model-pipeline
+
+model: model-messages model-pipeline
+
+model-tool:
+	@command -v $(RUMUR) > /dev/null || { echo "model: rumur is not installed (apt-get install -y rumur)" >&2; exit 1; }
+	@command -v cc > /dev/null || { echo "model: no C compiler" >&2; exit 1; }
+	@mkdir -p $(MODEL_DIR)
+
+model-messages: model-tool
+	$(call model_check,messages,messages,,)
+	$(call model_check,messages_no_flush,messages,FLUSH_SNOOP,write data has its MemWr)
+	$(call model_check,messages_early_grant,messages,GRANT_AFTER_INVALIDATION,single writer)
+
+model-pipeline: model-tool
+	$(call model_check,pipeline,pipeline,,)
+	$(call model_check,pipeline_no_reserve,pipeline,RESERVE_TWO_FREE,everything drains)
+	$(call model_check,pipeline_no_bypass,pipeline,PARK_BYPASS,a parked request belongs to a live entry)
+	$(call model_check,pipeline_park_ignores_set,pipeline,PARK_WAITS_FOR_SET,retry overtaken too often)
