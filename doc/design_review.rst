@@ -111,5 +111,79 @@ Every finding was accepted, and its fix is part of *Specification of the home ag
      - ``test=reset_fclk``, ``test=starve``
 
 The message and pipeline models are run by ``make model``.
+
+Review of the changed plan
+--------------------------
+
+The protocol model showed that a SnpInval to an owner left the owner's data without a MemWr, so snoop opcode 3 became SnpFlush, sent only to the owner in a back-invalidation together with its MemWr.
+The changed plan (specification, interface and model results) was reviewed again in the same way, against the requirements alone.
+The protocol rows held under every race that was worked through; the findings below concern budgets, resets and liveness.
+Rows marked open stand in the pending lists until the design changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - A new request takes an entry only while two are free, so at most ``TABLE_DEPTH`` - 1 entries work on a stream. At 42 entries and a 69 to 71 cycle lifetime the rate is 0.58 to 0.59 per cycle.
+     - serious
+     - The depth is set by measurement: 44 entries gave 585 requests per 1,000 cycles, 46 gave 612 and 48 gave 640, so ``TABLE_DEPTH`` is 46.
+     - ``test=workload``
+   * - C2
+     - An ``fclk`` reset just after an access was acknowledged could complete it a second time, and the master would take the second acknowledge for its next access.
+     - serious
+     - The register port keeps an acknowledge already given across an ``fclk`` reset, and abandons only a request that is high and not yet acknowledged. The interface now says so.
+     - unit test of the register port, ``test=reset_fclk``, ``test=reset_min``
+   * - C3
+     - After an ``fclk`` reset with an empty queue, a cleared write pointer could cross before the ``uclk`` side is cleared and resend an old command.
+     - serious
+     - The ``uclk`` copy of ``rst_fclk_n`` asserts asynchronously, so the ``uclk`` side clears at its first edge, before a cleared pointer can pass its synchronizer. The interface now states that edge.
+     - unit test of the command queue, ``test=reset_min``
+   * - C4
+     - Credit pulses and responses in the first cycles after an ``fclk`` reset can be lost, leaving the slice with fewer credits than the mesh stop has slots.
+     - serious
+     - The interface now requires the mesh stop to return credits and send responses from the fourth cycle after release; credits are counted during initialization.
+     - ``test=reset_fclk``, ``test=reset_min``
+   * - C5
+     - After one lost HEAD cycle, a stream that alternates banks falls into step with the directory writes and enters at two requests in three cycles.
+     - serious
+     - Open. The interface now states the rate. Letting HEAD take the next buffered request of the other bank would restore one per cycle, at the cost of a per-line instead of a global arrival order.
+     - ``test=workload`` measures 612 with this behaviour
+   * - C6
+     - A transaction that waits for a victim entry can lose every freed entry to replays that also need one.
+     - minor
+     - Open. Keep a freed entry for the oldest waiting transaction.
+     - not yet covered
+   * - C7
+     - A retry waiting for a way in a set whose eight lines are busy can be overtaken for ever by new requests that park on those lines.
+     - minor
+     - Open. While a retry waits for a way in a set, hold new requests to busy lines of that set at HEAD.
+     - not yet covered
+   * - C8
+     - An access that starts right after an ``fclk`` reset ends can be abandoned, which the interface did not allow.
+     - minor
+     - The interface now allows either outcome in the first four cycles after release, told apart by ``ACCESS_ABANDONED``.
+     - ``test=reset_min``
+   * - C9
+     - The specification still described the back-invalidation with SnpInval to the owner.
+     - minor
+     - The specification now names SnpFlush to the owner and SnpInval to sharers.
+     - ``test=victims``
+   * - C10
+     - The specification misstated the pipeline model's size, and the pairing of MemWr data with its command was open.
+     - minor
+     - The model's size is corrected. The memory controller pairs MemWr data by agent and line address and accepts data ahead of its command, as the interface now states.
+     - ``test=victims``, ``test=collide``
+   * - C11
+     - The test plan did not name the SnpFlush cases, and the size table's flop column and the area derivation were inconsistent.
+     - minor
+     - The SnpFlush cases are named in the test plan; the sums are corrected.
+     - ``test=victims``, ``test=collide``
+
 The ``test=`` entries are runs of the top-level testbench, named by their plusargs.
-A later change to the architecture is reviewed the same way, and its cases are added to this table.
+A later change to the architecture is reviewed the same way, and its cases are added here.

@@ -140,7 +140,7 @@ A request that arrives while all eight slots are full breaks the credit rule: it
 Response channel
 ~~~~~~~~~~~~~~~~
 
-A response is accepted in every cycle in which ``mesh_rsp_valid`` is high.
+A response is accepted in every cycle in which ``mesh_rsp_valid`` is high, from the fourth ``fclk`` cycle after ``rst_fclk_n`` is released.
 There is no flow control.
 
 Snoop and completion channels
@@ -148,7 +148,8 @@ Snoop and completion channels
 
 The slice sends a snoop or a completion only while it holds a credit for that channel.
 It holds none after a reset of ``fclk``.
-The mesh stop returns its buffer depth in pulses on ``mesh_snp_credit`` and ``mesh_cmp_credit`` after the reset, and one pulse for each slot that it frees later.
+The mesh stop returns its buffer depth in pulses on ``mesh_snp_credit`` and ``mesh_cmp_credit`` after the reset, starting no earlier than the fourth ``fclk`` cycle after ``rst_fclk_n`` is released, and one pulse for each slot that it frees later.
+Pulses are counted during directory initialization.
 The slice counts up to 31 credits per channel; a pulse beyond that sets ``CREDIT_OVERFLOW``.
 
 Memory command channel
@@ -346,6 +347,7 @@ Memory command (``mc_cmd_data``, 64 bits)
 The memory controller returns MemRd data directly to the agent, with the tag and index.
 For a MemWr the memory controller takes the line from the named agent.
 It keeps commands to one line in order, so a MemRd that follows a MemWr of the same line returns the written data.
+It pairs the data of a MemWr with its command by agent and line address, and accepts the data before the command, because the agent may send it as soon as it receives CompWrBack or SnpFlush.
 
 Agent rules
 -----------
@@ -513,7 +515,7 @@ The table lists the outcome wherever requests meet on one line or one resource.
    * - Requests for one set, different lines
      - Both are served; the second may enter one or more cycles later, and they may end in either order.
    * - Requests for one bank in consecutive cycles
-     - One enters every two cycles. Requests that alternate banks enter one per cycle.
+     - One bank sustains one request every two cycles on average. Requests that alternate banks enter one per cycle while HEAD loses no cycle (see Latency).
    * - WrBack crossing a snoop for the same line
      - The snoop is answered from the agent's kept data. The WrBack is served afterwards: if the agent is still owner (it got SnpShared), MemWr and CompWrBack; otherwise CompStale.
    * - Evict crossing a snoop
@@ -539,7 +541,8 @@ Latency
 -------
 
 When nothing contends, a request on ``mesh_req_data`` in cycle 0 gives its first snoop on ``mesh_snp_data`` in cycle 6, and its memory command is written into the ``uclk`` queue in cycle 5.
-The slice accepts one request per cycle from a stream that alternates banks.
+The slice accepts one request per cycle from a stream that alternates banks, as long as HEAD loses no cycle.
+After a lost cycle (a set conflict, a register-port read or a replay) the stream can fall into step with the directory writes and enter at two requests in three cycles until the request buffer empties.
 
 Registers
 ---------
@@ -714,7 +717,7 @@ No port accepts a transfer while the logic behind it is in reset or initializing
      - Effect
    * - ``rst_fclk_n``
      - 16 ``fclk`` cycles (20 ns)
-     - Clears the transaction table, the parking queue, the pipeline, the request buffer, the credit counters and every register. Empties the memory command queue, whose ``uclk`` side is reset through a synchronized copy, so ``mc_cmd_valid`` falls within four ``uclk`` cycles of the assertion of ``rst_fclk_n``. After release the slice initializes the directory to Invalid in 256 cycles. Responses are discarded and counted in ``DISCARD_COUNT`` until the enable bit is first set. A register access that was in progress, or that starts while the reset is asserted, is completed after the release without effect, with read data 0, and sets ``ACCESS_ABANDONED``. The next access is performed normally.
+     - Clears the transaction table, the parking queue, the pipeline, the request buffer, the credit counters and every register. Empties the memory command queue, whose ``uclk`` side is reset through a synchronized copy, so ``mc_cmd_valid`` falls at the first rising edge of ``uclk`` after ``rst_fclk_n`` asserts, and no command left in the queue is sent again. After release the slice initializes the directory to Invalid in 256 cycles. Responses are discarded and counted in ``DISCARD_COUNT`` until the enable bit is first set. A register access that had not been acknowledged when the reset asserted, or that starts while it is asserted, is completed after the release without effect, with read data 0, and sets ``ACCESS_ABANDONED``. An acknowledge already given is kept until the master drops ``cfg_req``. An access that starts within four ``fclk`` cycles after the release may be performed or abandoned, and ``ACCESS_ABANDONED`` tells which. Later accesses are performed normally.
    * - ``rst_uclk_n``
      - 8 ``uclk`` cycles (11.4 ns)
      - Forces ``mc_cmd_valid`` low. Queued commands are kept and resume, in order and without loss or repetition, when ``uclk`` leaves reset.

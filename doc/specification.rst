@@ -214,7 +214,7 @@ HEAD gives a new request an entry only while at least two entries are free and m
 The second condition keeps one entry for each transaction that already waits for a victim.
 The first is needed because a replay inherits an entry and may then need a victim entry too, which the second condition does not foresee.
 Without it, all entries could end up holding a transaction that waits for a victim entry, and nothing could retire.
-The pipeline model checks that the table always drains under this rule (see Verification).
+The pipeline model checks the two-free condition: without it the table hangs (see Verification). At the model's two entries no transaction ever waits for a victim entry, so the model does not exercise the second condition.
 
 Memories
 --------
@@ -388,9 +388,10 @@ Other Upgrades served as RdUnique
   A group bit cannot show that the requester still holds the line, since another agent of the group may have set it again after the requester was invalidated.
   The same rule settles an Upgrade that crosses an invalidation.
 
-Back-invalidation names the owner
-  A victim's holders get SnpInval, and where the victim has an owner, a MemWr names that owner.
+Back-invalidation flushes the owner
+  A victim's sharers get SnpInval, and its owner, where it has one, gets SnpFlush together with a MemWr that names it.
   The directory cannot tell E from M, so the owner always sends its line to the memory controller, clean or dirty.
+  A plain SnpInval never moves data, so an owner that is invalidated for an Upgrade hands its possibly dirty data to the upgrading sharer, which already holds it.
   The memory controller keeps commands to one line in order, so a later MemRd of the victim line returns the written data.
 
 CompError for requests that break the rules
@@ -398,7 +399,7 @@ CompError for requests that break the rules
   The directory is left as it was, because serving such a request would list one agent twice, and ``PROTOCOL`` is set for software.
 
 The protocol is model-checked before its RTL is written (see Verification).
-The decisions taken while writing the models, and each counterexample, are recorded in *Protocol model results*, and each counterexample also becomes a testbench case.
+The decisions taken while writing the models, and each counterexample, are recorded in *Model checking*, and each counterexample also becomes a testbench case.
 
 Clocks, resets and modes
 ------------------------
@@ -638,7 +639,7 @@ The first synthesis run replaces it with the real counts.
      - 200
      - 1,500
    * - Total synthesized
-     - 7,500
+     - 7,520
      - 41,000
    * - Placed, with buffers, clock tree and hold repair
      -
@@ -845,9 +846,9 @@ Only ``test=workload`` prints ``requests_per_kcycle`` and only ``test=latency`` 
    * - ``test=latency``
      - Uncontended requests, and streams that alternate banks or stay in one bank. Prints ``FIGURE first_snoop_cycles`` and checks the entry rates.
    * - ``test=collide``
-     - Every row of the collision table in the interface, including WrBack, Evict and Upgrade crossing snoops, and RdShared to E and M lines followed by a read and the owner's eviction.
+     - Every row of the collision table in the interface, including WrBack, Evict and Upgrade crossing snoops, RdShared to E and M lines followed by a read and the owner's eviction, an Upgrade from a sharer of a dirty Owned line, and a coarse SnpInval that reaches an agent whose CompWrBack is still on its way.
    * - ``test=victims``
-     - A full directory with misses to many sets, misses in a full set with another way in flight, same-set replays behind a retry, and a full table.
+     - A full directory with misses to many sets, misses in a full set with another way in flight, same-set replays behind a retry, a full table, and the back-invalidation of a dirty owned line (SnpFlush with its MemWr) followed by a read of that line.
    * - ``test=coarse``
      - Overflow to the coarse states, RdUnique and Upgrades to coarse lines, an Upgrade from the owner of an OwnedCoarse line, and a partial ``PRESENT`` mask.
    * - ``test=starve``
@@ -865,8 +866,8 @@ Only ``test=workload`` prints ``requests_per_kcycle`` and only ``test=latency`` 
 
 Two Murphi models, run by ``make model``, check ownership, data, order and deadlock.
 The message model has three agents, one home, two lines and one sharer pointer, so that the coarse states are reached, and a message that a state does not expect is an error.
-The pipeline model follows the pipeline cycle by cycle, with the table, the replay chains and only the stalls above, at two one-way sets, four lines, two table entries and one parking slot, so that victims, retries and the victim reserve are reached.
-Their results, their limits and what their writer had to decide are in *Protocol model results*.
+The pipeline model follows the pipeline cycle by cycle, with the table, the replay chains and only the stalls above, at two one-way sets, four lines, two table entries and two parking slots (the least at which the retry case is reached), so that victims, retries and the victim reserve are reached.
+Their results, their limits and what their writer had to decide are in *Model checking*.
 
 The sign-off is ``signoff run`` on the slice's configuration.
 CI runs its ``lock``, ``design`` and ``bench`` checks (with mutants once the testbench passes, and coverage from RTL freeze on), ``--early`` on the placed database, and the flow through global placement.
