@@ -97,9 +97,13 @@ module dir_pipe
   logic [32:0]      dec_address;
   request_fields_t  dec_fields;
   entry_t           dec_entry [8];
-  logic [7:0]       dec_ok;
-  logic [7:0]       dec_hit;
-  logic [7:0]       dec_inflight;
+  logic             dec_hit_any;
+  logic             dec_need_way;
+  logic             dec_victim_case;
+  logic             dec_retry_ways;
+  logic [2:0]       dec_read_way;
+  logic [2:0]       dec_target_way;
+  logic             dec_partner_ok;
 
   // ISSUE stage registers
   logic             iss_valid;
@@ -194,6 +198,19 @@ module dir_pipe
   end
 
   // EC: correct the eight ways and compare tags
+  logic [2:0]    hit_way;
+  logic [2:0]    read_way;
+  logic          read_request;
+  logic          need_way;
+  logic          victim_case;
+  logic          retry_ways;
+  logic [2:0]    target_way;
+  logic          hit_any;
+  logic [2:0]    free_way;
+  logic          free_any;
+  logic [2:0]    spare_way;
+  logic          spare_any;
+  logic [7:0]    spare_ways;
   entry_t      ec_entry [8];
   logic [6:0]  ec_syndrome [8];
   logic [7:0]  ec_corrected;
@@ -240,6 +257,48 @@ module dir_pipe
   assign dir_read_done = ec_valid && ec_cfg;
   assign dir_read_data = ec_word[ec_index[2:0]];
 
+  // Choose the way in EC, so DEC starts from registered selects
+  always_comb begin
+    hit_way = '0;
+    free_way = '0;
+    spare_way = '0;
+    for (int way = 7; way >= 0; way--) begin
+      if (ec_hit[way]) begin
+        hit_way = 3'(way);
+      end
+      if (!ec_ok[way]) begin
+        free_way = 3'(way);
+      end
+      if (spare_ways[way]) begin
+        spare_way = 3'(way);
+      end
+    end
+  end
+
+  // Any valid way whose line has no transaction in flight can be a victim
+  assign spare_ways = ec_ok & ~query_ways;
+  assign hit_any = |ec_hit;
+  assign free_any = !(&ec_ok);
+  assign spare_any = |spare_ways;
+
+  // Read the victim way on a miss in a full set
+  assign read_way = victim_case ? spare_way : hit_way;
+
+  // A read or Upgrade that misses takes a free way, else a victim, else waits for a way
+  assign read_request = ec_fields.opcode == OP_RD_SHARED || ec_fields.opcode == OP_RD_UNIQUE
+                        || ec_fields.opcode == OP_UPGRADE;
+  assign need_way = read_request && !hit_any;
+  assign victim_case = need_way && !free_any && spare_any;
+  assign retry_ways = need_way && !free_any && !spare_any;
+
+  always_comb begin
+    if (need_way) begin
+      target_way = free_any ? free_way : spare_way;
+    end else begin
+      target_way = hit_way;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       dec_valid <= 1'b0;
@@ -256,24 +315,19 @@ module dir_pipe
       for (int way = 0; way < 8; way++) begin
         dec_entry[way] <= ec_entry[way];
       end
-      dec_ok <= ec_ok;
-      dec_hit <= ec_hit;
-      dec_inflight <= query_ways;
+      dec_hit_any <= hit_any;
+      dec_need_way <= need_way;
+      dec_victim_case <= victim_case;
+      dec_retry_ways <= retry_ways;
+      dec_read_way <= read_way;
+      dec_target_way <= target_way;
+      dec_partner_ok <= ec_ok[target_way ^ 3'd1];
     end
   end
 
-  // DEC: hit or victim way, and the messages
-  logic [2:0]    hit_way;
-  logic [2:0]    read_way;
+  // DEC: hit or victim entry, and the messages
   entry_t        selected_entry;
-  logic          read_request;
-  logic          hit_any;
   entry_t        hit_entry;
-  logic [2:0]    free_way;
-  logic          free_any;
-  logic [2:0]    spare_way;
-  logic          spare_any;
-  logic [7:0]    spare_ways;
   entry_t        victim_entry;
   entry_t        exclusive_entry;
   entry_t        snoop_entry;
@@ -282,49 +336,22 @@ module dir_pipe
   logic          owner_listed;
   logic          sharer_listed;
   logic          upgrade_in_place;
-  logic          need_way;
-  logic          victim_case;
-  logic          retry_ways;
   logic          walk_candidate;
   logic          include_owner;
   logic [127:0]  walk_mask;
+  logic          walk_any;
   logic [127:0]  owner_mask;
   plan_t         plan;
   entry_t        new_entry;
   logic          target_valid;
-  logic [2:0]    target_way;
   logic          refused;
 
   assign requester = dec_fields.agent;
   assign opcode = dec_fields.opcode;
 
-  always_comb begin
-    hit_way = '0;
-    free_way = '0;
-    spare_way = '0;
-    for (int way = 7; way >= 0; way--) begin
-      if (dec_hit[way]) begin
-        hit_way = 3'(way);
-      end
-      if (!dec_ok[way]) begin
-        free_way = 3'(way);
-      end
-      if (spare_ways[way]) begin
-        spare_way = 3'(way);
-      end
-    end
-  end
-
-  // Any valid way whose line has no transaction in flight can be a victim
-  assign spare_ways = dec_ok & ~dec_inflight;
-  assign hit_any = |dec_hit;
-  assign free_any = !(&dec_ok);
-  assign spare_any = |spare_ways;
-
   // A miss in a full set reads the victim through the same way multiplexer as a hit
-  assign read_way = victim_case ? spare_way : hit_way;
-  assign selected_entry = dec_entry[read_way];
-  assign hit_entry = hit_any ? selected_entry : '0;
+  assign selected_entry = dec_entry[dec_read_way];
+  assign hit_entry = dec_hit_any ? selected_entry : '0;
   assign victim_entry = selected_entry;
 
   assign owner_listed = is_owner(hit_entry, requester);
@@ -356,8 +383,8 @@ module dir_pipe
       refused = 1'b1;
     end else if (opcode == OP_RD_SHARED) begin
       plan.ack = 1'b1;
-      target_valid = hit_any;
-      if (!hit_any) begin
+      target_valid = dec_hit_any;
+      if (!dec_hit_any) begin
         plan.memory = 1'b1;
         plan.memory_kind = MEMORY_READ_EXCLUSIVE;
         new_entry = exclusive_entry;
@@ -384,9 +411,9 @@ module dir_pipe
       include_owner = 1'b1;
     end else if (opcode == OP_RD_UNIQUE || opcode == OP_UPGRADE) begin
       plan.ack = 1'b1;
-      target_valid = hit_any;
+      target_valid = dec_hit_any;
       new_entry = exclusive_entry;
-      if (!hit_any) begin
+      if (!dec_hit_any) begin
         plan.memory = 1'b1;
         plan.memory_kind = MEMORY_READ_EXCLUSIVE;
       end else if (hit_entry.state == DIR_EXCLUSIVE) begin
@@ -426,26 +453,13 @@ module dir_pipe
 
     plan.walk_exclude_requester = 1'b1;
     plan.walk_include_owner = include_owner;
-    plan.walk = walk_candidate && (|walk_mask);
-  end
-
-  // A read or Upgrade that misses takes a free way, else a victim, else waits for a way
-  assign read_request = opcode == OP_RD_SHARED || opcode == OP_RD_UNIQUE || opcode == OP_UPGRADE;
-  assign need_way = read_request && !hit_any;
-  assign victim_case = need_way && !free_any && spare_any;
-  assign retry_ways = need_way && !free_any && !spare_any;
-
-  always_comb begin
-    if (need_way) begin
-      target_way = free_any ? free_way : spare_way;
-    end else begin
-      target_way = hit_way;
-    end
+    plan.walk = walk_candidate && walk_any;
   end
 
   // Targets of the first snoop job: the victim's holders, the walk, or the owner
-  assign snoop_entry = victim_case ? victim_entry : hit_entry;
-  assign walk_mask = holder_mask(snoop_entry, requester, !victim_case, victim_case || include_owner, present);
+  assign snoop_entry = dec_victim_case ? victim_entry : hit_entry;
+  assign walk_mask = holder_mask(snoop_entry, requester, !dec_victim_case, dec_victim_case || include_owner, present);
+  assign walk_any = holders_left(snoop_entry, requester, !dec_victim_case, dec_victim_case || include_owner, present);
 
   always_comb begin
     owner_mask = '0;
@@ -467,22 +481,22 @@ module dir_pipe
       iss_fields <= dec_fields;
       iss_plan <= plan;
       iss_protocol_error <= refused;
-      iss_retry_ways <= retry_ways;
-      iss_victim_case <= victim_case;
-      iss_target_valid <= target_valid || (need_way && !retry_ways);
-      iss_target_way <= target_way;
-      iss_hit <= hit_any;
+      iss_retry_ways <= dec_retry_ways;
+      iss_victim_case <= dec_victim_case;
+      iss_target_valid <= target_valid || (dec_need_way && !dec_retry_ways);
+      iss_target_way <= dec_target_way;
+      iss_hit <= dec_hit_any;
       iss_new_entry <= new_entry;
-      iss_partner_entry <= dec_entry[target_way ^ 3'd1];
-      iss_partner_ok <= dec_ok[target_way ^ 3'd1];
+      iss_partner_entry <= dec_entry[dec_target_way ^ 3'd1];
+      iss_partner_ok <= dec_partner_ok;
       iss_read_entry <= snoop_entry;
-      iss_victim_walk <= victim_case && (|walk_mask);
-      iss_victim_memory <= victim_case && (victim_entry.state == DIR_EXCLUSIVE
+      iss_victim_walk <= dec_victim_case && walk_any;
+      iss_victim_memory <= dec_victim_case && (victim_entry.state == DIR_EXCLUSIVE
                                            || victim_entry.state == DIR_OWNED
                                            || victim_entry.state == DIR_OWNED_COARSE);
-      iss_first_mask <= (plan.grant_snoop && !plan.walk && !victim_case) ? owner_mask : walk_mask;
-      iss_first_grant <= plan.grant_snoop && !plan.walk && !victim_case;
-      if (victim_case || plan.walk) begin
+      iss_first_mask <= (plan.grant_snoop && !plan.walk && !dec_victim_case) ? owner_mask : walk_mask;
+      iss_first_grant <= plan.grant_snoop && !plan.walk && !dec_victim_case;
+      if (dec_victim_case || plan.walk) begin
         iss_first_opcode <= SNP_INVAL;
       end else begin
         iss_first_opcode <= plan.grant_snoop_unique ? SNP_UNIQUE : SNP_SHARED;

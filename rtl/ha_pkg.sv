@@ -337,6 +337,49 @@ package ha_pkg;
     return result;
   endfunction
 
+  // Tell whether a snoop walk visits anyone, faster than reducing holder_mask
+  function automatic logic holders_left(
+    entry_t entry,
+    logic [6:0] requester,
+    logic exclude_requester,
+    logic include_owner,
+    logic [127:0] present
+  );
+    logic [20:0] sharers;
+    logic [127:0] skip;
+    logic precise;
+    logic coarse;
+    logic owned;
+    logic found;
+    sharers = entry.sharers;
+    precise = entry.state == DIR_SHARED || entry.state == DIR_OWNED;
+    coarse = entry.state == DIR_SHARED_COARSE || entry.state == DIR_OWNED_COARSE;
+    owned = entry.state == DIR_EXCLUSIVE || entry.state == DIR_OWNED || entry.state == DIR_OWNED_COARSE;
+    skip = '0;
+    if (exclude_requester) begin
+      skip[requester] = 1'b1;
+    end
+    if (owned && !include_owner) begin
+      skip[entry.owner] = 1'b1;
+    end
+    found = owned && include_owner && !(exclude_requester && entry.owner == requester);
+    if (precise && entry.count > 2'd0 && !(exclude_requester && sharers[6:0] == requester)) begin
+      found = 1'b1;
+    end
+    if (precise && entry.count > 2'd1 && !(exclude_requester && sharers[13:7] == requester)) begin
+      found = 1'b1;
+    end
+    if (precise && entry.count > 2'd2 && !(exclude_requester && sharers[20:14] == requester)) begin
+      found = 1'b1;
+    end
+    for (int group = 0; group < GROUPS; group++) begin
+      if (coarse && sharers[group] && (|(present[group*8 +: 8] & ~skip[group*8 +: 8]))) begin
+        found = 1'b1;
+      end
+    end
+    return found;
+  endfunction
+
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Build an error log word

@@ -37,6 +37,10 @@ module snoop_issue
   snoop_job_t   current;
   logic         active;
   logic [127:0] target_onehot;
+  logic [127:0] held_onehot;
+  logic [127:0] offer_onehot;
+  logic         held_any;
+  logic         offer_any;
   logic [127:0] remaining;
   logic [6:0]   target;
   logic         send;
@@ -48,9 +52,14 @@ module snoop_issue
   assign current = busy_q ? job_q : offer_job;
   assign active = busy_q || offer_accept;
 
-  assign target_onehot = lowest_one(current.targets);
-  assign target = onehot_index(target_onehot);
-  assign send = active && (|current.targets) && credit_available;
+  // Find the next target of both jobs in parallel, then choose, to keep the select off the search
+  assign held_onehot = lowest_one(job_q.targets);
+  assign offer_onehot = lowest_one(offer_job.targets);
+  assign held_any = |job_q.targets;
+  assign offer_any = |offer_job.targets;
+  assign target_onehot = busy_q ? held_onehot : offer_onehot;
+  assign target = busy_q ? onehot_index(held_onehot) : onehot_index(offer_onehot);
+  assign send = active && (busy_q ? held_any : offer_any) && credit_available;
   assign remaining = send ? current.targets & ~target_onehot : current.targets;
 
   assign credit_consume = send;
