@@ -89,8 +89,10 @@
    "+test=reset_fclk",
    "+test=reset_other",
    "+test=reset_min",
-   "+test=random +seed=1"
-  ]
+   "+test=random +seed=1",
+   "+test=model"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": "tb/ha_tb_pkg.sv",

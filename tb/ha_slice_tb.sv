@@ -106,17 +106,15 @@ module ha_slice_tb;
   Home home;
   System sys;
   string test;
-  int seed;
+  int seed = 1;
   real fclk_period;
   real uclk_period;
   real cfg_period;
-  int table_depth;
-  bit [127:0] present_mask;
-  int home_id;
-  int irq_high_cycles;
-  bit fclk_in_reset;
-  bit uclk_in_reset;
-  int failure_limit;
+  int table_depth = 0;
+  bit [127:0] present_mask = '1;
+  int home_id = 0;
+  int irq_high_cycles = 0;
+  int failure_limit = 0;
 
   initial begin
     build_codes();
@@ -124,7 +122,7 @@ module ha_slice_tb;
     uclk_period = 1.4286;
     cfg_period = 10.0;
     void'($value$plusargs("period_ns=%f", fclk_period));
-    if (!$value$plusargs("test=%s", test))
+    if (!$value$plusargs("test=%0s", test))
       test = "random";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
@@ -211,7 +209,7 @@ module ha_slice_tb;
       @(posedge fclk);
       quiet_for = sys.quiet() ? quiet_for + 1 : 0;
       if (cycle - start > limit) begin
-        fail($sformatf("%s did not finish within %0d cycles (%0d requests queued, %0d outstanding)", what, limit,
+        fail($sformatf("%0s did not finish within %0d cycles (%0d requests queued, %0d outstanding)", what, limit,
                        sys.request_queue.size(), sys.outstanding));
         home.report_busy(8);
         sys.report();
@@ -221,13 +219,11 @@ module ha_slice_tb;
   endtask
 
   // Register port, four-phase handshake
-  bit cfg_abort;
-  bit cfg_aborted;
+  bit cfg_abort = 0;
 
   task automatic cfg_access(input bit write, input int address, input bit [31:0] data, output bit [31:0] rdata,
                             input int limit = 600);
     int waited;
-    cfg_aborted = 0;
     rdata = '0;
     @(negedge cfg_clk);
     cfg_write = write;
@@ -240,11 +236,10 @@ module ha_slice_tb;
       waited++;
       if (cfg_abort) begin
         cfg_req = 0;
-        cfg_aborted = 1;
         return;
       end
       if (waited > limit) begin
-        fail($sformatf("register %s of 0x%03h got no cfg_ack within %0d cfg_clk cycles", write ? "write" : "read",
+        fail($sformatf("register %0s of 0x%03h got no cfg_ack within %0d cfg_clk cycles", write ? "write" : "read",
                        address, limit));
         $finish;
       end
@@ -257,7 +252,6 @@ module ha_slice_tb;
       @(posedge cfg_clk);
       waited++;
       if (cfg_abort) begin
-        cfg_aborted = 1;
         return;
       end
       if (waited > limit) begin
@@ -280,7 +274,7 @@ module ha_slice_tb;
     bit [31:0] data;
     reg_read(address, data);
     if ((data & mask) !== (value & mask))
-      fail($sformatf("register 0x%03h (%s) reads 0x%08h, expected 0x%08h under mask 0x%08h", address, what, data,
+      fail($sformatf("register 0x%03h (%0s) reads 0x%08h, expected 0x%08h under mask 0x%08h", address, what, data,
                      value, mask));
   endtask
 
@@ -298,6 +292,18 @@ module ha_slice_tb;
     rst_fclk_n = 1;
     cycles(2);
     sys.armed = 1;
+    return_mesh_credits();
+  endtask
+
+  // Return the mesh stop's buffer slots from the fourth cycle after release, while the directory initializes
+  task automatic return_mesh_credits();
+    fork
+      begin
+        cycles(4);
+        sys.snoop_credits_owed += sys.snoop_depth;
+        sys.completion_credits_owed += sys.completion_depth;
+      end
+    join_none
   endtask
 
   // Software start-up sequence
@@ -315,10 +321,6 @@ module ha_slice_tb;
       end
     end while (data[0] !== 1'b1);
     note($sformatf("initialization done after %0d polls", polls));
-
-    // Return the mesh stop's buffer slots
-    sys.snoop_credits_owed += sys.snoop_depth;
-    sys.completion_credits_owed += sys.completion_depth;
 
     reg_write(REG_HOME_ID, id);
     for (int n = 0; n < 4; n++)
@@ -385,7 +387,7 @@ module ha_slice_tb;
     LineState st;
     st = home.state_of(address);
     if (st.state != state)
-      fail($sformatf("%s: model holds line 0x%09h in %s, expected %s", what, address, st.show(), state_name(state)));
+      fail($sformatf("%0s: model holds line 0x%09h in %0s, expected %0s", what, address, st.show(), state_name(state)));
   endtask
 
   // Random traffic over a pool of lines
@@ -497,7 +499,6 @@ module ha_slice_tb;
 
   task automatic test_latency();
     int worst;
-    int start;
     int measured;
     real command_ns;
     real command_worst;
@@ -535,7 +536,7 @@ module ha_slice_tb;
       while (sys.first_snoop_cycle < 0)
         @(posedge fclk);
       measured = sys.first_snoop_cycle - 1 - r.sent_cycle;
-      note($sformatf("latency: %s to line 0x%09h, first snoop in cycle %0d", request_name(r.opcode), address,
+      note($sformatf("latency: %0s to line 0x%09h, first snoop in cycle %0d", request_name(r.opcode), address,
                      measured));
       if (measured > worst)
         worst = measured;
@@ -549,7 +550,6 @@ module ha_slice_tb;
   // Timing of a burst of snooping reads: cycles from first to last snoop
   task automatic burst_span(bit [32:0] lines[$], int first_agent, output int span);
     int first;
-    int count;
     int seen;
     foreach (lines[i])
       make_exclusive(first_agent + i, lines[i], 0);
@@ -557,7 +557,6 @@ module ha_slice_tb;
     first = -1;
     foreach (lines[i])
       void'(request(first_agent + 40 + i, OP_RD_SHARED, lines[i]));
-    count = 0;
     while (sys.snoops_seen - seen < lines.size()) begin
       @(posedge fclk);
       if (first < 0 && sys.snoops_seen > seen)
@@ -571,8 +570,6 @@ module ha_slice_tb;
     bit [32:0] x;
     bit [32:0] lines[$];
     int span;
-    int a;
-    Request r;
     sys.store_percent = 30;
 
     // Same line back to back
@@ -1141,7 +1138,7 @@ module ha_slice_tb;
     st = home.state_of(address);
     find_entry(address, way, word);
     if (way < 0) begin
-      fail($sformatf("DIR_READ: no way of the set holds line 0x%09h (%s)", address, st.show()));
+      fail($sformatf("DIR_READ: no way of the set holds line 0x%09h (%0s)", address, st.show()));
       return;
     end
     e = word[56:0];
@@ -1152,10 +1149,10 @@ module ha_slice_tb;
     if (word[63:57] != check57(word[56:0]) || e.state != st.state || st.has_owner() && e.owner != st.owner ||
         st.coarse() && e.sharers[15:0] != st.groups || !st.coarse() && (e.count != st.sharers.size() ||
         pointers != st.sharer_mask()))
-      fail($sformatf("DIR_READ of line 0x%09h way %0d gives 0x%016h (state %0d owner %0d count %0d sharers 0x%06h), expected %s",
+      fail($sformatf("DIR_READ of line 0x%09h way %0d gives 0x%016h (state %0d owner %0d count %0d sharers 0x%06h), expected %0s",
                      address, way, word, e.state, e.owner, e.count, e.sharers, st.show()));
     else
-      note($sformatf("DIR_READ: line 0x%09h in way %0d matching %s", address, way, st.show()));
+      note($sformatf("DIR_READ: line 0x%09h in way %0d matching %0s", address, way, st.show()));
   endtask
 
   task automatic expect_error_log(int memory, int syndrome, int bank, int set, int way, string what);
@@ -1170,7 +1167,7 @@ module ha_slice_tb;
       value |= {way[2:0], set[7:0], bank[0], 2'b0};
     end
     if ((data & mask) != value)
-      fail($sformatf("ERR_LOG after %s reads 0x%08h, expected 0x%08h under mask 0x%08h", what, data, value, mask));
+      fail($sformatf("ERR_LOG after %0s reads 0x%08h, expected 0x%08h under mask 0x%08h", what, data, value, mask));
   endtask
 
   task automatic clear_errors();
@@ -1184,7 +1181,7 @@ module ha_slice_tb;
     bit [31:0] data;
     reg_read(address, data);
     if (data < low)
-      fail($sformatf("%s reads %0d, expected at least %0d", what, data, low));
+      fail($sformatf("%0s reads %0d, expected at least %0d", what, data, low));
   endtask
 
   function automatic bit [31:0] inject_word(int target, int first, int second, bit both);
@@ -1403,8 +1400,8 @@ module ha_slice_tb;
   endtask
 
   // Reset of fclk alone, with the mesh stop's channel ends
-  int release_responses;
-  int settled_responses;
+  int release_responses = 0;
+  int settled_responses = 0;
 
   task automatic assert_fclk_reset();
     rst_fclk_n = 0;
@@ -1414,6 +1411,7 @@ module ha_slice_tb;
   task automatic release_fclk_reset();
     rst_fclk_n = 1;
     sys.fclk_reset = 0;
+    return_mesh_credits();
     release_responses = sys.responses_sent;
     fork
       begin
@@ -1421,6 +1419,16 @@ module ha_slice_tb;
         settled_responses = sys.responses_sent;
       end
     join_none
+  endtask
+
+  // An ID read near an fclk reset is either performed or abandoned, and ACCESS_ABANDONED says which
+  task automatic check_abandoned(bit [31:0] data, string what);
+    bit [31:0] status;
+    reg_read(REG_ERR_STATUS, status);
+    if (!(data == 32'h48410100 && !status[11] || data == 0 && status[11]))
+      fail($sformatf("%0s returned 0x%08h with ACCESS_ABANDONED %0d; expected the ID with the bit clear or 0 with it set",
+                     what, data, status[11]));
+    reg_write(REG_ERR_STATUS, 32'h800);
   endtask
 
   task automatic pulse_uclk_reset(real length);
@@ -1445,7 +1453,7 @@ module ha_slice_tb;
       if (waited == 3000)
         sys.drop_stale_commands();
       if (waited > 6000) begin
-        fail($sformatf("%s: old memory reads and acks did not drain", what));
+        fail($sformatf("%0s: old memory reads and acks did not drain", what));
         $finish;
       end
     end
@@ -1453,9 +1461,9 @@ module ha_slice_tb;
     reg_read(REG_DISCARD_COUNT, data);
     low = sys.responses_sent - settled_responses;
     high = sys.responses_sent - release_responses;
-    note($sformatf("%s: %0d responses after the reset, DISCARD_COUNT %0d", what, high, data));
+    note($sformatf("%0s: %0d responses after the reset, DISCARD_COUNT %0d", what, high, data));
     if (data < low || data > high)
-      fail($sformatf("%s: DISCARD_COUNT reads %0d, expected %0d to %0d responses driven after the reset", what, data,
+      fail($sformatf("%0s: DISCARD_COUNT reads %0d, expected %0d to %0d responses driven after the reset", what, data,
                      low, high));
     if (high > 0)
       expect_reg(REG_ERR_STATUS, 32'h400, 32'h400, "ERR_STATUS RSP_DISCARDED");
@@ -1526,8 +1534,7 @@ module ha_slice_tb;
     #(cfg_period - 0.5);
     release_fclk_reset();
     reg_read(REG_ID, data);
-    if (data != 32'h48410100)
-      fail($sformatf("ID read in the first cycle after the fclk reset returned 0x%08h", data));
+    check_abandoned(data, "ID read in the first cycle after the fclk reset");
     recover_fclk("reset with an access after it");
     background_traffic(400, 50);
     settle("traffic after the last reset");
@@ -1715,18 +1722,93 @@ module ha_slice_tb;
           release_fclk_reset();
         end
       join
-      if (data != 0 && data != 32'h48410100)
-        fail($sformatf("ID read cut by an fclk reset returned 0x%08h, expected 0 or the ID", data));
+      check_abandoned(data, "ID read cut by an fclk reset");
       recover_fclk("fclk reset across a handshake");
     end
     background_traffic(300, 30);
     settle("traffic after the resets");
   endtask
 
+  // Counterexamples of the protocol and pipeline models, replayed
+  task automatic test_model();
+    bit [32:0] x;
+    bit [32:0] victim;
+    int seen;
+    sys.store_percent = 100;
+
+    // Upgrade of a sharer invalidates the owner without moving data, grant after the response
+    note("model: Upgrade from the sharer of an Owned line, snoop credits starved");
+    x = line_at(0, 100, 1);
+    make_exclusive(1, x, 1);
+    void'(request(0, OP_RD_SHARED, x));
+    settle("Owned(1, 0)");
+    sys.withhold_snoop_credits = 1;
+    void'(request(0, OP_UPGRADE, x));
+    cycles(150);
+    sys.withhold_snoop_credits = 0;
+    settle("Upgrade of the sharer");
+    expect_state(x, DIR_EXCLUSIVE, "sharer upgraded");
+    void'(request(2, OP_RD_SHARED, x));
+    settle("read after the upgrade");
+
+    // Coarse invalidation reaches agents whose Evict or WrBack completion is still in flight
+    note("model: coarse invalidation while completions are in flight");
+    x = line_at(1, 100, 1);
+    make_exclusive(8, x, 1);
+    void'(request(9, OP_RD_SHARED, x));
+    void'(request(10, OP_RD_SHARED, x));
+    void'(request(11, OP_RD_SHARED, x));
+    void'(request(12, OP_RD_SHARED, x));
+    settle("OwnedCoarse in group 1");
+    sys.completion_delay_min = 120;
+    sys.completion_delay_max = 120;
+    void'(request(8, OP_WR_BACK, x));
+    void'(request(10, OP_EVICT, x));
+    cycles(30);
+    void'(request(40, OP_RD_UNIQUE, x));
+    settle("RdUnique behind completions in flight");
+    sys.completion_delay_min = 1;
+    sys.completion_delay_max = 4;
+
+    // Victim entries with the table nearly full (R2)
+    note("model: a read parks on a back-invalidation while the table is nearly full");
+    fill_set(0, 101, 1, 20, 2);
+    fill_set(1, 101, 1, 30, 2);
+    sys.ready_low = 1;
+    for (int i = 0; i < table_depth - 6; i++)
+      void'(request(50 + i % 60, OP_RD_SHARED, line_at(i % 2, 110 + i / 2, 1)));
+    cycles(300);
+    sys.ready_low = 0;
+    seen = sys.snoops_seen;
+    void'(request(45, OP_RD_SHARED, line_at(0, 101, 20)));
+    while (sys.snoops_seen == seen)
+      @(posedge fclk);
+    victim = sys.last_snoop_address;
+    void'(request(46, OP_RD_SHARED, victim));
+    void'(request(47, OP_RD_SHARED, line_at(1, 101, 20)));
+    void'(request(48, OP_RD_SHARED, line_at(1, 101, 21)));
+    settle("victims with the table nearly full");
+
+    // Parked requests and a retry compete for the ways of one set
+    note("model: retry against replays in one set");
+    fill_set(0, 102, 1, 60, 0);
+    for (int way = 0; way < 8; way++)
+      sys.slow_agents[60 + way] = 1;
+    for (int way = 0; way < 8; way++)
+      void'(request(70 + way, OP_RD_SHARED, line_at(0, 102, 1 + way)));
+    cycles(20);
+    void'(request(90, OP_RD_SHARED, line_at(0, 102, 30)));
+    cycles(10);
+    sys.slow_agents = '0;
+    for (int way = 0; way < 8; way++)
+      void'(request(80 + way, OP_RD_SHARED, line_at(0, 102, 1 + way)));
+    settle("retry against replays");
+  endtask
+
   // Run
   initial begin
     #0.01;
-    note($sformatf("test %s, seed %0d, fclk period %0.4f ns", test, seed, fclk_period));
+    note($sformatf("test %0s, seed %0d, fclk period %0.4f ns", test, seed, fclk_period));
     case (test)
       "collide": sys.snoop_depth = 16;
       "coarse": sys.snoop_depth = 2;
@@ -1751,8 +1833,9 @@ module ha_slice_tb;
       "reset_fclk": test_reset_fclk();
       "reset_other": test_reset_other();
       "reset_min": test_reset_min();
+      "model": test_model();
       "random": test_random();
-      default: fail($sformatf("unknown test %s", test));
+      default: fail($sformatf("unknown test %0s", test));
     endcase
     settle("end of run");
     cycles(20);

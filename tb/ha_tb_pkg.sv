@@ -6,6 +6,9 @@ package ha_tb_pkg;
   timeunit 1ns;
   timeprecision 1ps;
 
+  // Snoop that invalidates and sends the line to the memory controller
+  localparam logic [1:0] SNP_FLUSH = 2'd3;
+
   // Message kinds seen at the outputs
   localparam int MSG_SNOOP = 0;
   localparam int MSG_COMPLETION = 1;
@@ -19,17 +22,17 @@ package ha_tb_pkg;
   localparam int GRANT_COMP_UPGRADE = 4;
 
   // Bench time and failure state
-  int cycle;
-  int failures;
-  bit trace;
+  int cycle = 0;
+  int failures = 0;
+  bit trace = 0;
 
   function automatic void fail(string text);
     failures++;
-    $display("BENCH FAIL t=%0.3fns cycle=%0d: %s", $realtime, cycle, text);
+    $display("BENCH FAIL t=%0.3fns cycle=%0d: %0s", $realtime, cycle, text);
   endfunction
 
   function automatic void note(string text);
-    $display("[%0d] %s", cycle, text);
+    $display("[%0d] %0s", cycle, text);
   endfunction
 
   // Hsiao columns
@@ -170,7 +173,7 @@ package ha_tb_pkg;
       0: return "SnpShared";
       1: return "SnpUnique";
       2: return "SnpInval";
-      default: return $sformatf("Snp%0d", opcode);
+      default: return "SnpFlush";
     endcase
   endfunction
 
@@ -211,13 +214,13 @@ package ha_tb_pkg;
   function automatic string show_message(message_t m);
     case (m.kind)
       MSG_SNOOP:
-        return $sformatf("%s target=%0d requester=%0d tag=0x%02h index=%0d trace=%0d line=0x%09h",
+        return $sformatf("%0s target=%0d requester=%0d tag=0x%02h index=%0d trace=%0d line=0x%09h",
                          snoop_name(m.opcode), m.agent, m.requester, m.tag, m.index, m.trace, m.address);
       MSG_COMPLETION:
-        return $sformatf("%s agent=%0d tag=0x%02h index=%0d trace=%0d home=%0d",
+        return $sformatf("%0s agent=%0d tag=0x%02h index=%0d trace=%0d home=%0d",
                          completion_name(m.opcode), m.agent, m.tag, m.index, m.trace, m.home);
       default:
-        return $sformatf("%s agent=%0d tag=0x%02h index=%0d grant=%0d qos=%0d nt=%0d trace=%0d line=0x%09h",
+        return $sformatf("%0s agent=%0d tag=0x%02h index=%0d grant=%0d qos=%0d nt=%0d trace=%0d line=0x%09h",
                          m.opcode == 0 ? "MemRd" : (m.opcode == 1 ? "MemWr" : "Mem?"), m.agent, m.tag,
                          m.index, m.grant, m.qos, m.nt, m.trace, m.address);
     endcase
@@ -254,7 +257,7 @@ package ha_tb_pkg;
     endfunction
 
     function string show();
-      return $sformatf("%s agent=%0d tag=0x%02h line=0x%09h (request %0d, sent cycle %0d)",
+      return $sformatf("%0s agent=%0d tag=0x%02h line=0x%09h (request %0d, sent cycle %0d)",
                        request_name(opcode), agent, tag, address, serial, sent_cycle);
     endfunction
   endclass
@@ -362,6 +365,9 @@ package ha_tb_pkg;
     bit grant_answered;
     int write_agent;
     bit write_seen;
+    int flush_agent;
+    bit flush_seen;
+    bit flush_answered;
     int completion;
     bit completion_seen;
     bit ack_needed;
@@ -372,6 +378,7 @@ package ha_tb_pkg;
 
     function new();
       write_agent = -1;
+      flush_agent = -1;
       completion = -1;
       index = -1;
       grant = GRANT_NONE;
@@ -393,6 +400,9 @@ package ha_tb_pkg;
       c.grant_answered = grant_answered;
       c.write_agent = write_agent;
       c.write_seen = write_seen;
+      c.flush_agent = flush_agent;
+      c.flush_seen = flush_seen;
+      c.flush_answered = flush_answered;
       c.completion = completion;
       c.completion_seen = completion_seen;
       c.ack_needed = ack_needed;
@@ -408,7 +418,8 @@ package ha_tb_pkg;
              invalidations == other.invalidations && sent == other.sent && answered == other.answered &&
              grant == other.grant && grant_agent == other.grant_agent && grant_value == other.grant_value &&
              grant_seen == other.grant_seen && grant_answered == other.grant_answered &&
-             write_agent == other.write_agent && write_seen == other.write_seen && completion == other.completion &&
+             write_agent == other.write_agent && write_seen == other.write_seen && flush_agent == other.flush_agent &&
+             flush_seen == other.flush_seen && flush_answered == other.flush_answered && completion == other.completion &&
              completion_seen == other.completion_seen && ack_needed == other.ack_needed && ack_seen == other.ack_seen &&
              index == other.index && next.same(other.next);
     endfunction
@@ -421,6 +432,8 @@ package ha_tb_pkg;
       if ((grant == GRANT_SNOOP_SHARED || grant == GRANT_SNOOP_UNIQUE) && !grant_answered)
         return 0;
       if (completion >= 0 && !completion_seen)
+        return 0;
+      if (flush_agent >= 0 && !(flush_seen && flush_answered))
         return 0;
       if (ack_needed && !ack_seen)
         return 0;
@@ -448,7 +461,7 @@ package ha_tb_pkg;
         text = {text, ", SnpInval to", list_agents(invalidations), " (sent", list_agents(sent), "; answered",
                 list_agents(answered), ")"};
       case (grant)
-        GRANT_MEM_READ: text = {text, $sformatf(", then MemRd(%0d, %s)", grant_agent, grant_value ? "Exclusive" : "Shared")};
+        GRANT_MEM_READ: text = {text, $sformatf(", then MemRd(%0d, %0s)", grant_agent, grant_value ? "Exclusive" : "Shared")};
         GRANT_SNOOP_SHARED: text = {text, $sformatf(", then SnpShared(%0d)", grant_agent)};
         GRANT_SNOOP_UNIQUE: text = {text, $sformatf(", then SnpUnique(%0d)", grant_agent)};
         GRANT_COMP_UPGRADE: text = {text, ", then CompUpgrade"};
@@ -456,10 +469,12 @@ package ha_tb_pkg;
       endcase
       if (grant != GRANT_NONE)
         text = {text, grant_seen ? " (seen)" : " (due)"};
+      if (flush_agent >= 0)
+        text = {text, $sformatf(", SnpFlush(%0d)%0s", flush_agent, flush_seen ? (flush_answered ? " (answered)" : " (seen)") : " (due)")};
       if (write_agent >= 0)
-        text = {text, $sformatf(", MemWr(%0d)%s", write_agent, write_seen ? " (seen)" : " (due)")};
+        text = {text, $sformatf(", MemWr(%0d)%0s", write_agent, write_seen ? " (seen)" : " (due)")};
       if (completion >= 0)
-        text = {text, $sformatf(", %s%s", completion_name(completion), completion_seen ? " (seen)" : " (due)")};
+        text = {text, $sformatf(", %0s%0s", completion_name(completion), completion_seen ? " (seen)" : " (due)")};
       if (ack_needed)
         text = {text, ack_seen ? ", ack (seen)" : ", ack (due)"};
       text = {text, "; then ", next.show()};
@@ -507,7 +522,6 @@ package ha_tb_pkg;
     bit [32:0] address;
     Request pending[$];
     Branch branches[$];
-    int last_activity;
   endclass
 
   // Scoreboard at the ports
@@ -518,7 +532,6 @@ package ha_tb_pkg;
     int messages;
     int requests;
     int back_invalidations;
-    int last_progress;
     int set_lines[int][$];
 
     function new();
@@ -737,8 +750,11 @@ package ha_tb_pkg;
       op.back_invalidation = 1;
       op.requester = -1;
       op.invalidations = holders(st);
-      if (st.has_owner())
+      if (st.has_owner()) begin
+        op.invalidations[st.owner] = 0;
+        op.flush_agent = st.owner;
         op.write_agent = st.owner;
+      end
       op.next = new;
       return op;
     endfunction
@@ -764,6 +780,14 @@ package ha_tb_pkg;
               return "second SnpInval to that agent";
             if (op.grant_seen)
               return "SnpInval after the grant";
+            return "";
+          end
+          if (m.opcode == SNP_FLUSH) begin
+            if (op.flush_agent != m.agent)
+              return op.flush_agent < 0 ? "no SnpFlush in this transaction" : $sformatf("SnpFlush target %0d, expected %0d",
+                                                                                      m.agent, op.flush_agent);
+            if (op.flush_seen)
+              return "second SnpFlush";
             return "";
           end
           if (m.opcode == SNP_SHARED && op.grant == GRANT_SNOOP_SHARED ||
@@ -833,6 +857,8 @@ package ha_tb_pkg;
         MSG_SNOOP:
           if (m.opcode == SNP_INVAL)
             op.sent[m.agent] = 1;
+          else if (m.opcode == SNP_FLUSH)
+            op.flush_seen = 1;
           else
             op.grant_seen = 1;
         MSG_COMPLETION:
@@ -918,7 +944,7 @@ package ha_tb_pkg;
     function void request_sent(Request r);
       Line ln;
       if (trace)
-        note($sformatf("in  %s", r.show()));
+        note($sformatf("in  %0s", r.show()));
       ln = line(r.address);
       ln.pending.push_back(r);
       requests++;
@@ -927,18 +953,15 @@ package ha_tb_pkg;
 
     function void message(message_t m);
       Line ln;
-      Branch survivors[$];
-      string reasons;
       if (trace)
-        note($sformatf("out %s", show_message(m)));
+        note($sformatf("out %0s", show_message(m)));
       messages++;
-      last_progress = cycle;
       if (m.kind == MSG_COMPLETION) begin
         fail($sformatf("internal: completion without a line"));
         return;
       end
       if (!lines.exists(m.address)) begin
-        fail($sformatf("unexpected %s: no request was sent for that line, which is Invalid", show_message(m)));
+        fail($sformatf("unexpected %0s: no request was sent for that line, which is Invalid", show_message(m)));
         return;
       end
       ln = lines[m.address];
@@ -948,9 +971,8 @@ package ha_tb_pkg;
     // Completion carries no address: find the line from the requester and tag
     function void completion(message_t m);
       if (trace)
-        note($sformatf("out %s", show_message(m)));
+        note($sformatf("out %0s", show_message(m)));
       messages++;
-      last_progress = cycle;
       foreach (lines[address]) begin
         Line ln;
         ln = lines[address];
@@ -963,14 +985,13 @@ package ha_tb_pkg;
           end
         end
       end
-      fail($sformatf("unexpected %s: no transaction of that agent and tag is in flight", show_message(m)));
+      fail($sformatf("unexpected %0s: no transaction of that agent and tag is in flight", show_message(m)));
     endfunction
 
     function void deliver(Line ln, message_t m);
       Branch survivors[$];
       string reasons;
       reasons = "";
-      ln.last_activity = cycle;
       foreach (ln.branches[i]) begin
         Branch b;
         string why;
@@ -986,7 +1007,7 @@ package ha_tb_pkg;
             b.owed.delete(0);
             survivors.push_back(b);
           end else
-            reasons = {reasons, $sformatf("\n    earlier MemWr still due (%s): %s", why, b.owed[0].show())};
+            reasons = {reasons, $sformatf("\n    earlier MemWr still due (%0s): %0s", why, b.owed[0].show())};
           continue;
         end
         own_fits = 0;
@@ -998,7 +1019,8 @@ package ha_tb_pkg;
         back_fits = 0;
         why_back = "";
         if ((b.active == null || !b.active.started) && b.state.state != DIR_INVALID &&
-            (m.kind == MSG_SNOOP && m.opcode == SNP_INVAL || m.kind == MSG_MEMORY && m.opcode == MEM_WR) &&
+            (m.kind == MSG_SNOOP && (m.opcode == SNP_INVAL || m.opcode == SNP_FLUSH) ||
+             m.kind == MSG_MEMORY && m.opcode == MEM_WR) &&
             set_load(ln.address) >= 8) begin
           back = plan_back_invalidation(b.state);
           why_back = misfit(back, m);
@@ -1020,14 +1042,14 @@ package ha_tb_pkg;
           survivors.push_back(b);
         end
         if (!own_fits && !back_fits) begin
-          reasons = {reasons, $sformatf("\n    expected %s in %s (%s)", b.active == null ? "nothing" : b.active.show(),
+          reasons = {reasons, $sformatf("\n    expected %0s in %0s (%0s)", b.active == null ? "nothing" : b.active.show(),
                                         b.state.show(), why)};
           if (why_back != "")
-            reasons = {reasons, $sformatf("; as a back-invalidation: %s", why_back)};
+            reasons = {reasons, $sformatf("; as a back-invalidation: %0s", why_back)};
         end
       end
       if (survivors.size() == 0) begin
-        fail($sformatf("unexpected %s for line 0x%09h:%s", show_message(m), ln.address, reasons));
+        fail($sformatf("unexpected %0s for line 0x%09h:%0s", show_message(m), ln.address, reasons));
         return;
       end
       if (survivors.size() > 6) begin
@@ -1043,9 +1065,8 @@ package ha_tb_pkg;
       Line ln;
       Branch survivors[$];
       if (trace)
-        note($sformatf("in  %s from agent %0d index %0d line 0x%09h", kind ? "ack" : "snoop response", agent, index,
+        note($sformatf("in  %0s from agent %0d index %0d line 0x%09h", kind ? "ack" : "snoop response", agent, index,
                        address));
-      last_progress = cycle;
       if (!lines.exists(address)) begin
         fail($sformatf("internal: response for unknown line 0x%09h", address));
         return;
@@ -1059,6 +1080,8 @@ package ha_tb_pkg;
         if (kind == 0) begin
           if (op.sent[agent] && !op.answered[agent])
             op.answered[agent] = 1;
+          else if (op.flush_agent == agent && op.flush_seen && !op.flush_answered)
+            op.flush_answered = 1;
           else if ((op.grant == GRANT_SNOOP_SHARED || op.grant == GRANT_SNOOP_UNIQUE) && op.grant_agent == agent &&
                    op.grant_seen && !op.grant_answered)
             op.grant_answered = 1;
@@ -1073,7 +1096,7 @@ package ha_tb_pkg;
         survivors.push_back(ln.branches[i]);
       end
       if (survivors.size() == 0) begin
-        fail($sformatf("internal: %s from agent %0d index %0d for line 0x%09h matches no transaction",
+        fail($sformatf("internal: %0s from agent %0d index %0d for line 0x%09h matches no transaction",
                        kind ? "ack" : "snoop response", agent, index, address));
         return;
       end
@@ -1102,7 +1125,7 @@ package ha_tb_pkg;
           foreach (ln.branches[i]) begin
             Branch b;
             b = ln.branches[i];
-            $display("    line 0x%09h reading %0d: %s; in flight: %s; %0d waiting; %0d MemWr due",
+            $display("    line 0x%09h reading %0d: %0s; in flight: %0s; %0d waiting; %0d MemWr due",
                      address, i, b.state.show(), b.active == null ? "none" : b.active.show(),
                      ln.pending.size() - b.consumed, b.owed.size());
           end

@@ -43,7 +43,6 @@ package ha_tb_system_pkg;
     bit gone[128];
     bit out_valid[128];
     int out_value[128];
-    bit lost[128];
 
     function new(bit [32:0] line_address, int initial_value);
       address = line_address;
@@ -99,7 +98,6 @@ package ha_tb_system_pkg;
     int store_percent = 50;
     bit withhold_snoop_credits;
     bit withhold_completion_credits;
-    bit hold_requests;
     bit [127:0] slow_agents;
     int slow_delay = 200;
 
@@ -132,7 +130,6 @@ package ha_tb_system_pkg;
     bit last_valid;
     bit last_ready;
     bit [63:0] last_data;
-    bit uclk_reset_seen;
 
     // Agents
     Copies copies[bit [32:0]];
@@ -160,9 +157,7 @@ package ha_tb_system_pkg;
     int fclk_reset_memory_cycles;
     int uclk_reset_cycles;
     int last_snoop_cycle;
-    int last_completion_cycle;
     bit [32:0] last_snoop_address;
-    int last_snoop_opcode;
     int first_snoop_cycle;
     real first_command_time;
     int serial;
@@ -245,7 +240,7 @@ package ha_tb_system_pkg;
       int tag;
       why = refuse(agent, opcode, address);
       if (why != "" && !(forced && copy(address).pending[agent] < 0)) begin
-        fail($sformatf("bench: %s from agent %0d to line 0x%09h refused (%s)", request_name(opcode), agent, address, why));
+        fail($sformatf("bench: %0s from agent %0d to line 0x%09h refused (%0s)", request_name(opcode), agent, address, why));
         return null;
       end
       tag = allocate_tag(agent);
@@ -329,13 +324,13 @@ package ha_tb_system_pkg;
     // Holders other than the agent, for the single-writer checks
     function void check_alone(Copies c, int agent, bit unique_grant, string what);
       for (int b = 0; b < 128; b++) begin
-        if (b == agent || c.gone[b] || c.lost[b])
+        if (b == agent || c.gone[b])
           continue;
         if (unique_grant && c.state[b] != COPY_I)
-          fail($sformatf("agent %0d was granted line 0x%09h unique by %s while agent %0d still holds it (state %0d)",
+          fail($sformatf("agent %0d was granted line 0x%09h unique by %0s while agent %0d still holds it (state %0d)",
                          agent, c.address, what, b, c.state[b]));
         if (!unique_grant && (c.state[b] == COPY_E || c.state[b] == COPY_M))
-          fail($sformatf("agent %0d got line 0x%09h shared by %s while agent %0d holds it writable",
+          fail($sformatf("agent %0d got line 0x%09h shared by %0s while agent %0d holds it writable",
                          agent, c.address, what, b));
       end
     endfunction
@@ -349,16 +344,22 @@ package ha_tb_system_pkg;
       s = c.state[agent];
       dirty = s == COPY_M || s == COPY_O && c.dirty[agent];
       if (m.opcode == SNP_INVAL) begin
-        if (s == COPY_E || s == COPY_M || s == COPY_O) begin
-          c.out_valid[agent] = 1;
-          c.out_value[agent] = c.value[agent];
-        end
         c.state[agent] = COPY_I;
         queue_response(agent, m, 0, HOLD_I, 0, 0, between(response_delay_min, response_delay_max));
         return;
       end
+      if (m.opcode == SNP_FLUSH) begin
+        if (s != COPY_E && s != COPY_M && s != COPY_O)
+          fail($sformatf("agent %0d got SnpFlush for line 0x%09h but holds no owner copy (state %0d)", agent,
+                         m.address, s));
+        c.out_valid[agent] = 1;
+        c.out_value[agent] = c.value[agent];
+        c.state[agent] = COPY_I;
+        queue_response(agent, m, 0, HOLD_I, 0, dirty, between(response_delay_min, response_delay_max));
+        return;
+      end
       if (s != COPY_E && s != COPY_M && s != COPY_O) begin
-        fail($sformatf("agent %0d got %s for line 0x%09h but holds no owner copy (state %0d)", agent,
+        fail($sformatf("agent %0d got %0s for line 0x%09h but holds no owner copy (state %0d)", agent,
                        snoop_name(m.opcode), m.address, s));
         queue_response(agent, m, 0, HOLD_I, 0, 0, 1);
         return;
@@ -401,18 +402,17 @@ package ha_tb_system_pkg;
         fail($sformatf("agent %0d received data with tag 0x%02h, expected 0x%02h", agent, e.m.tag, r.expect_tag));
       reads_checked++;
       if (e.value != c.golden)
-        fail($sformatf("agent %0d read 0x%08h from line 0x%09h (%s), but the latest value written is 0x%08h", agent,
+        fail($sformatf("agent %0d read 0x%08h from line 0x%09h (%0s), but the latest value written is 0x%08h", agent,
                        e.value, e.address, e.data_kind < 2 ? "memory" : "forwarded", c.golden));
       unique_grant = e.data_kind == DATA_MEMORY_EXCLUSIVE || e.data_kind == DATA_FORWARD_UNIQUE;
       if (r.opcode == 1 || r.opcode == 2) begin
         if (!unique_grant)
-          fail($sformatf("agent %0d got %s data for line 0x%09h on %s", agent, "shared", e.address,
+          fail($sformatf("agent %0d got %0s data for line 0x%09h on %0s", agent, "shared", e.address,
                          request_name(r.opcode)));
       end
       check_alone(c, agent, unique_grant, e.data_kind < 2 ? "MemRd data" : "forwarded data");
       c.value[agent] = e.value;
       c.out_valid[agent] = 0;
-      c.lost[agent] = 0;
       if (!unique_grant) begin
         c.state[agent] = COPY_S;
         c.dirty[agent] = 0;
@@ -433,7 +433,7 @@ package ha_tb_system_pkg;
       Copies c;
       Request r;
       if (!by_tag.exists(agent * 256 + m.tag)) begin
-        fail($sformatf("agent %0d received %s with tag 0x%02h and has no such request", agent,
+        fail($sformatf("agent %0d received %0s with tag 0x%02h and has no such request", agent,
                        completion_name(m.opcode), m.tag));
         return;
       end
@@ -473,11 +473,10 @@ package ha_tb_system_pkg;
       snoops_seen++;
       last_snoop_cycle = cycle;
       last_snoop_address = m.address;
-      last_snoop_opcode = m.opcode;
       if (first_snoop_cycle < 0)
         first_snoop_cycle = cycle;
       if (slice_snoop_credits <= 0)
-        fail($sformatf("%s sent without a snoop credit", show_message(m)));
+        fail($sformatf("%0s sent without a snoop credit", show_message(m)));
       slice_snoop_credits--;
       home.message(m);
       e = new;
@@ -493,9 +492,8 @@ package ha_tb_system_pkg;
       Request r;
       m = unpack_completion(data);
       completions_seen++;
-      last_completion_cycle = cycle;
       if (slice_completion_credits <= 0)
-        fail($sformatf("%s sent without a completion credit", show_message(m)));
+        fail($sformatf("%0s sent without a completion credit", show_message(m)));
       slice_completion_credits--;
       if (by_tag.exists(m.agent * 256 + m.tag)) begin
         r = by_tag[m.agent * 256 + m.tag];
@@ -604,7 +602,7 @@ package ha_tb_system_pkg;
       end
 
       // Drive one request
-      if (!hold_requests && request_credits > 0 && request_queue.size() > 0) begin
+      if (request_credits > 0 && request_queue.size() > 0) begin
         Request r;
         r = request_queue.pop_front();
         request_credits--;
@@ -643,8 +641,8 @@ package ha_tb_system_pkg;
         if (uclk_reset_cycles > 1 && valid !== 1'b0)
           fail("mc_cmd_valid high while rst_uclk_n is low");
       end
-      if (fclk_reset && fclk_reset_memory_cycles > 4 && valid !== 1'b0)
-        fail("mc_cmd_valid still high four uclk cycles into an fclk reset");
+      if (fclk_reset && fclk_reset_memory_cycles > 1 && valid !== 1'b0)
+        fail("mc_cmd_valid still high after the first uclk edge of an fclk reset");
       if (armed) begin
         if (valid !== 1'b0 && valid !== 1'b1)
           fail("mc_cmd_valid is unknown");
