@@ -7,10 +7,10 @@ export TMPDIR := /tmp
 CONFIG := signoff/ha_slice.toml
 JOBS ?= 8
 
--include flow/flow.mk
+include flow/flow.mk
 -include model/model.mk
 
-.PHONY: help lock bench unit xcheck mutants early ci signoff
+.PHONY: help lock bench unit xcheck mutants early ci signoff full
 
 help:
 	@echo "targets: bench unit xcheck mutants synth floorplan pdn place flow-ci early ci model signoff"
@@ -41,6 +41,10 @@ early: build/flow/4_place.odb
 
 # Integration checks
 ci: unit
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff-ci
 	$(MAKE) flow-ci
 	$(MAKE) early
+
+# Whole sign-off run and the project's own checks
+signoff: unit xcheck model flow-ci
+	signoff run $(CONFIG) -j $(JOBS)

@@ -1,0 +1,21 @@
+# Scan shift mode
+
+# The tester clock runs all three trees through the clock muxes
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 43 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# Select the scan clock at every root and shift
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source [file join [file dirname [info script]] common.sdc]
+
+# Tester, every port against scan_clk
+set tester_inputs [get_ports -filter "direction == input" *]
+set tester_inputs [lsearch -all -inline -not -exact $tester_inputs [get_ports scan_clk]]
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_outside -max 5000 $tester_inputs
+set_input_delay {*}$scan_outside -min 0 $tester_inputs
+set_output_delay {*}$scan_outside -max 5000 [all_outputs]
+set_output_delay {*}$scan_outside -min 0 [all_outputs]

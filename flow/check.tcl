@@ -1,0 +1,111 @@
+# Constraint, macro and supply checks on the placed design
+
+source flow/settings.tcl
+source flow/libraries.tcl
+set_thread_count $thread_count
+set mode $::env(MODE)
+set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "constraints/$mode.sdc"}]
+set failures 0
+
+read_db $build_dir/4_place.odb
+foreach liberty [concat $liberty_files $macro_liberty_files] {
+  read_liberty $liberty
+}
+
+# Record every query in the SDC that finds nothing
+set unmatched {}
+set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+foreach command $queries {
+  rename ::$command ::sdc_$command
+  proc ::$command {args} [format {
+    set found [sdc_%1$s {*}$args]
+    if {![llength $found]} {
+      lappend ::unmatched "%1$s $args"
+    }
+    return $found
+  } $command]
+}
+puts "check: reading $sdc"
+source $sdc
+foreach command $queries {
+  rename ::$command {}
+  rename ::sdc_$command ::$command
+}
+foreach query $unmatched {
+  puts "check: FAIL constraint matches nothing: $query"
+  incr failures
+}
+
+# OpenSTA passes no edge through a clock gate whose SE is held at 1, so the
+# gated registers would read as unclocked in shift. Free scan_en here.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
+# Every endpoint is constrained and every register clocked
+set setup_report $report_dir/check_setup_$mode.txt
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $setup_report
+set findings [string trim [exec cat $setup_report]]
+if {$findings ne ""} {
+  puts $findings
+  if {[string match "*unconstrained endpoint*" $findings]} {
+    puts "check: FAIL unconstrained endpoints in $mode"
+  }
+  puts "check: FAIL check_setup in $mode, see $setup_report"
+  incr failures
+}
+
+# Layout legality once, with the functional mode
+if {$mode eq "func"} {
+  if {[catch {check_placement -verbose} message]} {
+    puts "check: FAIL check_placement: $message"
+    incr failures
+  }
+
+  # Macros lie inside the core, on the manufacturing grid, without overlap
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [expr {round([[ord::get_db_tech] getManufacturingGrid])}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      puts "check: FAIL macro $name lies outside the core"
+      incr failures
+    }
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+      puts "check: FAIL macro $name is off the manufacturing grid"
+      incr failures
+    }
+    if {![$inst isFixed]} {
+      puts "check: FAIL macro $name is not fixed"
+      incr failures
+    }
+    foreach {other left bottom right top} $boxes {
+      if {[$box xMin] < $right && $left < [$box xMax] && [$box yMin] < $top && $bottom < [$box yMax]} {
+        puts "check: FAIL macro $name overlaps $other"
+        incr failures
+      }
+    }
+    lappend boxes $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+  puts "check: [expr {[llength $boxes] / 5}] macros checked"
+
+  # Every supply pin reaches the grid
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net} message]} {
+      puts "check: FAIL supply $net: $message"
+      incr failures
+    }
+  }
+}
+
+if {$failures} {
+  puts "check: $mode failed with $failures findings"
+  exit 1
+}
+puts "check: $mode passed"

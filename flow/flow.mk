@@ -1,0 +1,104 @@
+# Physical flow through placement
+
+FLOW_DIR ?= build/flow
+DESIGN_JSON ?= design.json
+export FLOW_DIR DESIGN_JSON
+
+OPENROAD := openroad -no_init -exit
+FLOW_LOGS := $(FLOW_DIR)/logs
+RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
+FLOW_SETTINGS := flow/settings.tcl flow/libraries.tcl
+SDC_FILES := $(wildcard constraints/*.sdc)
+
+.PHONY: synth cell-count floorplan pdn place timing image flow-ci flow-check \
+	flow-check-test check-floorplan check-floorplan-test FORCE
+
+synth: $(FLOW_DIR)/1_synth.v
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+pdn: $(FLOW_DIR)/3_pdn.odb
+place: $(FLOW_DIR)/4_place.odb timing image
+
+# Each stage reruns when the content of its inputs changes. The hash file is
+# rewritten only then, because make compares dates and a checkout or a
+# touched file would otherwise redo every stage.
+define hash_inputs
+	@mkdir -p $(@D) $(FLOW_LOGS)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(basename $(@F)) changed"; fi
+endef
+
+# Run a tool with its log, showing its progress lines and keeping its status
+define logged
+	@echo "flow: $(1)"
+	@set -o pipefail; $(2) 2>&1 | tee $(FLOW_LOGS)/$(1).log | { grep -E '^(synth|floorplan|place|report|check):|ERROR|Error' || true; }
+endef
+
+FORCE:
+
+# Synthesis
+$(FLOW_DIR)/synth.md5: FORCE $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc_delay.script $(FLOW_SETTINGS)
+	$(hash_inputs)
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.md5
+	$(call logged,1_synth,yosys -c flow/synth.tcl)
+	@grep -E "cells$$|Chip area" $(FLOW_DIR)/reports/synth_stat.txt
+
+# Cell count by module, from a hierarchical synthesis
+cell-count: $(FLOW_DIR)/synth.md5
+	$(call logged,cell_count,SYNTH_HIERARCHY=1 yosys -c flow/synth.tcl)
+	@echo "flow: $(FLOW_DIR)/reports/synth_cells_by_module.txt"
+
+# Floorplan
+$(FLOW_DIR)/floorplan.md5: FORCE $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/pins.tcl $(FLOW_SETTINGS)
+	$(hash_inputs)
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.md5
+	$(call logged,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+# Power grid
+$(FLOW_DIR)/pdn.md5: FORCE $(FLOW_DIR)/2_floorplan.odb flow/pdn.tcl $(FLOW_SETTINGS)
+	$(hash_inputs)
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/pdn.md5
+	$(call logged,3_pdn,$(OPENROAD) flow/pdn.tcl)
+
+# Placement
+$(FLOW_DIR)/place.md5: FORCE $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/pins.tcl $(SDC_FILES) $(FLOW_SETTINGS)
+	$(hash_inputs)
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/place.md5
+	$(call logged,4_place,$(OPENROAD) flow/place.tcl)
+
+# Timing by mode and the placement picture
+$(FLOW_DIR)/report.md5: FORCE $(FLOW_DIR)/4_place.odb flow/report.tcl $(SDC_FILES) $(FLOW_SETTINGS)
+	$(hash_inputs)
+$(FLOW_DIR)/reports/timing_%.txt: $(FLOW_DIR)/report.md5
+	$(call logged,report_$*,MODE=$* $(OPENROAD) flow/report.tcl)
+timing: $(FLOW_DIR)/reports/timing_func.txt $(FLOW_DIR)/reports/timing_shift.txt
+
+$(FLOW_DIR)/4_place.png: $(FLOW_DIR)/4_place.odb flow/image.tcl
+	$(call logged,image,QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/image.tcl)
+image: $(FLOW_DIR)/4_place.png
+
+# Checks through placement
+flow-check: $(FLOW_DIR)/4_place.odb
+	$(call logged,check_func,MODE=func $(OPENROAD) flow/check.tcl)
+	$(call logged,check_shift,MODE=shift $(OPENROAD) flow/check.tcl)
+
+check-floorplan: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/2_floorplan.odb
+	$(call logged,check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)
+
+# Each check must fail on its bad input
+flow-check-test: $(FLOW_DIR)/4_place.odb
+	@echo "flow: check must fail on an SDC that names a missing port"
+	@! MODE=func CHECK_SDC=tests/cases/sdc_unmatched.sdc $(OPENROAD) flow/check.tcl > $(FLOW_LOGS)/check_unmatched.log 2>&1
+	@grep -q "matches nothing" $(FLOW_LOGS)/check_unmatched.log
+	@echo "flow: check must fail on an SDC that leaves outputs unconstrained"
+	@! MODE=func CHECK_SDC=tests/cases/sdc_unconstrained.sdc $(OPENROAD) flow/check.tcl > $(FLOW_LOGS)/check_unconstrained.log 2>&1
+	@grep -q "unconstrained endpoint" $(FLOW_LOGS)/check_unconstrained.log
+	@echo "flow: check failed on both bad inputs, as it must"
+
+check-floorplan-test: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/2_floorplan.odb
+	@echo "flow: floorplan check must fail on settings with a wrong orientation and layer"
+	@! FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_settings.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_bad.log 2>&1
+	@grep -q "FAIL orientation" $(FLOW_LOGS)/check_floorplan_bad.log
+	@grep -q "FAIL routing layers" $(FLOW_LOGS)/check_floorplan_bad.log
+	@echo "flow: floorplan check failed on the bad settings, as it must"
+
+flow-ci: place flow-check check-floorplan flow-check-test check-floorplan-test

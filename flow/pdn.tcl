@@ -1,0 +1,46 @@
+# Power grid
+
+source flow/settings.tcl
+set_thread_count $thread_count
+read_db $build_dir/2_floorplan.odb
+
+# Tie every supply pin to its net
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2, straps on M5 and M6 over cells and macros alike
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Block supply pins as M8 and M9 straps. M8 runs parallel to M6, so sparse
+# M7 straps carry the current between them.
+set half_pitch [expr {$supply_strap_pitch / 2.0}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$half_pitch - 0.544}] -pitch $supply_strap_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $supply_strap_width -spacing [expr {$half_pitch - $supply_strap_width}] -pitch $supply_strap_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width $supply_strap_width -spacing [expr {$half_pitch - $supply_strap_width}] -pitch $supply_strap_pitch -offset 4.0
+
+# Connect the layers. The V6 and V8 arrays get a wider cut pitch because the
+# default arrays break the kit's via spacing rules.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Drop M5 onto the macros' M4 supply stripes
+define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# Every macro must reach the grid; cells are checked once placed
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}
+write_db $build_dir/3_pdn.odb
