@@ -1,0 +1,55 @@
+Runs
+====
+
+Each row is one run of the flow or of a study that decided something.
+Timing is at the SS corner with 5% OCV and the specification's uncertainties, in ps.
+Hold is the worst hold slack at SS after placement, before any hold repair.
+The record of each run is in the file that the last column names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS fclk (func)
+     - TNS (func)
+     - WNS (shift)
+     - Hold (func)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - P1
+     - before 13b4b5e
+     - global and detailed placement
+     - -712
+     - -1,696,918
+     - +2,174
+     - +36
+     - not routed
+     - not routed
+     - 19,201 with macros at the floorplan; 21,065 placed
+     - ``p1_first_placement.rst``
+   * - P2
+     - 7acb439
+     - global and detailed placement
+     - -5
+     - -63
+     - +1,201
+     - +34 (shift -7)
+     - not routed
+     - not routed
+     - 19,528 with macros at synthesis; 21,147 placed
+     - ``p2_placement_closed.rst``
+   * - D1
+     - 13b4b5e
+     - testbench only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``d1_table_depth.rst``

@@ -4,29 +4,33 @@
 It keeps a sparse directory of which of up to 128 caching agents hold each line, orders the requests to each line, and sends snoops, memory commands and completions.
 It is one flat ASAP7 block at 800 MHz with twelve SRAM macros: eight 256x128 directory macros in two banks, two 64x64 payload macros and two 32x46 parking macros.
 
-![Placed slice](runs/place.png)
+![Placed slice, run P2](runs/place.png)
 
-The picture is the placement of run P1 (see `runs/`): directory banks along the south edge, the transaction table and the pipeline in the band above, the mesh pins on the north edge.
+The picture is the placement of run P2 (see `runs/`): the directory banks in face-to-face pairs along the south edge, the payload and parking macros above them, and the transaction table and pipeline in the band under the mesh pins on the north edge.
 
-**The design is not signed off.** It has reached placement; setup timing, routing and the rest of sign-off are open (see Status).
+**The design is not signed off.** It has been placed with timing inside the milestone's margin; scan stitching, the clock trees, routing and the rest of sign-off are open, and every open item stands in `signoff/pending`.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
+Figures are from run P2 (commit 7acb439) for the layout and from the testbench through `signoff` for the rest; timing is at SS with 5% OCV and the uncertainties, after placement, with ideal clocks.
+
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock fclk | 1.25 ns | placed, worst setup slack -712 ps at SS (open) | P1 |
-| Sustained throughput, `bench_requests_per_kcycle` | at least 600 | 612 | bench `test=workload`, TABLE_DEPTH 46 |
-| First snoop latency, `bench_first_snoop_cycles` | at most 7 | 6 | bench `test=latency` |
-| Transaction table depth | 32 to 48 | 46 | depth study in `runs/` |
-| Placed cells | about 50,000 | 66,504 (with taps and scan flops) | P1 |
-| Starting utilization | 54% | 54% at the floorplan | P1 |
-| Outline | 1.6:1, long side north | 1.6:1 | P1 |
-| Setup uncertainty fclk / uclk, hold | 38 / 43 / 8 ps | in the SDC | `signoff --early` |
-| Port budgets mesh / mc / cfg | 812 / 570 ps / 50% | in the SDC | `signoff --early` |
-| Hold at every corner, hold buffers under 10% of cell area | | not yet measured | |
-| Clock skew 80 ps, insertion 350 ps | | not yet measured | |
-| SLVT at most 35% of cells | | not yet measured | |
-| Static IR drop per rail | 3% | not yet measured | |
+| fclk setup, func | 1.25 ns | worst slack -5 ps, TNS -63 ps | P2 |
+| Setup, shift | 10 ns | worst slack +1,201 ps | P2 |
+| Hold, every corner | 0 ps | SS only before repair: func +34 ps, shift -7 ps; TT and FF not yet run | P2 |
+| Sustained throughput, `bench_requests_per_kcycle` | at least 600 | 612 | bench `test=workload`, TABLE_DEPTH 46 (D1) |
+| First snoop, `bench_first_snoop_cycles` | at most 7 | 6 | bench `test=latency` |
+| Table depth | 32 to 48 | 46 | D1 |
+| Placed cells | about 50,000 | 67,040 without taps (over plan) | P2 |
+| Starting utilization | 54% | 54.0% | P2 |
+| Outline | 1.6:1, long side north | 239.76 x 149.85 um | P2 |
+| SLVT share | at most 35% of cells | 17.5% at synthesis | P2 |
+| Signal routing layers | M1 to M7 | M1 to M7 in the flow settings, checked | P2 |
+| Constraints (uncertainty, port budgets, derates, crossings) | the specification's | `signoff --early`: sdc, constrained and exceptions pass | P1 database |
+| Clock skew 80 ps, insertion 350 ps | | no clock tree yet | |
+| Hold buffers under 10% of cell area | | no hold repair yet | |
+| Static IR drop per rail | 3% | not routed yet | |
 
 ## Using it
 
@@ -53,4 +57,8 @@ The repository builds from its own checkout; `build/` holds every output and can
 
 ## Status
 
-Open items stand in `signoff/pending` and `tb/pending` with their figures.
+- The RTL is complete at full size and the testbench has twelve runs. The runs that fail stand in `signoff/pending` with their cause; the bench is never weakened to pass.
+- `make model` passes both Murphi models; what they leave out is in `doc/model_check.rst`.
+- The flow reaches placement. `make ci` runs the unit tests, `signoff` lock, design and bench, the flow through placement with its own checks (each seen to fail on a bad input under `tests/cases/`), and `signoff --early` on the placed database.
+- Not yet done: scan stitching and the scan shift simulation, clock trees, routing, GDS and the hand-off views, coverage and mutants, and the whole `signoff` run. `make signoff` runs what exists and fails on the rest.
+- Three cases of the second plan review (C5 to C7 in `doc/design_review.rst`) are open.
