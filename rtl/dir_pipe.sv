@@ -69,6 +69,9 @@ module dir_pipe
   output request_fields_t   victim_row_a_fields,
 
   // Injection and errors
+  input  logic              launch_row_injected,
+  input  logic              row_a_inject_armed,
+  input  logic              row_b_inject_armed,
   input  logic              inject_armed,
   input  logic [63:0]       inject_bits,
   output logic              inject_used,
@@ -82,6 +85,7 @@ module dir_pipe
   logic [5:0]       rd_index;
   logic [32:0]      rd_address;
   request_fields_t  rd_fields;
+  logic             rd_row_injected;
 
   // EC stage registers
   logic             ec_valid;
@@ -89,6 +93,7 @@ module dir_pipe
   logic [5:0]       ec_index;
   logic [32:0]      ec_address;
   request_fields_t  ec_fields;
+  logic             ec_row_injected;
   logic [63:0]      ec_word [8];
 
   // DEC stage registers
@@ -96,6 +101,7 @@ module dir_pipe
   logic [5:0]       dec_index;
   logic [32:0]      dec_address;
   request_fields_t  dec_fields;
+  logic             dec_row_injected;
   entry_t           dec_entry [8];
   logic             dec_hit_any;
   logic             dec_need_way;
@@ -110,6 +116,7 @@ module dir_pipe
   logic [5:0]       iss_index;
   logic [32:0]      iss_address;
   request_fields_t  iss_fields;
+  logic             iss_row_injected;
   plan_t            iss_plan;
   logic             iss_protocol_error;
   logic             iss_retry_ways;
@@ -173,6 +180,7 @@ module dir_pipe
       rd_index <= launch_index;
       rd_address <= launch_address;
       rd_fields <= launch_fields;
+      rd_row_injected <= launch_row_injected;
     end
   end
 
@@ -191,6 +199,7 @@ module dir_pipe
       ec_index <= rd_index;
       ec_address <= rd_address;
       ec_fields <= rd_fields;
+      ec_row_injected <= rd_row_injected;
       for (int way = 0; way < 8; way++) begin
         ec_word[way] <= macro_read[rd_address[0]][way/2][(way%2)*64 +: 64];
       end
@@ -312,6 +321,7 @@ module dir_pipe
       dec_index <= ec_index;
       dec_address <= ec_address;
       dec_fields <= ec_fields;
+      dec_row_injected <= ec_row_injected;
       for (int way = 0; way < 8; way++) begin
         dec_entry[way] <= ec_entry[way];
       end
@@ -479,6 +489,7 @@ module dir_pipe
       iss_index <= dec_index;
       iss_address <= dec_address;
       iss_fields <= dec_fields;
+      iss_row_injected <= dec_row_injected;
       iss_plan <= plan;
       iss_protocol_error <= refused;
       iss_retry_ways <= dec_retry_ways;
@@ -506,6 +517,7 @@ module dir_pipe
 
   // ISSUE: take a victim entry or retry, then hand out the first messages
   logic go;
+  logic deferred;
   logic [63:0] target_word;
   logic [63:0] partner_word;
   logic [63:0] injected_word;
@@ -519,6 +531,10 @@ module dir_pipe
   assign issue_way_valid = iss_target_valid || iss_hit;
   assign issue_way = iss_target_way;
   assign go = iss_valid && !issue_retry;
+
+  // The first messages bypass the payload rows, so a transaction whose row takes an injected
+  // error sends them through the payload reader instead, where the error is checked and logged.
+  assign deferred = iss_row_injected || row_b_inject_armed || (row_a_inject_armed && iss_victim_case);
 
   assign victim_allocate = go && iss_victim_case;
   assign victim_address = {iss_read_entry.tag, iss_address[8:0]};
@@ -537,9 +553,12 @@ module dir_pipe
   assign protocol_error = go && iss_protocol_error;
 
   // First snoop job
-  assign snoop_offer = go && (iss_victim_case ? iss_victim_walk : (iss_plan.walk || iss_plan.grant_snoop));
+  assign snoop_offer = go && !deferred
+                       && (iss_victim_case ? iss_victim_walk : (iss_plan.walk || iss_plan.grant_snoop));
   assign snoop_offer_job.targets = iss_first_mask;
   assign snoop_offer_job.opcode = iss_first_opcode;
+  assign snoop_offer_job.flush = iss_victim_memory;
+  assign snoop_offer_job.owner = iss_read_entry.owner;
   assign snoop_offer_job.grant = iss_first_grant;
   assign snoop_offer_job.index = iss_victim_case ? victim_index : iss_index;
   assign snoop_offer_job.requester = iss_fields.agent;
@@ -548,7 +567,7 @@ module dir_pipe
   assign snoop_offer_job.address = iss_victim_case ? victim_address : iss_address;
 
   // Memory command and completion that need no invalidation first
-  assign memory_offer = go && iss_plan.memory && !iss_plan.walk;
+  assign memory_offer = go && !deferred && iss_plan.memory && !iss_plan.walk;
   assign memory_offer_command.address = iss_address;
   assign memory_offer_command.trace = iss_fields.trace;
   assign memory_offer_command.nt = iss_fields.nt;
@@ -559,7 +578,7 @@ module dir_pipe
   assign memory_offer_command.agent = iss_fields.agent;
   assign memory_offer_command.opcode = iss_plan.memory_kind == MEMORY_WRITE_REQUESTER ? MEM_WR : MEM_RD;
 
-  assign completion_offer = go && iss_plan.completion && !iss_plan.walk;
+  assign completion_offer = go && !deferred && iss_plan.completion && !iss_plan.walk;
   assign completion_offer_message.home = '0;
   assign completion_offer_message.trace = iss_fields.trace;
   assign completion_offer_message.index = iss_index;

@@ -34,6 +34,7 @@ package ha_pkg;
   localparam logic [1:0] SNP_SHARED = 2'd0;
   localparam logic [1:0] SNP_UNIQUE = 2'd1;
   localparam logic [1:0] SNP_INVAL = 2'd2;
+  localparam logic [1:0] SNP_FLUSH = 2'd3;
 
   // Completion opcodes
   localparam logic [2:0] CMP_UPGRADE = 3'd0;
@@ -182,10 +183,13 @@ package ha_pkg;
     logic ack;
   } plan_t;
 
-  // Snoop job handed to the snoop engine
+  // Snoop job handed to the snoop engine. In a back-invalidation, flush marks a victim
+  // with an owner, which gets SnpFlush while the other targets get the job's opcode.
   typedef struct packed {
     logic [127:0] targets;
     logic [1:0] opcode;
+    logic flush;
+    logic [6:0] owner;
     logic grant;
     logic [5:0] index;
     logic [6:0] requester;

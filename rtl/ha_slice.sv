@@ -152,6 +152,7 @@ module ha_slice
   logic        rsp_valid;
   logic        rsp_corrected;
   logic        rsp_uncorrectable;
+  logic [5:0]  rsp_syndrome;
 
   rsp_in u_rsp_in (
     .clk               (fclk_root),
@@ -161,7 +162,8 @@ module ha_slice
     .rsp_valid         (rsp_valid),
     .rsp_fields        (rsp_fields),
     .rsp_corrected     (rsp_corrected),
-    .rsp_uncorrectable (rsp_uncorrectable)
+    .rsp_uncorrectable (rsp_uncorrectable),
+    .rsp_syndrome      (rsp_syndrome)
   );
 
   // Output credits
@@ -325,7 +327,7 @@ module ha_slice
 
   assign response_error.corrected = rsp_valid && rsp_corrected;
   assign response_error.uncorrectable = rsp_valid && rsp_uncorrectable;
-  assign response_error.log = log_word(LOG_RESPONSE, 1'b0, 8'd0, 3'd0, 7'd0);
+  assign response_error.log = log_word(LOG_RESPONSE, 1'b0, 8'd0, 3'd0, {1'b0, rsp_syndrome});
   assign response_discarded = rsp_valid && !rsp_uncorrectable && !accept_responses;
   assign response_use = rsp_valid && !rsp_uncorrectable && accept_responses;
   assign protocol_response = response_use && response_refused;
@@ -616,6 +618,9 @@ module ha_slice
     .row_b_entry              (row_b_entry),
     .victim_row_a_write       (victim_row_a_write),
     .victim_row_a_fields      (victim_row_a_fields),
+    .launch_row_injected      (inject_armed && inject_target == 2'd1 && row_a_write),
+    .row_a_inject_armed       (inject_armed && inject_target == 2'd1),
+    .row_b_inject_armed       (inject_armed && inject_target == 2'd2),
     .inject_armed             (inject_armed && inject_target == 2'd0),
     .inject_bits              (inject_bits),
     .inject_used              (inject_used_directory),

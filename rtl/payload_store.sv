@@ -325,6 +325,7 @@ module payload_store
   logic [32:0]      snoop_address;
   logic [5:0]       snoop_index;
   logic             snoop_grant;
+  logic             snoop_victim;
   logic             snoop_exclude_requester;
   logic             snoop_include_owner;
   logic             snoop_unique;
@@ -347,6 +348,7 @@ module payload_store
       snoop_address <= stage1_address;
       snoop_index <= stage1_index;
       snoop_grant <= stage1_grant && !stage1_victim;
+      snoop_victim <= stage1_victim;
       snoop_exclude_requester <= stage1_exclude_requester;
       snoop_include_owner <= stage1_include_owner;
       snoop_unique <= stage1_grant_unique;
@@ -370,5 +372,10 @@ module payload_store
   assign snoop_job.address = snoop_address;
 
   assign snoop_job.opcode = !snoop_grant ? SNP_INVAL : (snoop_unique ? SNP_UNIQUE : SNP_SHARED);
+
+  // A victim's owner is flushed to memory
+  assign snoop_job.flush = snoop_victim && (snoop_entry.state == DIR_EXCLUSIVE || snoop_entry.state == DIR_OWNED
+                                            || snoop_entry.state == DIR_OWNED_COARSE);
+  assign snoop_job.owner = snoop_entry.owner;
 
 endmodule

@@ -10,7 +10,8 @@ module rsp_in (
   output logic        rsp_valid,
   output logic [25:0] rsp_fields,
   output logic        rsp_corrected,
-  output logic        rsp_uncorrectable
+  output logic        rsp_uncorrectable,
+  output logic [5:0]  rsp_syndrome
 );
 
   logic        input_valid_q;
@@ -42,10 +43,12 @@ module rsp_in (
       rsp_valid <= 1'b0;
       rsp_corrected <= 1'b0;
       rsp_uncorrectable <= 1'b0;
+      rsp_syndrome <= '0;
     end else begin
       rsp_valid <= input_valid_q && !reset_q;
       rsp_corrected <= input_valid_q && !reset_q && corrected;
       rsp_uncorrectable <= input_valid_q && !reset_q && uncorrectable;
+      rsp_syndrome <= syndrome;
     end
   end
 

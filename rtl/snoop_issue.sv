@@ -42,7 +42,12 @@ module snoop_issue
   logic         held_any;
   logic         offer_any;
   logic [127:0] remaining;
+  logic [6:0]   held_target;
+  logic [6:0]   offer_target;
+  logic         held_flush;
+  logic         offer_flush;
   logic [6:0]   target;
+  logic         flush;
   logic         send;
   snoop_t       message;
 
@@ -57,8 +62,16 @@ module snoop_issue
   assign offer_onehot = lowest_one(offer_job.targets);
   assign held_any = |job_q.targets;
   assign offer_any = |offer_job.targets;
+  assign held_target = onehot_index(held_onehot);
+  assign offer_target = onehot_index(offer_onehot);
   assign target_onehot = busy_q ? held_onehot : offer_onehot;
-  assign target = busy_q ? onehot_index(held_onehot) : onehot_index(offer_onehot);
+  assign target = busy_q ? held_target : offer_target;
+
+  // The owner of a victim gets SnpFlush, every other target the job's opcode
+  assign held_flush = job_q.flush && held_target == job_q.owner;
+  assign offer_flush = offer_job.flush && offer_target == offer_job.owner;
+  assign flush = busy_q ? held_flush : offer_flush;
+
   assign send = active && (busy_q ? held_any : offer_any) && credit_available;
   assign remaining = send ? current.targets & ~target_onehot : current.targets;
 
@@ -111,7 +124,7 @@ module snoop_issue
     message.tag = current.tag;
     message.requester = current.requester;
     message.target = target;
-    message.opcode = current.opcode;
+    message.opcode = flush ? SNP_FLUSH : current.opcode;
   end
 
   always_ff @(posedge clk) begin
