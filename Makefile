@@ -40,7 +40,7 @@ early: build/flow/4_place.odb
 	signoff run $(CONFIG) -j $(JOBS) --early build/flow/4_place.odb --out build/signoff-early
 
 # Integration checks
-ci: unit
+ci: unit xcheck
 	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff-ci
 	$(MAKE) flow-ci
 	$(MAKE) early

@@ -146,8 +146,8 @@ Transaction table
 -----------------
 
 The table has ``TABLE_DEPTH`` entries.
-The requirement accepts 32 to 48, and the throughput goal below raises the floor to 42.
-The first synthesis run sets the final value (see Sizes and margins).
+The requirement accepts 32 to 48, and the throughput goal below raises the floor to 42 by Little's law.
+Measured on the workload run, 44 entries give 585 requests per 1,000 cycles and 46 give 612, because the victim reserve keeps one entry free and an entry lives about 73 cycles, so ``TABLE_DEPTH`` is 46 (run D1 in ``runs/``).
 
 Each entry is held in flops.
 
@@ -189,7 +189,8 @@ Lifetime and hand-over
 An entry retires when the messages that it needs have left, all snoop responses have arrived and, for a read or an Upgrade, the requester's acknowledge has arrived.
 If its replay chain is empty, the entry is freed.
 Otherwise the oldest parked request takes it over and enters HEAD as a replay, and the line stays busy throughout, so requests to one line are served in the order in which they arrived.
-A request that parks in the cycle in which its entry retires is seen by the hand-over, so it is served next as if it had arrived a cycle earlier.
+The busy check leaves out an entry that retires in the same cycle.
+A request for that line then allocates a new entry and reads a directory row that already holds the retiring transaction's final state, which gives the outcome that the interface states: it is served after that transaction.
 
 Replay chains
 ~~~~~~~~~~~~~
@@ -203,8 +204,8 @@ Victims and retries
 ~~~~~~~~~~~~~~~~~~~
 
 A read or Upgrade that misses in a full set needs a victim.
-DEC picks a valid way whose line has no transaction in flight, skipping the ways that entries of the same bank and set hold in their way flops.
-It then allocates a second entry for the victim's back-invalidation.
+EC picks the first invalid or uncorrectable way, else the lowest valid way whose line has no transaction in flight, skipping the ways that entries of the same bank and set hold in their way flops.
+ISSUE then allocates a second entry for the victim's back-invalidation, taking the highest free entry while HEAD takes the lowest; HEAD allocates nothing in a cycle in which ISSUE takes a victim entry, because both use the row A write port.
 That entry's address flops hold the victim's line and its payload row B holds the victim's directory entry, so the victim line is busy from the next cycle until its back-invalidation ends.
 
 A transaction that finds all eight ways in flight, or finds no free entry for its victim, keeps its entry and is retried.
@@ -215,6 +216,24 @@ The second condition keeps one entry for each transaction that already waits for
 The first is needed because a replay inherits an entry and may then need a victim entry too, which the second condition does not foresee.
 Without it, all entries could end up holding a transaction that waits for a victim entry, and nothing could retire.
 The pipeline model checks the two-free condition: without it the table hangs (see Verification). At the model's two entries no transaction ever waits for a victim entry, so the model does not exercise the second condition.
+
+Message paths
+~~~~~~~~~~~~~
+
+The first message of a transaction leaves from ISSUE by a fast path that uses the request's fields from the pipeline registers.
+Every later message (the rest of a snoop walk, the grant after the invalidations, a memory command or completion that found its unit busy) is deferred.
+Each entry then holds a job state, and a payload reader fetches row A, row B and the line address for one job per cycle, in the order completion, memory command, snoop, retry, round robin over the entries within each kind.
+A transaction whose payload row took an error injected through ``INJECT`` sends its first messages through the payload reader too, so that the error is read back, corrected and counted.
+The snoop engine works on one 128-bit target mask, lowest agent first, one snoop per cycle while a credit is held; it searches the held job's and the offered job's masks in parallel and selects afterwards.
+The snoop to the owner of a victim carries SnpFlush, chosen per target; every other target of the job gets the job's opcode.
+A grant waits until the walk is done and the transaction's response count is zero.
+
+Directory writes
+~~~~~~~~~~~~~~~~
+
+WR writes the macro row only when the transaction has a target way.
+The other way of the row is written back from its corrected value, which scrubs a corrected error, or as Invalid if it was uncorrectable.
+Each entry keeps its way in its flops whenever its line is in the directory, whether or not it writes the row.
 
 Memories
 --------
