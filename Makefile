@@ -41,7 +41,7 @@ early: build/flow/4_place.odb
 
 # Integration checks
 ci: unit xcheck
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff-ci
+	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff-ci
 	$(MAKE) flow-ci
 	$(MAKE) early
 

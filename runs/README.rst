@@ -53,3 +53,14 @@ The record of each run is in the file that the last column names.
      - 
      - 
      - ``d1_table_depth.rst``
+   * - M1
+     - ab345c1
+     - mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``m1_mutants.rst``

@@ -39,7 +39,7 @@ The repository builds from its own checkout; `build/` holds every output and can
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit tests, `signoff` lock, design and bench, the flow through placement with its checks, and `signoff --early` on the placed database |
+| `make ci` | the test command: unit tests, the four-state reset check, `signoff` lock, design, bench and mutants, the flow through placement with its checks, and `signoff --early` on the placed database |
 | `make bench` | the top-level testbench through `signoff` |
 | `make unit` | the unit benches of the crossing, codec, memory and mesh input units |
 | `make xcheck` | the four-state reset check in Icarus |
@@ -60,5 +60,6 @@ The repository builds from its own checkout; `build/` holds every output and can
 - The RTL is complete at full size and the testbench has twelve runs. The runs that fail stand in `signoff/pending` with their cause; the bench is never weakened to pass.
 - `make model` passes both Murphi models; what they leave out is in `doc/model_check.rst`.
 - The flow reaches placement. `make ci` runs the unit tests, `signoff` lock, design and bench, the flow through placement with its own checks (each seen to fail on a bad input under `tests/cases/`), and `signoff --early` on the placed database.
-- Not yet done: scan stitching and the scan shift simulation, clock trees, routing, GDS and the hand-off views, coverage and mutants, and the whole `signoff` run. `make signoff` runs what exists and fails on the rest.
+- Mutants run in CI: 24 of 30 caught over all modules and 10 of 20 in control logic, under the bars of 85% and 70% (run M1); the survivors need better tests.
+- Not yet done: scan stitching and the scan shift simulation, clock trees, routing, GDS and the hand-off views, coverage, and the whole `signoff` run. `make signoff` runs what exists and fails on the rest.
 - Three cases of the second plan review (C5 to C7 in `doc/design_review.rst`) are open.
