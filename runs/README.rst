@@ -42,6 +42,17 @@ The record of each run is in the file that the last column names.
      - not routed
      - 19,528 with macros at synthesis; 21,147 placed
      - ``p2_placement_closed.rst``
+   * - P3
+     - ab345c1
+     - global and detailed placement, from a clean clone through make ci
+     - -6
+     - -75
+     - +1,996
+     - +40 (shift +5)
+     - not routed
+     - not routed
+     - 
+     - ``p2_placement_closed.rst`` (last section)
    * - D1
      - 13b4b5e
      - testbench only

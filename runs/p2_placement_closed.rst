@@ -55,3 +55,15 @@ The worst remaining paths are about 30 levels deep: ``u_txn_table.valid_q`` to `
 The worst fclk slack of -5 ps is inside the milestone's margin of 5% of the period (-62 ps).
 Without taps the placed count is 67,040 cells against the plan's 50,000: the transaction table is the largest unit, and the depth cannot go below 46 without missing the throughput goal (run D1).
 Scan chains are not stitched yet, the clock trees are not built, and nothing is routed, so hold at the fast corner, skew, insertion delay and every routed figure are still open.
+
+P3: the same flow on the final RTL of this milestone
+----------------------------------------------------
+
+A clean clone of commit ab345c1, which adds SnpFlush and the error-logging fixes to the RTL, ran ``.ci/run`` with an empty HOME (without the mutant check, which joined CI afterwards).
+It passed, with exit code 0, in about 34 minutes, and its placement reported::
+
+    worst slack max -5.97
+    tns max -75.11
+    worst slack min 40.06      (func)
+    worst slack max 1995.62    (shift)
+    worst slack min 5.09       (shift)

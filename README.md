@@ -16,7 +16,7 @@ Figures are from run P2 (commit 7acb439) for the layout and from the testbench t
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| fclk setup, func | 1.25 ns | worst slack -5 ps, TNS -63 ps | P2 |
+| fclk setup, func | 1.25 ns | worst slack -5 ps, TNS -63 ps (P3 on the final RTL: -6 ps, -75 ps) | P2, P3 |
 | Setup, shift | 10 ns | worst slack +1,201 ps | P2 |
 | Hold, every corner | 0 ps | SS only before repair: func +34 ps, shift -7 ps; TT and FF not yet run | P2 |
 | Sustained throughput, `bench_requests_per_kcycle` | at least 600 | 612 | bench `test=workload`, TABLE_DEPTH 46 (D1) |
