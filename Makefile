@@ -10,7 +10,7 @@ JOBS ?= 8
 include flow/flow.mk
 -include model/model.mk
 
-.PHONY: help lock bench unit xcheck mutants early ci signoff full
+.PHONY: help lock bench unit xcheck mutants early ci ci-function signoff full
 
 help:
 	@echo "targets: bench unit xcheck mutants synth floorplan pdn place flow-ci early ci model signoff"
@@ -39,11 +39,14 @@ mutants:
 early: build/flow/4_place.odb
 	signoff run $(CONFIG) -j $(JOBS) --early build/flow/4_place.odb --out build/signoff-early
 
-# Integration checks
-ci: unit xcheck
-	signoff run $(CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out build/signoff-ci
-	$(MAKE) flow-ci
+# Integration checks. The simulations and the flow run side by side, six
+# simulation jobs beside the flow's eight threads.
+ci:
+	$(MAKE) -j 2 ci-function flow-ci
 	$(MAKE) early
+
+ci-function: unit xcheck
+	signoff run $(CONFIG) -j 6 --only lock,design,bench,mutants --out build/signoff-ci
 
 # Whole sign-off run and the project's own checks
 signoff: unit xcheck model flow-ci

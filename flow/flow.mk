@@ -10,7 +10,7 @@ RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
 FLOW_SETTINGS := flow/settings.tcl flow/libraries.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: synth cell-count floorplan pdn place timing image flow-ci flow-check \
+.PHONY: synth cell-count floorplan pdn place cts route final gds timing image flow-ci flow-check \
 	flow-check-test check-floorplan check-floorplan-test FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -30,7 +30,7 @@ endef
 # Run a tool with its log, showing its progress lines and keeping its status
 define logged
 	@echo "flow: $(1)"
-	@set -o pipefail; $(2) 2>&1 | tee $(FLOW_LOGS)/$(1).log | { grep -E '^(synth|floorplan|place|report|check):|ERROR|Error' || true; }
+	@set -o pipefail; $(2) 2>&1 | tee $(FLOW_LOGS)/$(1).log | { grep -E '^(synth|floorplan|place|scan|cts|repair|route|stream|report|check):|ERROR|Error' || true; }
 endef
 
 FORCE:
@@ -60,10 +60,51 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/pdn.md5
 	$(call logged,3_pdn,$(OPENROAD) flow/pdn.tcl)
 
 # Placement
-$(FLOW_DIR)/place.md5: FORCE $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/pins.tcl $(SDC_FILES) $(FLOW_SETTINGS)
+$(FLOW_DIR)/place.md5: FORCE $(FLOW_DIR)/3_pdn.odb flow/place.tcl flow/scan_stitch.tcl flow/pins.tcl $(SDC_FILES) $(FLOW_SETTINGS)
 	$(hash_inputs)
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/place.md5
 	$(call logged,4_place,$(OPENROAD) flow/place.tcl)
+
+# Clock trees, then timing repair in each mode
+CORNER_FILES := flow/corners.tcl
+$(FLOW_DIR)/tree.md5: FORCE $(FLOW_DIR)/4_place.odb flow/cts.tcl $(SDC_FILES) $(FLOW_SETTINGS)
+	$(hash_inputs)
+$(FLOW_DIR)/5_1_tree.odb: $(FLOW_DIR)/tree.md5
+	$(call logged,5_1_tree,$(OPENROAD) flow/cts.tcl)
+
+$(FLOW_DIR)/repair_func.md5: FORCE $(FLOW_DIR)/5_1_tree.odb flow/repair.tcl $(CORNER_FILES) $(SDC_FILES) $(FLOW_SETTINGS)
+	$(hash_inputs)
+$(FLOW_DIR)/5_2_func.odb: $(FLOW_DIR)/repair_func.md5
+	$(call logged,5_2_func,MODE=func STAGE=5_2_func STAGE_IN=5_1_tree.odb $(OPENROAD) flow/repair.tcl)
+
+$(FLOW_DIR)/repair_shift.md5: FORCE $(FLOW_DIR)/5_2_func.odb flow/repair.tcl $(CORNER_FILES) $(SDC_FILES) $(FLOW_SETTINGS)
+	$(hash_inputs)
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/repair_shift.md5
+	$(call logged,5_3_shift,MODE=shift STAGE=5_cts STAGE_IN=5_2_func.odb $(OPENROAD) flow/repair.tcl)
+cts: $(FLOW_DIR)/5_cts.odb
+
+# Routing
+$(FLOW_DIR)/grt.md5: FORCE $(FLOW_DIR)/5_cts.odb flow/global_route.tcl $(CORNER_FILES) $(SDC_FILES) $(FLOW_SETTINGS)
+	$(hash_inputs)
+$(FLOW_DIR)/6_1_grt.odb: $(FLOW_DIR)/grt.md5
+	$(call logged,6_1_grt,$(OPENROAD) flow/global_route.tcl)
+
+$(FLOW_DIR)/drt.md5: FORCE $(FLOW_DIR)/6_1_grt.odb flow/detail_route.tcl $(FLOW_SETTINGS)
+	$(hash_inputs)
+$(FLOW_DIR)/6_2_route.odb: $(FLOW_DIR)/drt.md5
+	$(call logged,6_2_route,$(OPENROAD) flow/detail_route.tcl)
+route: $(FLOW_DIR)/6_2_route.odb
+
+# Fill, extraction, netlist and GDS
+$(FLOW_DIR)/final.md5: FORCE $(FLOW_DIR)/6_2_route.odb flow/final.tcl $(FLOW_SETTINGS)
+	$(hash_inputs)
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.md5
+	$(call logged,6_final,$(OPENROAD) flow/final.tcl)
+final: $(FLOW_DIR)/6_final.odb
+
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/stream.py
+	$(call logged,6_stream,$(PYTHON_EXE) flow/stream.py $(FLOW_DIR))
+gds: $(FLOW_DIR)/6_final.gds
 
 # Timing by mode and the placement picture
 $(FLOW_DIR)/report.md5: FORCE $(FLOW_DIR)/4_place.odb flow/report.tcl $(SDC_FILES) $(FLOW_SETTINGS)

@@ -57,8 +57,11 @@ global_connect
 buffer_ports
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_mode -buffer_name scan_mode_buffer
 
-# Spread cells, put the pins next to their cells, then place for timing
+# Spread cells, stitch the chains by location, put the pins next to their
+# cells, then place for timing
 global_placement -skip_io -density $place_density
+source flow/scan_stitch.tcl
+global_connect
 source flow/pins.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 global_placement -timing_driven -density $place_density

@@ -52,6 +52,8 @@ set supply_strap_pitch 25.0
 set place_density 0.62
 set scan_master SDFHx1_ASAP7_75t_L
 set scan_chains 16
+set scan_lockup_master DLLx1_ASAP7_75t_L
+set scan_port_buffer BUFx2_ASAP7_75t_L
 
 # Routing
 set signal_layers {M2 M7}

@@ -1,0 +1,243 @@
+# Clock trees
+
+source flow/settings.tcl
+source flow/libraries.tcl
+set_thread_count $thread_count
+file mkdir $report_dir
+
+read_db $build_dir/4_place.odb
+foreach liberty [concat $liberty_files $macro_liberty_files] {
+  read_liberty $liberty
+}
+read_sdc constraints/func.sdc
+source $platform_dir/setRC.tcl
+foreach pattern $dont_use {
+  set_dont_use [get_lib_cells $pattern]
+}
+
+# Estimate clock wires on M5, the layer that carries the trunks, instead of
+# the platform's average, which is nearly three times as resistive
+set_wire_rc -clock -layer M5
+
+# Take the macros off their clock nets, so that the tree builder does not put
+# them on a tree of their own. They are hung back on the register tree below.
+set block [ord::get_db_block]
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $macro_masters [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![string match *clk [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_clocks] macro clock pins taken off their nets"
+
+# Build the trees, with clusters small enough for the short leaf nets that
+# keep the skew low
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 50
+if {[info exists ::env(CTS_TRIAL)]} {
+  lassign $::env(CTS_TRIAL) clock_root_buffer clock_buffers clock_cluster_size clock_cluster_diameter
+}
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -balance_levels -repair_clock_nets -apply_ndr none
+
+set_propagated_clock [all_clocks]
+
+# Drive each tree from a strong buffer beside its multiplexer. The AO22 alone
+# took 118 ps and a 180 ps slew on the wire to the first tree buffer.
+set clock_root_driver BUFx16f_ASAP7_75t_L
+set dbu [$block getDbUnitsPerMicron]
+foreach clock {fclk uclk cfg_clk} {
+  set mux [$block findInst u_${clock}_mux.u_mux]
+  lassign [$mux getLocation] x y
+  insert_buffer -buffer_cell $clock_root_driver -net [[[$mux findITerm Y] getNet] getName] \
+    -buffer_name clock_root_$clock -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+estimate_parasitics -placement
+
+# Group the registers of a clock by the cell that drives their clock pins,
+# with the mean arrival of each group
+proc leaf_groups {clock} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {![string match SDF* [get_property $cell ref_name]] && ![string match DFF* [get_property $cell ref_name]] && ![string match DLL* [get_property $cell ref_name]]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_full_name [lindex $clocks 0]] ne $clock} {
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    dict lappend arrivals [$net getId] [get_property $pin arrival_max_rise]
+  }
+  set groups {}
+  dict for {id values} $arrivals {
+    dict set groups $id [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $groups
+}
+
+# Delay the early leaves of each tree, one buffer before the leaf's driver at
+# a time, until every leaf lies within the window below the latest one. The
+# builder balances the levels of the tree, not the wire loads on them, and
+# left 80 ps between leaves of the fclk tree.
+set clock_balance_buffer BUFx4_ASAP7_75t_L
+set clock_balance_window 40.0
+set clock_balance_step 16.0
+set balance_count 0
+foreach clock {fclk uclk cfg_clk} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set groups [leaf_groups $clock]
+    set latest [tcl::mathfunc::max {*}[dict values $groups]]
+    set earliest [tcl::mathfunc::min {*}[dict values $groups]]
+    puts [format "cts: %s pass %d, leaves from %.1f to %.1f ps" $clock $pass $earliest $latest]
+    if {$latest - $earliest <= $clock_balance_window} {
+      break
+    }
+    dict for {id mean} $groups {
+      set gap [expr {$latest - $clock_balance_window / 2.0 - $mean}]
+      set count [expr {int($gap / $clock_balance_step + 0.5)}]
+      if {$count <= 0} {
+        continue
+      }
+      set net [odb::dbNet_getNet $block $id]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+      set input_pin [get_pins [$driver getName]/$input]
+      lassign [$driver getLocation] x y
+      for {set pad 0} {$pad < $count} {incr pad} {
+        insert_buffer -buffer_cell $clock_balance_buffer -load_pins $input_pin \
+          -buffer_name clock_balance_$balance_count -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr balance_count
+      }
+    }
+    estimate_parasitics -placement
+  }
+}
+puts "cts: $balance_count balance buffers"
+
+# Find the clock buffer that drives a net, if the flow made it
+proc clock_buffer_driving {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[string match clkbuf* [$inst getName]] || [string match clock_* [$inst getName]]} {
+        return $inst
+      }
+    }
+  }
+  return ""
+}
+
+# Hang each macro clock pin on the input of the nearest last-level buffer
+# that descends from its old net. The macro then sees its clock one buffer
+# ahead of the registers around it, so that the many data inputs that those
+# registers drive need little hold repair.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  set drives_register 0
+  foreach iterm [$output getITerms] {
+    if {[string match *DFF* [[[$iterm getInst] getMaster] getName]] || [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      set drives_register 1
+      break
+    }
+  }
+  if {$drives_register} {
+    lappend leaves $inst
+  }
+}
+puts "cts: [llength $leaves] last-level clock buffers"
+
+foreach macro_clock $macro_clocks {
+  lassign $macro_clock iterm old_name
+  set macro [$iterm getInst]
+  set box [$macro getBBox]
+  set pin_box [$iterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    # Walk up from the buffer to see whether it hangs below the old net
+    set net [[$leaf findITerm A] getNet]
+    set below 0
+    for {set depth 0} {$depth < 32} {incr depth} {
+      if {[$net getName] eq $old_name} {
+        set below 1
+        break
+      }
+      set parent [clock_buffer_driving $net]
+      if {$parent eq ""} {
+        break
+      }
+      set net [[$parent findITerm A] getNet]
+    }
+    if {!$below} {
+      continue
+    }
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no clock buffer below $old_name for [$macro getName]"
+  }
+  set net [[$best findITerm A] getNet]
+  $iterm connect $net
+  puts [format "cts: %s/%s on %s, %.1f um from its buffer" [$macro getName] [[$iterm getMTerm] getName] [$net getName] [expr {$best_distance / 1000.0}]]
+}
+
+# Pad each root until its mean insertion delay reaches the target, so that
+# the three trees arrive together and the small ones match the fclk tree
+set clock_insertion_target 350.0
+set clock_pad_buffer BUFx4_ASAP7_75t_L
+set clock_pad_step 18.0
+set clock_pad_limit 24
+estimate_parasitics -placement
+foreach clock {fclk uclk cfg_clk} {
+  set root_net [[[$block findInst clock_root_$clock] findITerm Y] getNet]
+  set pads 0
+  while {[set mean [mean_clock_arrival $clock]] < $clock_insertion_target - $clock_pad_step / 2.0} {
+    if {$pads >= $clock_pad_limit} {
+      error "cts: $clock still at $mean ps after $pads root pads"
+    }
+    insert_buffer -buffer_cell $clock_pad_buffer -net [$root_net getName] -buffer_name clock_pad_${clock}_$pads
+    incr pads
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s mean insertion %.1f ps after %d root pads" $clock $mean $pads]
+}
+
+# Report the trees as built
+report_clock_skew > $report_dir/cts_skew.txt
+report_clock_min_period >> $report_dir/cts_skew.txt
+
+write_db $build_dir/5_1_tree.odb

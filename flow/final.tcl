@@ -1,0 +1,28 @@
+# Fill, extraction and final views
+
+source flow/settings.tcl
+set_thread_count $thread_count
+file mkdir $report_dir
+
+read_db $build_dir/6_2_route.odb
+
+# Fill the rows, decaps first
+set fill_masters {}
+foreach size {10 6 4 2 1} {
+  lappend fill_masters DECAPx${size}_ASAP7_75t_L
+}
+lappend fill_masters FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+filler_placement $fill_masters
+global_connect
+check_placement -verbose
+
+# Write the database and DEF before extraction, which drops the router's
+# patches
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells [concat $fill_masters $tap_master] $build_dir/6_final.v
+
+# Extract once; the kit has one set of rules, so every corner reads this file
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef

@@ -1,0 +1,58 @@
+# Global routing and repair
+
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/corners.tcl
+set_thread_count $thread_count
+file mkdir $report_dir
+
+read_db $build_dir/5_cts.odb
+read_corners $repair_corners
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+source $platform_dir/setRC.tcl
+foreach pattern $dont_use {
+  set_dont_use [get_lib_cells $pattern]
+}
+
+# Route signals on M2 to M7 and clocks from M4 up, leaving a quarter of each
+# layer's tracks for detailed routing
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+pin_access
+global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 100 -verbose
+
+# Repair slew and capacitance on the routed wires
+estimate_parasitics -global_routing
+puts "route: before repair"
+report_worst_slack -max -corner SS
+report_worst_slack -min -corner FF
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
+
+# Repair setup, then hold at both corners with the delay cells freed
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -max_utilization 80
+set_dont_use [get_lib_cells HB*]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
+
+# Report and write
+estimate_parasitics -global_routing
+puts "route: after repair"
+foreach corner $repair_corners {
+  puts "route: corner $corner"
+  report_worst_slack -max -corner $corner
+  report_worst_slack -min -corner $corner
+}
+report_tns
+report_design_area
+check_placement -verbose
+write_db $build_dir/6_1_grt.odb

@@ -1,0 +1,57 @@
+# Timing repair after the clock trees, one mode per session
+
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/corners.tcl
+set_thread_count $thread_count
+file mkdir $report_dir
+set mode $::env(MODE)
+set stage $::env(STAGE)
+
+read_db $build_dir/$::env(STAGE_IN)
+read_corners $repair_corners
+
+# Read the constraints with the trees built, so that the port budgets count
+# from each clock's mean arrival at its registers
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+set_propagated_clock [all_clocks]
+
+# OpenSTA passes no edge through a clock gate whose SE is held at 1, and the
+# scan inputs are timed only with scan_en free, so free it in both modes
+unset_case_analysis [get_ports scan_en]
+
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+foreach pattern $dont_use {
+  set_dont_use [get_lib_cells $pattern]
+}
+estimate_parasitics -placement
+
+# Setup first, in the functional mode only
+puts "repair: $mode mode before repair"
+report_worst_slack -max
+report_worst_slack -min
+if {$mode eq "func"} {
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
+}
+
+# Hold at both corners, with the kit's delay cells freed for it. The margin
+# covers the gap between estimated and extracted wires.
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -max_utilization 80
+set_dont_use [get_lib_cells HB*]
+
+# Legalize and report
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts "repair: $mode mode after repair"
+foreach corner $repair_corners {
+  puts "repair: corner $corner"
+  report_worst_slack -max -corner $corner
+  report_worst_slack -min -corner $corner
+}
+report_tns
+report_design_area
+write_db $build_dir/$stage.odb
