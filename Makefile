@@ -8,6 +8,7 @@ CONFIG := signoff/ha_slice.toml
 JOBS ?= 8
 
 include flow/flow.mk
+include scripts/scan.mk
 -include model/model.mk
 
 .PHONY: help lock bench unit xcheck mutants early ci ci-function signoff full
@@ -38,6 +39,9 @@ mutants:
 # Judge constraints and taps on the placed database
 early: build/flow/4_place.odb
 	signoff run $(CONFIG) -j $(JOBS) --early build/flow/4_place.odb --out build/signoff-early
+
+# Chains of the placed design in CI
+flow-ci: check-scan check-scan-test
 
 # Integration checks. The simulations and the flow run side by side, six
 # simulation jobs beside the flow's eight threads.

@@ -92,11 +92,12 @@ proc leaf_groups {clock} {
 
 # Delay the early leaves of each tree, one buffer before the leaf's driver at
 # a time, until every leaf lies within the window below the latest one. The
+# count is rounded down so that no leaf passes the latest. The
 # builder balances the levels of the tree, not the wire loads on them, and
 # left 80 ps between leaves of the fclk tree.
 set clock_balance_buffer BUFx4_ASAP7_75t_L
 set clock_balance_window 40.0
-set clock_balance_step 16.0
+set clock_balance_step 22.0
 set balance_count 0
 foreach clock {fclk uclk cfg_clk} {
   for {set pass 0} {$pass < 4} {incr pass} {
@@ -109,7 +110,7 @@ foreach clock {fclk uclk cfg_clk} {
     }
     dict for {id mean} $groups {
       set gap [expr {$latest - $clock_balance_window / 2.0 - $mean}]
-      set count [expr {int($gap / $clock_balance_step + 0.5)}]
+      set count [expr {int($gap / $clock_balance_step)}]
       if {$count <= 0} {
         continue
       }
@@ -223,7 +224,7 @@ set clock_pad_step 18.0
 set clock_pad_limit 24
 estimate_parasitics -placement
 foreach clock {fclk uclk cfg_clk} {
-  set root_net [[[$block findInst clock_root_$clock] findITerm Y] getNet]
+  set root_net [[[$block findInst u_${clock}_mux.u_mux] findITerm Y] getNet]
   set pads 0
   while {[set mean [mean_clock_arrival $clock]] < $clock_insertion_target - $clock_pad_step / 2.0} {
     if {$pads >= $clock_pad_limit} {

@@ -10,7 +10,7 @@ RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
 FLOW_SETTINGS := flow/settings.tcl flow/libraries.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: synth cell-count floorplan pdn place cts route final gds timing image flow-ci flow-check \
+.PHONY: synth cell-count floorplan pdn place cts route final gds layout-image timing image flow-ci flow-check \
 	flow-check-test check-floorplan check-floorplan-test FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -30,7 +30,7 @@ endef
 # Run a tool with its log, showing its progress lines and keeping its status
 define logged
 	@echo "flow: $(1)"
-	@set -o pipefail; $(2) 2>&1 | tee $(FLOW_LOGS)/$(1).log | { grep -E '^(synth|floorplan|place|scan|cts|repair|route|stream|report|check):|ERROR|Error' || true; }
+	@set -o pipefail; $(2) 2>&1 | tee $(FLOW_LOGS)/$(1).log | { grep -E '^(synth|floorplan|place|scan|cts|repair|route|stream|image|report|check):|ERROR|Error' || true; }
 endef
 
 FORCE:
@@ -105,6 +105,10 @@ final: $(FLOW_DIR)/6_final.odb
 $(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/stream.py
 	$(call logged,6_stream,$(PYTHON_EXE) flow/stream.py $(FLOW_DIR))
 gds: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.gds flow/layout_image.py
+	$(call logged,6_image,QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/layout_image.py $< $@)
+layout-image: $(FLOW_DIR)/6_final.png
 
 # Timing by mode and the placement picture
 $(FLOW_DIR)/report.md5: FORCE $(FLOW_DIR)/4_place.odb flow/report.tcl $(SDC_FILES) $(FLOW_SETTINGS)
