@@ -225,14 +225,17 @@ module txn_table
   assign allocate_onehot = allocate ? DEPTH'(64'd1 << allocate_index) : '0;
   assign victim_onehot = victim_allocate ? DEPTH'(64'd1 << victim_index) : '0;
 
-  // Address flops, gated per entry
+  // Address flops, gated per entry. Every free entry loads the write bus, so
+  // that the gate's enable comes straight from a flop. The gate's clock runs
+  // ahead of the registers by the tree below it, which a decoded allocate
+  // could not meet. Only the entry allocated in a cycle keeps its value.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_address
     logic        address_clk;
     logic [32:0] value_q;
 
     clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (allocate_onehot[entry] || victim_onehot[entry]),
+      .enable      (free_entries[entry]),
       .test_enable (scan_en),
       .gated_clk   (address_clk)
     );
