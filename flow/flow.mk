@@ -10,7 +10,7 @@ RTL_FILES := $(shell jq -r '.files[]' $(DESIGN_JSON))
 FLOW_SETTINGS := flow/settings.tcl flow/libraries.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 
-.PHONY: synth cell-count floorplan pdn place cts route final gds layout-image timing image flow-ci flow-check \
+.PHONY: synth cell-count floorplan pdn place cts route final gds layout-image final-timing views timing image flow-ci flow-check \
 	flow-check-test check-floorplan check-floorplan-test FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -30,7 +30,7 @@ endef
 # Run a tool with its log, showing its progress lines and keeping its status
 define logged
 	@echo "flow: $(1)"
-	@set -o pipefail; $(2) 2>&1 | tee $(FLOW_LOGS)/$(1).log | { grep -E '^(synth|floorplan|place|scan|cts|repair|route|stream|image|report|check):|ERROR|Error' || true; }
+	@set -o pipefail; $(2) 2>&1 | tee $(FLOW_LOGS)/$(1).log | { grep -E '^(synth|floorplan|place|scan|cts|repair|route|stream|image|views|report|check):|ERROR|Error' || true; }
 endef
 
 FORCE:
@@ -109,6 +109,18 @@ gds: $(FLOW_DIR)/6_final.gds
 $(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.gds flow/layout_image.py
 	$(call logged,6_image,QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/layout_image.py $< $@)
 layout-image: $(FLOW_DIR)/6_final.png
+
+# Final timing by mode and corner, one session each
+FINAL_REPORTS := $(foreach mode,func shift,$(foreach corner,SS FF,$(FLOW_DIR)/reports/final_$(mode)_$(corner).txt))
+$(FLOW_DIR)/reports/final_%.txt: $(FLOW_DIR)/6_final.odb flow/final_report.tcl $(CORNER_FILES) $(SDC_FILES)
+	$(call logged,final_$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/final_report.tcl)
+final-timing: $(FINAL_REPORTS)
+
+# Hand-off views: an abstract and a timing model for each corner
+VIEW_DIR ?= build/views
+$(VIEW_DIR)/ha_slice_%.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl $(CORNER_FILES) $(SDC_FILES)
+	$(call logged,views_$*,CORNER=$* VIEW_DIR=$(VIEW_DIR) $(OPENROAD) flow/views.tcl)
+views: $(foreach corner,SS TT FF,$(VIEW_DIR)/ha_slice_$(corner).lib)
 
 # Timing by mode and the placement picture
 $(FLOW_DIR)/report.md5: FORCE $(FLOW_DIR)/4_place.odb flow/report.tcl $(SDC_FILES) $(FLOW_SETTINGS)
