@@ -9,6 +9,7 @@ JOBS ?= 8
 
 include flow/flow.mk
 include scripts/scan.mk
+include scripts/checks.mk
 -include model/model.mk
 
 .PHONY: help lock bench unit xcheck mutants early ci ci-function signoff full
@@ -52,6 +53,13 @@ ci:
 ci-function: unit xcheck
 	signoff run $(CONFIG) -j 6 --only lock,design,bench,mutants --out build/signoff-ci
 
-# Whole sign-off run and the project's own checks
-signoff: unit xcheck model flow-ci
-	signoff run $(CONFIG) -j $(JOBS)
+# Whole sign-off run: the design to GDS and its views, the project's own
+# checks, then signoff. Every step runs, and any failure fails the target.
+signoff: gds layout-image final-timing views
+	@status=0; \
+	for target in unit xcheck model flow-ci layout-checks layout-checks-test; do \
+	  $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	$(MAKE) check-scan scan-shift SCAN_ODB=$(FLOW_DIR)/6_final.odb || { echo "signoff: final scan checks failed"; status=1; }; \
+	signoff run $(CONFIG) -j $(JOBS) || { echo "signoff: the signoff run failed"; status=1; }; \
+	exit $$status

@@ -10,6 +10,10 @@ foreach liberty [concat $liberty_files $macro_liberty_files] {
   read_liberty $liberty
 }
 read_sdc constraints/func.sdc
+
+# Build and measure the trees at nominal delay; the OCV derates belong to the
+# slack checks
+unset_timing_derate
 source $platform_dir/setRC.tcl
 foreach pattern $dont_use {
   set_dont_use [get_lib_cells $pattern]
@@ -69,7 +73,7 @@ estimate_parasitics -placement
 # Group the registers of a clock by the cell that drives their clock pins,
 # with the mean arrival of each group
 proc leaf_groups {clock} {
-  sta::worst_slack_cmd max
+  sta::find_timing_cmd 1
   set arrivals {}
   foreach pin [get_pins -hierarchical */CLK] {
     set cell [get_cells -of_objects $pin]
@@ -233,6 +237,7 @@ foreach clock {fclk uclk cfg_clk} {
     insert_buffer -buffer_cell $clock_pad_buffer -net [$root_net getName] -buffer_name clock_pad_${clock}_$pads
     incr pads
     estimate_parasitics -placement
+    sta::find_timing_cmd 1
   }
   puts [format "cts: %s mean insertion %.1f ps after %d root pads" $clock $mean $pads]
 }

@@ -1,0 +1,80 @@
+# Layout checks on the final database
+
+CHECK_DIR := build/checks
+CHECK_OPENROAD := openroad -no_init -exit
+CHECK_ODB ?= $(FLOW_DIR)/6_final.odb
+SPEF_SS ?= $(FLOW_DIR)/6_final.spef
+SPEF_FF ?= $(FLOW_DIR)/6_final.spef
+TREELESS_ODB ?= $(FLOW_DIR)/4_place.odb
+
+.PHONY: check-cells check-layers check-clocks layout-checks \
+	check-cells-test check-layers-test check-clocks-test check-clocks-spef-test layout-checks-test
+
+# Run a check with its log, showing its result lines and keeping its status
+define check_run
+(set -o pipefail; $(2) 2>&1 | tee $(CHECK_DIR)/$(1).log | grep -E '^check:')
+endef
+
+# The databases are no prerequisites, so that a check never starts the flow.
+# A missing database or SPEF fails the check.
+check-cells:
+	@mkdir -p $(CHECK_DIR)
+	@echo "check: cells of $(CHECK_ODB)"
+	@$(call check_run,cells,ODB=$(CHECK_ODB) $(CHECK_OPENROAD) scripts/check_cells.tcl)
+
+check-layers:
+	@mkdir -p $(CHECK_DIR)
+	@echo "check: routing layers of $(CHECK_ODB)"
+	@$(call check_run,layers,ODB=$(CHECK_ODB) $(CHECK_OPENROAD) scripts/check_layers.tcl)
+
+# One corner per session, both corners even if the first fails. An empty
+# SPEF_SS or SPEF_FF estimates parasitics from placement instead.
+check-clocks:
+	@mkdir -p $(CHECK_DIR)
+	@echo "check: clock trees of $(CHECK_ODB) at SS and FF"
+	@status=0; \
+	$(call check_run,clocks_SS,ODB=$(CHECK_ODB) CORNER=SS SPEF=$(SPEF_SS) $(CHECK_OPENROAD) scripts/check_clocks.tcl) || status=1; \
+	$(call check_run,clocks_FF,ODB=$(CHECK_ODB) CORNER=FF SPEF=$(SPEF_FF) $(CHECK_OPENROAD) scripts/check_clocks.tcl) || status=1; \
+	exit $$status
+
+layout-checks: check-cells check-layers check-clocks
+
+# Each check must fail on its bad input
+check-cells-test:
+	@mkdir -p $(CHECK_DIR)
+	@echo "check: cell check must fail on a database out of every target"
+	@ODB=$(CHECK_ODB) OUT=$(CHECK_DIR)/cells_bad.odb $(CHECK_OPENROAD) tests/cases/cells_bad_database.tcl > $(CHECK_DIR)/cells_bad_database.log 2>&1
+	@! ODB=$(CHECK_DIR)/cells_bad.odb $(CHECK_OPENROAD) scripts/check_cells.tcl > $(CHECK_DIR)/cells_bad.log 2>&1
+	@grep -q "FAIL hold buffers" $(CHECK_DIR)/cells_bad.log
+	@grep -q "FAIL SLVT cells" $(CHECK_DIR)/cells_bad.log
+	@grep -q "FAIL die .* long side west" $(CHECK_DIR)/cells_bad.log
+	@grep -q "FAIL core .* long side west" $(CHECK_DIR)/cells_bad.log
+	@echo "check: cell check failed on the bad database, as it must"
+
+check-layers-test:
+	@mkdir -p $(CHECK_DIR)
+	@echo "check: layer check must fail on a clock wire on M8 and missing straps"
+	@ODB=$(CHECK_ODB) OUT=$(CHECK_DIR)/layers_bad.odb $(CHECK_OPENROAD) tests/cases/layers_bad_database.tcl > $(CHECK_DIR)/layers_bad_database.log 2>&1
+	@! ODB=$(CHECK_DIR)/layers_bad.odb $(CHECK_OPENROAD) scripts/check_layers.tcl > $(CHECK_DIR)/layers_bad.log 2>&1
+	@grep -q "FAIL .* nets above M7, with via M8, wire M8" $(CHECK_DIR)/layers_bad.log
+	@grep -q "FAIL VDD has 0 straps on M9" $(CHECK_DIR)/layers_bad.log
+	@grep -q "FAIL VSS has 0 straps on M8" $(CHECK_DIR)/layers_bad.log
+	@echo "check: layer check failed on the bad database, as it must"
+
+check-clocks-test:
+	@mkdir -p $(CHECK_DIR)
+	@echo "check: clock check must fail on $(TREELESS_ODB), which has no clock tree"
+	@! ODB=$(TREELESS_ODB) CORNER=SS SPEF= $(CHECK_OPENROAD) scripts/check_clocks.tcl > $(CHECK_DIR)/clocks_treeless.log 2>&1
+	@grep -q "FAIL fclk has a buffer ahead of every register" $(CHECK_DIR)/clocks_treeless.log
+	@grep -q "FAIL fclk mean insertion" $(CHECK_DIR)/clocks_treeless.log
+	@echo "check: clock check failed on the database without a tree, as it must"
+
+check-clocks-spef-test:
+	@mkdir -p $(CHECK_DIR)
+	@echo "check: clock check must fail on a SPEF without the clock-tree nets"
+	@SPEF=$(SPEF_SS) OUT=$(CHECK_DIR)/clocks_bare.spef tclsh tests/cases/clocks_bare_spef.tcl > $(CHECK_DIR)/clocks_bare_spef.log 2>&1
+	@! ODB=$(CHECK_ODB) CORNER=SS SPEF=$(CHECK_DIR)/clocks_bare.spef $(CHECK_OPENROAD) scripts/check_clocks.tcl > $(CHECK_DIR)/clocks_bare.log 2>&1
+	@grep -q "FAIL .* clock nets missing from the SPEF" $(CHECK_DIR)/clocks_bare.log
+	@echo "check: clock check failed on the SPEF without clock nets, as it must"
+
+layout-checks-test: check-cells-test check-layers-test check-clocks-test check-clocks-spef-test
