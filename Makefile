@@ -51,7 +51,7 @@ ci:
 	$(MAKE) early
 
 ci-function: unit xcheck
-	signoff run $(CONFIG) -j 6 --only lock,design,bench,mutants --out build/signoff-ci
+	signoff run $(CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # Whole sign-off run: the design to GDS and its views, the project's own
 # checks, then signoff. Every step runs, and any failure fails the target.

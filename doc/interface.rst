@@ -240,7 +240,7 @@ Bits 25:0 hold the message and bits 31:26 its six check bits.
      - snoop response: the data that the responder sent was dirty
 
 A response with a correctable error is corrected and used, and sets ``RSP_CE``.
-A response with an uncorrectable error is dropped and sets ``RSP_UE``.
+A response with an uncorrectable error is dropped, sets ``RSP_UE`` and counts in ``UE_COUNT``, also before the first enable, and is never counted in ``DISCARD_COUNT``.
 
 Snoop (``mesh_snp_data``, 64 bits)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -541,6 +541,7 @@ Latency
 -------
 
 When nothing contends, a request on ``mesh_req_data`` in cycle 0 gives its first snoop on ``mesh_snp_data`` in cycle 6, and its memory command is written into the ``uclk`` queue in cycle 5.
+A request whose completion needs no snoop gives that completion on ``mesh_cmp_data`` in cycle 6.
 The slice accepts one request per cycle from a stream that alternates banks, as long as HEAD loses no cycle.
 After a lost cycle (a set conflict, a register-port read or a replay) the stream can fall into step with the directory writes and enter at two requests in three cycles until the request buffer empties.
 

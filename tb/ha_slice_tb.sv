@@ -545,6 +545,42 @@ module ha_slice_tb;
     $display("FIGURE first_snoop_cycles %0d", worst);
     if (worst > 6)
       fail($sformatf("first snoop in cycle %0d, expected cycle 6", worst));
+
+    // Completion of requests that need neither snoop nor memory read
+    note("latency: requests answered by a completion alone");
+    address = line_at(0, 30, 3);
+    make_exclusive(30, address, 0);
+    completion_latency(request(30, OP_EVICT, address));
+    address = line_at(1, 30, 3);
+    make_exclusive(31, address, 1);
+    completion_latency(request(31, OP_WR_BACK, address));
+    address = line_at(0, 31, 3);
+    make_shared('{32}, address, 33);
+    completion_latency(request(32, OP_UPGRADE, address));
+    address = line_at(1, 31, 3);
+    make_exclusive(34, address, 1);
+    void'(request(35, OP_RD_SHARED, address));
+    settle("Owned line");
+    void'(request(35, OP_EVICT, address));
+    settle("Owned line without sharers");
+    expect_state(address, DIR_OWNED, "sharer left an Owned line");
+    completion_latency(request(34, OP_UPGRADE, address));
+    completion_latency(sys.send(36, 6, line_at(0, 32, 3), 1));
+  endtask
+
+  // Completion cycle of an uncontended request
+  task automatic completion_latency(Request r);
+    int measured;
+    sys.first_completion_cycle = -1;
+    wait_requests_sent();
+    while (sys.first_completion_cycle < 0)
+      @(posedge fclk);
+    measured = sys.first_completion_cycle - 1 - r.sent_cycle;
+    note($sformatf("latency: %0s from agent %0d, completion in cycle %0d", request_name(r.opcode), r.agent, measured));
+    if (measured != 6)
+      fail($sformatf("%0s from agent %0d completed in cycle %0d, expected cycle 6", request_name(r.opcode), r.agent,
+                     measured));
+    settle("latency completion");
   endtask
 
   // Timing of a burst of snooping reads: cycles from first to last snoop
@@ -976,6 +1012,49 @@ module ha_slice_tb;
     void'(request(6, OP_UPGRADE, x));
     settle("OwnedCoarse in a partly present group");
 
+    // Upgrade from each of two listed sharers
+    note("coarse: Upgrade from the first and from the second of two sharers");
+    x = line_at(0, 28, 1);
+    make_shared('{41, 42}, x, 43);
+    void'(request(41, OP_UPGRADE, x));
+    settle("Upgrade from the first sharer");
+    expect_state(x, DIR_EXCLUSIVE, "first sharer upgraded");
+    x = line_at(1, 28, 1);
+    make_shared('{44, 45}, x, 43);
+    void'(request(45, OP_UPGRADE, x));
+    settle("Upgrade from the second sharer");
+    expect_state(x, DIR_EXCLUSIVE, "second sharer upgraded");
+
+    // Coarse walks whose targets are all in one group
+    note("coarse: RdUnique to an OwnedCoarse line of group 4 alone");
+    x = line_at(1, 29, 1);
+    make_exclusive(36, x, 0);
+    for (int a = 32; a < 36; a++)
+      void'(request(a, OP_RD_SHARED, x));
+    settle("OwnedCoarse in group 4");
+    expect_state(x, DIR_OWNED_COARSE, "four sharers in group 4");
+    void'(request(6, OP_RD_UNIQUE, x));
+    settle("RdUnique to group 4");
+    expect_state(x, DIR_EXCLUSIVE, "group 4 invalidated");
+    note("coarse: RdUnique to a SharedCoarse line whose group keeps one present agent (R9)");
+    x = line_at(0, 29, 1);
+    make_exclusive(84, x, 0);
+    for (int a = 80; a < 84; a++)
+      void'(request(a, OP_RD_SHARED, x));
+    settle("OwnedCoarse in group 10");
+    for (int a = 80; a < 83; a++)
+      void'(request(a, OP_EVICT, x));
+    void'(request(84, OP_EVICT, x));
+    settle("agents of group 10 leave but agent 83");
+    expect_state(x, DIR_SHARED_COARSE, "group 10 after the owner left");
+    reg_write(REG_PRESENT0 + 2, 32'h0008_0000);
+    home.present[95:64] = 32'h0008_0000;
+    void'(request(5, OP_RD_UNIQUE, x));
+    settle("RdUnique with agent 83 alone present in group 10");
+    expect_state(x, DIR_EXCLUSIVE, "agent 83 invalidated");
+    reg_write(REG_PRESENT0 + 2, present_mask[95:64]);
+    home.present = present_mask;
+
     // Random traffic with many sharers
     note("coarse: random traffic with many sharers");
     for (int i = 0; i < 6; i++)
@@ -1018,6 +1097,58 @@ module ha_slice_tb;
       end
     join
     settle("starved traffic", 40000);
+    entry_sweep();
+  endtask
+
+  // Deferred completion and grant snoop from each table entry
+  task automatic entry_sweep();
+    bit [32:0] drained[$];
+    bit [32:0] evicted[$];
+    bit [32:0] owned[$];
+    int filled;
+    note("starve: a deferred completion and a deferred grant snoop at each table entry");
+    sys.store_percent = 0;
+    for (int k = 0; k < table_depth - 2; k++) begin
+      drained.push_back(line_at(k % 2, 60 + k / 2, 1));
+      evicted.push_back(line_at(k % 2, 90 + k / 2, 1));
+      owned.push_back(line_at(k % 2, 120 + k / 2, 1));
+      void'(request(64 + k % 16, OP_RD_UNIQUE, drained[k]));
+      void'(request(80 + k % 16, OP_RD_UNIQUE, evicted[k]));
+      void'(request(96 + k % 16, OP_RD_UNIQUE, owned[k]));
+    end
+    settle("sweep lines", 40000);
+    foreach (owned[k])
+      void'(request(112 + k % 16, OP_RD_SHARED, owned[k]));
+    settle("sweep Owned lines", 40000);
+    filled = 0;
+    for (int k = 0; k < table_depth - 2; k++) begin
+      int completions;
+
+      // Take the slice's only completion credit, so that the next completion is deferred
+      sys.withhold_completion_credits = 1;
+      completions = sys.completions_seen;
+      void'(request(64 + k % 16, OP_EVICT, drained[k]));
+      while (sys.completions_seen == completions)
+        @(posedge fclk);
+
+      // Hold k entries with reads that memory does not take, so the probes move up one entry per step
+      sys.ready_low = 1;
+      for (int i = 0; i < k; i++) begin
+        void'(request(i % 64, OP_RD_SHARED, line_at(filled % 2, 143 + filled / 2 % 113, 2 + filled / 226)));
+        filled++;
+      end
+      wait_requests_sent();
+      cycles(12);
+
+      // Probe with an Evict and with a RdUnique whose SnpUnique waits for the SnpInval response
+      void'(request(80 + k % 16, OP_EVICT, evicted[k]));
+      void'(request(0, OP_RD_UNIQUE, owned[k]));
+      cycles(60);
+      sys.withhold_completion_credits = 0;
+      sys.ready_low = 0;
+      settle("sweep step", 40000);
+      expect_state(owned[k], DIR_EXCLUSIVE, "RdUnique of the sweep");
+    end
   endtask
 
   // Registers at their reset values, then their access types
@@ -1108,6 +1239,43 @@ module ha_slice_tb;
     expect_reg(REG_DIR_DATA_LO, '1, 0, "DIR_DATA_LO of an initialized entry");
     expect_reg(REG_DIR_DATA_HI, '1, 0, "DIR_DATA_HI of an initialized entry");
     reg_write(REG_DIR_SELECT, 0);
+    discard_responses();
+  endtask
+
+  // Responses before the first enable
+  task automatic discard_responses();
+    response_t stray;
+    bit [31:0] word;
+    note("errors: responses before the enable bit is first set");
+    stray = '0;
+    stray.kind = 1;
+    stray.index = 3;
+    stray.agent = 7;
+    word = encode_response(stray);
+    for (int i = 0; i < 3; i++)
+      sys.raw_response(word);
+    sys.raw_response(word ^ 32'h0000_0300);
+    wait_responses_sent();
+    expect_reg(REG_DISCARD_COUNT, '1, 3, "DISCARD_COUNT after three clean responses and one uncorrectable");
+    expect_reg(REG_ERR_STATUS, 32'h5C0, 32'h480, "ERR_STATUS RSP_DISCARDED and RSP_UE, without PROTOCOL");
+    expect_reg(REG_UE_COUNT, '1, 1, "UE_COUNT after an uncorrectable response");
+
+    // Saturate the counter, then clear it
+    for (int i = 0; i < 'hFFFF; i++)
+      sys.raw_response(word);
+    wait_responses_sent();
+    expect_reg(REG_DISCARD_COUNT, '1, 'hFFFF, "DISCARD_COUNT after 65,538 responses");
+    reg_write(REG_DISCARD_COUNT, 0);
+    expect_reg(REG_DISCARD_COUNT, '1, 0, "DISCARD_COUNT after a write");
+    reg_write(REG_ERR_STATUS, '1);
+    reg_write(REG_UE_COUNT, 0);
+    note($sformatf("errors: %0d responses discarded before the enable", sys.responses_sent));
+  endtask
+
+  task automatic wait_responses_sent();
+    while (sys.response_queue.size() > 0)
+      @(posedge fclk);
+    cycles(8);
   endtask
 
   // Read every way of a set and find the entry of a line
@@ -1314,6 +1482,31 @@ module ha_slice_tb;
     expect_count_at_least(REG_UE_COUNT, 1, "UE_COUNT");
     expect_error_log(0, flip_syndrome7(28, 57) ^ flip_syndrome7(29, 57), 1, 211, way < 0 ? 0 : way,
                      "a double-bit directory error");
+
+    // A sharer pointer with one flipped bit, in each way of a set
+    note("errors: corrected sharer pointers in every way");
+    fill_set(0, 216, 1, 64, 0);
+    for (int w = 0; w < 8; w++) begin
+      reg_write(REG_DIR_SELECT, {20'h0, w[2:0], 8'd216, 1'b0});
+      reg_write(REG_DIR_READ, 1);
+      reg_read(REG_DIR_DATA_LO, data);
+      x = line_at(0, 216, data[23:0]);
+      if (home.state_of(x).state != DIR_EXCLUSIVE) begin
+        fail($sformatf("way %0d of bank 0 set 216 holds tag 0x%06h, which is none of the lines just filled", w,
+                       data[23:0]));
+        continue;
+      end
+      clear_errors();
+      void'(request(80, OP_RD_SHARED, x));
+      void'(request(81, OP_RD_SHARED, x));
+      settle("two sharers");
+      reg_write(REG_INJECT, inject_word(0, 48 + w, 0, 0));
+      void'(request(82, OP_RD_SHARED, x));
+      settle("third sharer with a flipped pointer bit");
+      void'(request(90, OP_RD_UNIQUE, x));
+      settle("RdUnique through the corrected pointers");
+      expect_reg(REG_ERR_STATUS, 32'h3, 32'h1, $sformatf("ERR_STATUS DIR_CE for bit %0d in way %0d", 48 + w, w));
+    end
 
     // Payload row A, read for the snoop of a RdShared to an Exclusive line
     note("errors: injected payload and parking errors");
@@ -1525,6 +1718,15 @@ module ha_slice_tb;
       fail($sformatf("register read caught by the fclk reset returned 0x%08h, expected 0", data));
     recover_fclk("reset during a read");
 
+    // A line in every set before the next reset
+    note("reset_fclk: a valid line in every set of both banks");
+    for (int n = 0; n < 512; n++) begin
+      void'(request(n % 128, OP_RD_UNIQUE, line_at(n % 2, n / 2, 77)));
+      while (sys.request_queue.size() > 16)
+        @(posedge fclk);
+    end
+    settle("a line in every set");
+
     // An access in the first fclk cycle after the reset ends
     note("reset_fclk: register access in the first cycle after the reset");
     background_traffic(200, 40);
@@ -1536,6 +1738,15 @@ module ha_slice_tb;
     reg_read(REG_ID, data);
     check_abandoned(data, "ID read in the first cycle after the fclk reset");
     recover_fclk("reset with an access after it");
+
+    // Request every set again, which must now be Invalid
+    note("reset_fclk: the lines of every set requested again after the reset");
+    for (int n = 0; n < 512; n++) begin
+      void'(request((n + 1) % 128, OP_RD_SHARED, line_at(n % 2, n / 2, 77)));
+      while (sys.request_queue.size() > 16)
+        @(posedge fclk);
+    end
+    settle("every set after the reset");
     background_traffic(400, 50);
     settle("traffic after the last reset");
   endtask
@@ -1543,6 +1754,8 @@ module ha_slice_tb;
   task automatic test_reset_other();
     bit [31:0] data;
     bit [32:0] x;
+    int credits;
+    int accepted;
     sys.store_percent = 40;
 
     // Reset of uclk alone with commands queued
@@ -1608,6 +1821,31 @@ module ha_slice_tb;
     sys.slow_agents = '0;
     settle("parked requests after the cfg_clk reset");
     reg_write(REG_MON_FILTER, 0);
+
+    // Enable bit cleared in mid-traffic
+    note("reset_other: enable bit cleared while requests are in flight");
+    accepted = sys.requests_sent;
+    for (int i = 0; i < 120; i++)
+      void'(request(i, OP_RD_SHARED, line_at(i % 2, 70 + i / 2, 9)));
+    cycles(12);
+    reg_write(REG_CTRL, 0);
+    credits = sys.credits_seen;
+    cycles(400);
+    if (sys.credits_seen != credits)
+      fail($sformatf("%0d request credits returned while the enable bit was clear", sys.credits_seen - credits));
+    if (sys.request_queue.size() == 0)
+      fail("every request was accepted before the enable bit was cleared, so none waited for a credit");
+    if (sys.outstanding != sys.request_queue.size())
+      fail($sformatf("%0d accepted requests had not completed 400 cycles after the enable bit was cleared",
+                     sys.outstanding - sys.request_queue.size()));
+    expect_reg(REG_STATUS, 32'h3, 32'h3, "STATUS with the enable bit cleared");
+    note($sformatf("reset_other: %0d requests accepted, %0d waiting at the mesh stop with no credit",
+                   sys.requests_sent - accepted, sys.request_queue.size()));
+    reg_write(REG_CTRL, 1);
+    settle("requests after the enable bit was set again");
+    if (sys.request_credits != 8)
+      fail($sformatf("the mesh stop holds %0d request credits after the enable bit was set again, expected 8",
+                     sys.request_credits));
   endtask
 
   task automatic test_reset_min();

@@ -933,9 +933,13 @@ package ha_tb_pkg;
       foreach (set_lines[key][i]) begin
         bit [32:0] other;
         Branch b;
+        bit incoming;
         other = {set_lines[key][i][23:0], address[8:0]};
         b = lines[other].branches[0];
-        if (b.state.state != DIR_INVALID || (b.active != null && b.active.next.state != DIR_INVALID))
+        incoming = 0;
+        if (b.active != null)
+          incoming = b.active.next.state != DIR_INVALID;
+        if (b.state.state != DIR_INVALID || incoming)
           load++;
       end
       return load;
@@ -979,7 +983,11 @@ package ha_tb_pkg;
         foreach (ln.branches[i]) begin
           Op op;
           op = ln.branches[i].active;
-          if (op != null && !op.back_invalidation && op.requester == m.agent && op.request.expect_tag == m.tag) begin
+          if (op == null)
+            continue;
+          if (op.back_invalidation)
+            continue;
+          if (op.requester == m.agent && op.request.expect_tag == m.tag) begin
             deliver(ln, m);
             return;
           end
@@ -997,6 +1005,7 @@ package ha_tb_pkg;
         string why;
         string why_back;
         bit own_fits;
+        bit unstarted;
         bit back_fits;
         Op back;
         b = ln.branches[i];
@@ -1018,7 +1027,10 @@ package ha_tb_pkg;
         end
         back_fits = 0;
         why_back = "";
-        if ((b.active == null || !b.active.started) && b.state.state != DIR_INVALID &&
+        unstarted = 1;
+        if (b.active != null)
+          unstarted = !b.active.started;
+        if (unstarted && b.state.state != DIR_INVALID &&
             (m.kind == MSG_SNOOP && (m.opcode == SNP_INVAL || m.opcode == SNP_FLUSH) ||
              m.kind == MSG_MEMORY && m.opcode == MEM_WR) &&
             set_load(ln.address) >= 8) begin
@@ -1075,7 +1087,9 @@ package ha_tb_pkg;
       foreach (ln.branches[i]) begin
         Op op;
         op = ln.branches[i].active;
-        if (op == null || op.index != index)
+        if (op == null)
+          continue;
+        if (op.index != index)
           continue;
         if (kind == 0) begin
           if (op.sent[agent] && !op.answered[agent])

@@ -159,6 +159,7 @@ package ha_tb_system_pkg;
     int last_snoop_cycle;
     bit [32:0] last_snoop_address;
     int first_snoop_cycle;
+    int first_completion_cycle;
     real first_command_time;
     int serial;
 
@@ -170,6 +171,7 @@ package ha_tb_system_pkg;
       random_state = 32'h9e3779b9 ^ seed;
       next_value = 32'h10000 + seed * 32'h1000000;
       first_snoop_cycle = -1;
+      first_completion_cycle = -1;
       first_command_time = -1.0;
     endfunction
 
@@ -387,6 +389,7 @@ package ha_tb_system_pkg;
       Request r;
       int agent;
       bit unique_grant;
+      bit no_read;
       agent = e.agent;
       if (e.epoch != epoch) begin
         queue_response(agent, e.m, 1, 0, 0, 0, between(ack_delay_min, ack_delay_max), e.epoch);
@@ -394,7 +397,10 @@ package ha_tb_system_pkg;
       end
       c = copy(e.address);
       r = c.request[agent];
-      if (r == null || r.opcode > 2) begin
+      no_read = r == null;
+      if (!no_read)
+        no_read = r.opcode > 2;
+      if (no_read) begin
         fail($sformatf("agent %0d received data for line 0x%09h with no read outstanding", agent, e.address));
         return;
       end
@@ -492,6 +498,8 @@ package ha_tb_system_pkg;
       Request r;
       m = unpack_completion(data);
       completions_seen++;
+      if (first_completion_cycle < 0)
+        first_completion_cycle = cycle;
       if (slice_completion_credits <= 0)
         fail($sformatf("%0s sent without a completion credit", show_message(m)));
       slice_completion_credits--;
