@@ -615,7 +615,7 @@ For a read that needs one memory read, that time runs from the allocation in HEA
 At 0.6 requests per cycle, 0.6 x 69 = 41.4 entries are busy, so ``TABLE_DEPTH`` must be at least 42.
 Forty entries would give 40 / 69 = 0.58 requests per cycle.
 The goal is 600 requests per 1,000 ``fclk`` cycles on a stream of reads to distinct lines that fit the directory's free ways.
-``FIGURE requests_per_kcycle`` from ``test=workload`` measures it, and is planned.
+``FIGURE requests_per_kcycle`` from ``test=workload`` measures it: 612 at 46 entries (run D1).
 
 ``TABLE_DEPTH`` is set from the first synthesis run's cell count, to the depth that brings the placed count nearest 50,000, but not below 42.
 Each entry costs about 75 flops and 350 synthesized cells.
@@ -770,15 +770,26 @@ Arriving early also gives the RD stage 20 ps more.
 
 The clock gates use the kit's ICG cell behind a ``clock_gate`` wrapper, with the test enable on ``scan_en``.
 They gate each table entry's address and payload registers, the request buffer slots and the queue words.
+A gate's clock arrives ahead of its registers by the part of the tree below it (about 170 ps on the table's address gates), so its enable must settle that much earlier.
+Each table entry's address gate is therefore enabled by the entry's free bit straight from its flop: every free entry loads the address write bus, and only the entry allocated in that cycle keeps the value.
 
-Insertion, skew and the macro clock offset are planned figures that the clock-tree run will measure.
+The clock-tree stage builds the three trees with the macro clock pins taken off, and then makes four changes.
+A BUFx16f beside each root multiplexer drives the tree, because the AO22 alone is slow on the long wire to the first tree buffer.
+Buffers are added ahead of the early last-level buffers until every leaf lies within 40 ps of the latest, because the tree builder balances levels but not the wire loads on them.
+Each macro clock pin is connected to the input of the nearest last-level buffer that is fed straight from the tree, so that it arrives one buffer ahead of the registers beside it.
+Finally each root is padded until its mean insertion delay reaches 350 ps.
+``scripts/check_clocks.tcl`` measures insertion, skew and the macro clock offset per domain, one corner per session.
 
 Scan
 ----
 
 Scan uses mux-D scan flops (SDFH) with synchronous functional resets.
-There are 16 chains, on ``scan_in`` and ``scan_out`` at the west edge, balanced within 5%, about 510 flops each at 48 entries.
-Chains are stitched in placement order, with a lockup latch wherever a chain passes from one clock tree to another.
+There are 16 chains, on ``scan_in`` and ``scan_out`` at the west edge, balanced within 5%, with 541 or 542 flops each at 46 entries (8,661 flops).
+Chains are stitched by location after global placement.
+The core is cut into 16 bands of equal flop count, one chain each, and within its band a chain takes the ``cfg_clk`` flops, then the ``uclk`` flops, then the ``fclk`` flops, each group running east along the band's upper half and back west along its lower half.
+A lockup latch (DLLx1, open while the launching clock is low) stands wherever a chain passes from one clock tree to another, seven in all.
+Because SDFH has only an inverted output, data inverts at every flop of a chain.
+``scripts/check_scan.tcl`` traces every chain in the database, and ``scripts/scan_shift.sh`` shifts a pattern through all of them on the written netlist.
 The reset synchronizers are the only flops outside the chains.
 All macros are disabled while ``scan_en`` is high.
 
@@ -817,19 +828,19 @@ Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow, typi
      - signoff timing
    * - Clock insertion delay
      - 350 ps at SS, within 10%
-     - clock-tree run script
+     - ``scripts/check_clocks.tcl``
    * - Clock skew in each domain
      - 80 ps
-     - clock-tree run script
+     - ``scripts/check_clocks.tcl``
    * - Hold buffers
      - under 10% of standard-cell area
-     - script after routing
+     - ``scripts/check_cells.tcl``
    * - SLVT cells
      - at most 35% of cells, LVT unrestricted
-     - script after routing
+     - ``scripts/check_cells.tcl``
    * - Routing layers
      - M1 to M7 for signals
-     - signoff routing, CI floorplan check
+     - signoff routing, ``scripts/check_layers.tcl``, CI floorplan check
    * - Static IR drop
      - 3% of the supply on each rail
      - signoff IR drop
@@ -843,7 +854,7 @@ Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold at the slow, typi
      - at most 7 ``fclk`` cycles
      - signoff goals, ``test=latency``
 
-The figures in this table are planned until the run named beside it has measured it.
+The measured figures are in the README's table of targets, with the run that gave each.
 
 Verification
 ------------
@@ -889,9 +900,7 @@ The pipeline model follows the pipeline cycle by cycle, with the table, the repl
 Their results, their limits and what their writer had to decide are in *Model checking*.
 
 The sign-off is ``signoff run`` on the slice's configuration.
-CI runs its ``lock``, ``design`` and ``bench`` checks (with mutants once the testbench passes, and coverage from RTL freeze on), ``--early`` on the placed database, and the flow through global placement.
+CI runs its ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` checks, the flow through placement with its constraint, floorplan and scan-chain checks, and ``--early`` on the placed database.
 ``make model`` and the full ``make signoff`` run outside CI.
-The project's own scripts cover a scan shift simulation through all chains, a four-state simulation in which no control output is unknown after reset, the floorplan and scan targets, clock insertion and macro clock offset, the hold-buffer and SLVT shares, and this document's Hsiao tables.
-
-Only the Hsiao table script has been run so far.
-No synthesis, flow, testbench or model run has been made, so the figures in this document that a run would measure are planned.
+The project's own scripts cover a scan shift simulation through all chains, a four-state simulation in which no control output is unknown after reset, the floorplan and scan-chain checks, clock insertion, skew and macro clock offset, the hold-buffer and SLVT shares, the outline, the routing layers, and this document's Hsiao tables.
+Each of them is seen to fail on a bad input kept in ``tests/cases``.

@@ -158,10 +158,15 @@ proc clock_buffer_driving {net} {
 # Hang each macro clock pin on the input of the nearest last-level buffer
 # that descends from its old net. The macro then sees its clock one buffer
 # ahead of the registers around it, so that the many data inputs that those
-# registers drive need little hold repair.
+# registers drive need little hold repair. Only leaves fed straight from the
+# tree qualify, because a balance buffer is too weak for a macro's clock pin.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set feeder [clock_buffer_driving [[$inst findITerm A] getNet]]
+  if {$feeder eq "" || ![string match clkbuf* [$feeder getName]]} {
     continue
   }
   set output [[$inst findITerm Y] getNet]
