@@ -1,7 +1,11 @@
 # Boundary and derates for every mode
 
-# Drive and load every port
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Drive and load every port. The timing models for the next level are
+# written without the drivers, which the model would otherwise count into
+# every arc from the clock port.
+if {![info exists ::views_without_drivers]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # On-chip variation on cells and nets

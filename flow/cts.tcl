@@ -155,41 +155,42 @@ proc clock_buffer_driving {net} {
   return ""
 }
 
-# Hang each macro clock pin on the input of the nearest last-level buffer
-# that descends from its old net. The macro then sees its clock one buffer
-# ahead of the registers around it, so that the many data inputs that those
-# registers drive need little hold repair. Only leaves fed straight from the
-# tree qualify, because a balance buffer is too weak for a macro's clock pin.
+# Give each macro a clock buffer of its own beside it, fed from the input of
+# the nearest last-level buffer that descends from its old net. The macro
+# then sees its clock a little ahead of the registers around it, so that the
+# many data inputs that those registers drive need little hold repair, and no
+# balance buffer or leaf carries the macro's long clock wire.
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set db [ord::get_db]
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} {
     continue
   }
-  set feeder [clock_buffer_driving [[$inst findITerm A] getNet]]
-  if {$feeder eq "" || ![string match clkbuf* [$feeder getName]]} {
-    continue
-  }
   set output [[$inst findITerm Y] getNet]
-  set drives_register 0
   foreach iterm [$output getITerms] {
     if {[string match *DFF* [[[$iterm getInst] getMaster] getName]] || [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      set drives_register 1
+      lappend leaves $inst
       break
     }
-  }
-  if {$drives_register} {
-    lappend leaves $inst
   }
 }
 puts "cts: [llength $leaves] last-level clock buffers"
 
+set macro_buffers {}
 foreach macro_clock $macro_clocks {
   lassign $macro_clock iterm old_name
   set macro [$iterm getInst]
-  set box [$macro getBBox]
   set pin_box [$iterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  # One buffer serves both clock pins of a two-port macro
+  if {[dict exists $macro_buffers [$macro getName]]} {
+    $iterm connect [dict get $macro_buffers [$macro getName]]
+    continue
+  }
+
   set best ""
   set best_distance 0
   foreach leaf $leaves {
@@ -220,10 +221,20 @@ foreach macro_clock $macro_clocks {
   if {$best eq ""} {
     error "cts: no clock buffer below $old_name for [$macro getName]"
   }
-  set net [[$best findITerm A] getNet]
-  $iterm connect $net
-  puts [format "cts: %s/%s on %s, %.1f um from its buffer" [$macro getName] [[$iterm getMTerm] getName] [$net getName] [expr {$best_distance / 1000.0}]]
+  set index [dict size $macro_buffers]
+  set buffer [odb::dbInst_create $block [$db findMaster $macro_clock_buffer] clock_macro_$index]
+  set buffer_net [odb::dbNet_create $block clock_macro_${index}_net]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm connect $buffer_net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  dict set macro_buffers [$macro getName] $buffer_net
+  puts [format "cts: %s clocked by its own buffer from %s, %.1f um away" [$macro getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
+global_connect
+estimate_parasitics -placement
 
 # Pad each root until its mean insertion delay reaches the target, so that
 # the three trees arrive together and the small ones match the fclk tree
