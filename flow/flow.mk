@@ -72,19 +72,23 @@ $(FLOW_DIR)/tree.md5: FORCE $(FLOW_DIR)/4_place.odb flow/cts.tcl $(SDC_FILES) $(
 $(FLOW_DIR)/5_1_tree.odb: $(FLOW_DIR)/tree.md5
 	$(call logged,5_1_tree,$(OPENROAD) flow/cts.tcl)
 
-$(FLOW_DIR)/repair_func.md5: FORCE $(FLOW_DIR)/5_1_tree.odb flow/repair.tcl $(CORNER_FILES) $(SDC_FILES) $(FLOW_SETTINGS)
-	$(hash_inputs)
-$(FLOW_DIR)/5_2_func.odb: $(FLOW_DIR)/repair_func.md5
-	$(call logged,5_2_func,MODE=func STAGE=5_2_func STAGE_IN=5_1_tree.odb $(OPENROAD) flow/repair.tcl)
-
-$(FLOW_DIR)/repair_shift.md5: FORCE $(FLOW_DIR)/5_2_func.odb flow/repair.tcl $(CORNER_FILES) $(SDC_FILES) $(FLOW_SETTINGS)
-	$(hash_inputs)
-$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/repair_shift.md5
-	$(call logged,5_3_shift,MODE=shift STAGE=5_cts STAGE_IN=5_2_func.odb $(OPENROAD) flow/repair.tcl)
+# Each repair session loads one mode at one corner: setup and hold in the
+# functional mode at SS, then hold at FF, then hold in shift at both
+REPAIR_INPUTS := flow/repair.tcl flow/after_tree.tcl $(CORNER_FILES) $(SDC_FILES) $(FLOW_SETTINGS)
+define repair_stage
+$(FLOW_DIR)/$(1).md5: FORCE $(FLOW_DIR)/$(2).odb $(REPAIR_INPUTS)
+	$$(hash_inputs)
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).md5
+	$$(call logged,$(1),MODE=$(3) CORNER=$(4) STAGE=$(1) STAGE_IN=$(2).odb $$(OPENROAD) flow/repair.tcl)
+endef
+$(eval $(call repair_stage,5_2_func_ss,5_1_tree,func,SS))
+$(eval $(call repair_stage,5_3_func_ff,5_2_func_ss,func,FF))
+$(eval $(call repair_stage,5_4_shift_ss,5_3_func_ff,shift,SS))
+$(eval $(call repair_stage,5_cts,5_4_shift_ss,shift,FF))
 cts: $(FLOW_DIR)/5_cts.odb
 
 # Routing
-$(FLOW_DIR)/grt.md5: FORCE $(FLOW_DIR)/5_cts.odb flow/global_route.tcl $(CORNER_FILES) $(SDC_FILES) $(FLOW_SETTINGS)
+$(FLOW_DIR)/grt.md5: FORCE $(FLOW_DIR)/5_cts.odb flow/global_route.tcl flow/after_tree.tcl $(CORNER_FILES) $(SDC_FILES) $(FLOW_SETTINGS)
 	$(hash_inputs)
 $(FLOW_DIR)/6_1_grt.odb: $(FLOW_DIR)/grt.md5
 	$(call logged,6_1_grt,$(OPENROAD) flow/global_route.tcl)

@@ -3,12 +3,12 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 source flow/corners.tcl
+source flow/after_tree.tcl
 set_thread_count $thread_count
 file mkdir $report_dir
 
 read_db $build_dir/5_cts.odb
-read_corners $repair_corners
-set ::clock_tree_built 1
+read_corners SS
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
@@ -24,17 +24,19 @@ set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 pin_access
 global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 100 -verbose
 
-# Repair slew and capacitance on the routed wires
+# Repair slew and capacitance on the routed wires, at the slow corner
 estimate_parasitics -global_routing
+move_port_delays
 puts "route: before repair"
-report_worst_slack -max -corner SS
-report_worst_slack -min -corner FF
+report_worst_slack -max
+report_worst_slack -min
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 
-# Repair setup, then hold at both corners with the delay cells freed
+# Repair setup, then hold with the delay cells freed. Hold at the fast
+# corner was repaired after the trees and is checked again at the end.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
 unset_dont_use [get_lib_cells HB*]
@@ -47,11 +49,8 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 # Report and write
 estimate_parasitics -global_routing
 puts "route: after repair"
-foreach corner $repair_corners {
-  puts "route: corner $corner"
-  report_worst_slack -max -corner $corner
-  report_worst_slack -min -corner $corner
-}
+report_worst_slack -max
+report_worst_slack -min
 report_tns
 report_design_area
 check_placement -verbose

@@ -1,19 +1,17 @@
-# Timing repair after the clock trees, one mode per session
+# Timing repair after the clock trees, one mode and corner per session
 
 source flow/settings.tcl
 source flow/libraries.tcl
 source flow/corners.tcl
+source flow/after_tree.tcl
 set_thread_count $thread_count
 file mkdir $report_dir
 set mode $::env(MODE)
+set repair_corner $::env(CORNER)
 set stage $::env(STAGE)
 
 read_db $build_dir/$::env(STAGE_IN)
-read_corners $repair_corners
-
-# Read the constraints with the trees built, so that the port budgets count
-# from each clock's mean arrival at its registers
-set ::clock_tree_built 1
+read_corners [list $repair_corner]
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
@@ -27,17 +25,18 @@ foreach pattern $dont_use {
   set_dont_use [get_lib_cells $pattern]
 }
 estimate_parasitics -placement
+move_port_delays
 
-# Setup first, in the functional mode only
-puts "repair: $mode mode before repair"
+# Setup in the functional mode at the slow corner
+puts "repair: $mode mode at $repair_corner before repair"
 report_worst_slack -max
 report_worst_slack -min
-if {$mode eq "func"} {
+if {$mode eq "func" && $repair_corner eq "SS"} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
 }
 
-# Hold at both corners, with the kit's delay cells freed for it. The margin
-# covers the gap between estimated and extracted wires.
+# Hold, with the kit's delay cells freed for it. The margin covers the gap
+# between estimated and extracted wires.
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40 -max_utilization 80
 set_dont_use [get_lib_cells HB*]
@@ -46,12 +45,9 @@ set_dont_use [get_lib_cells HB*]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-puts "repair: $mode mode after repair"
-foreach corner $repair_corners {
-  puts "repair: corner $corner"
-  report_worst_slack -max -corner $corner
-  report_worst_slack -min -corner $corner
-}
+puts "repair: $mode mode at $repair_corner after repair"
+report_worst_slack -max
+report_worst_slack -min
 report_tns
 report_design_area
 write_db $build_dir/$stage.odb
