@@ -75,3 +75,36 @@ The record of each run is in the file that the last column names.
      - 
      - 
      - ``m1_mutants.rst``
+   * - M2
+     - 63ff4fd
+     - mutants and coverage
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``m2_mutants_coverage.rst``
+   * - P4
+     - 63ff4fd
+     - global and detailed placement with the chains stitched
+     - -6
+     - -136
+     - +2,417
+     - +30 (shift +9)
+     - not routed
+     - not routed
+     - 
+     - ``p4_scan_stitched.rst``
+   * - C1
+     - 63ff4fd to d11f629
+     - clock trees, five runs
+     - -62 before repair
+     - -4,025 before repair
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+     - ``c1_clock_trees.rst``
