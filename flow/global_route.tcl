@@ -35,10 +35,13 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
 
-# Repair setup, then hold with the delay cells freed. Hold at the fast
-# corner was repaired after the trees and is checked again at the end.
+# Repair setup without the reconvergence credit (see repair.tcl), then hold
+# with the delay cells freed. Hold at the fast corner was repaired after the
+# trees and is checked again at the end.
 estimate_parasitics -global_routing
+sta::set_crpr_enabled 0
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
+sta::set_crpr_enabled 1
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -max_utilization 80
 set_dont_use [get_lib_cells HB*]

@@ -27,12 +27,17 @@ foreach pattern $dont_use {
 estimate_parasitics -placement
 move_port_delays
 
-# Setup in the functional mode at the slow corner
+# Setup in the functional mode at the slow corner. Clock reconvergence
+# pessimism removal is off while it runs, because with it each move took
+# about 6 s after the trees (run R1). Without the credit, repair sees paths
+# a little slower than they are, which only adds margin.
 puts "repair: $mode mode at $repair_corner before repair"
 report_worst_slack -max
 report_worst_slack -min
 if {$mode eq "func" && $repair_corner eq "SS"} {
+  sta::set_crpr_enabled 0
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
+  sta::set_crpr_enabled 1
 }
 
 # Hold, with the kit's delay cells freed for it. The margin covers the gap
