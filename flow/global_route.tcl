@@ -17,12 +17,14 @@ foreach pattern $dont_use {
   set_dont_use [get_lib_cells $pattern]
 }
 
-# Route signals on M2 to M7 and clocks from M4 up, leaving a quarter of each
-# layer's tracks for detailed routing
+# Route signals on M2 to M7 and clocks from M4 up. With a quarter of each
+# layer held back, the router was still removing overflow after 16 extra
+# iterations and 15 minutes (run R1), so it holds back 15% and leaves what
+# little overflow remains to detailed routing.
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+set_global_routing_layer_adjustment [join $signal_layers -] 0.15
 pin_access
-global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 100 -verbose
+global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 30 -allow_congestion -verbose
 
 # Repair slew and capacitance on the routed wires, at the slow corner
 estimate_parasitics -global_routing
