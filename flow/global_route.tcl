@@ -39,11 +39,17 @@ global_route -end_incremental -congestion_report_file $report_dir/congestion_rep
 
 # Repair setup without the reconvergence credit (see repair.tcl), then hold
 # with the delay cells freed. Hold at the fast corner was repaired after the
-# trees and is checked again at the end.
+# trees and is checked again at the end. The global-route wires read the
+# worst slack at -797 ps in run R1, far below the placement estimate, so
+# setup repair here waits for the extracted figures unless it is asked for.
 estimate_parasitics -global_routing
-sta::set_crpr_enabled 0
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
-sta::set_crpr_enabled 1
+report_checks -path_delay max -group_path_count 3 -format end > $report_dir/grt_worst.txt
+report_checks -path_delay max -fields {fanout cap slew} -digits 1 >> $report_dir/grt_worst.txt
+if {[info exists ::env(REPAIR_SETUP)] && $::env(REPAIR_SETUP)} {
+  sta::set_crpr_enabled 0
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
+  sta::set_crpr_enabled 1
+}
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -max_utilization 80
 set_dont_use [get_lib_cells HB*]
