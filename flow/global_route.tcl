@@ -32,10 +32,15 @@ move_port_delays
 puts "route: before repair"
 report_worst_slack -max
 report_worst_slack -min
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
+# Run R1 left out the repairs here (REPAIR_AT_ROUTE=0), because repair_design
+# on the global-route estimate had not finished its first pass in ten minutes
+set repair_at_route [expr {[info exists ::env(REPAIR_AT_ROUTE)] ? $::env(REPAIR_AT_ROUTE) : 1}]
+if {$repair_at_route} {
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_design.rpt
+}
 
 # Repair setup without the reconvergence credit (see repair.tcl), then hold
 # with the delay cells freed. Hold at the fast corner was repaired after the
@@ -50,12 +55,14 @@ if {[info exists ::env(REPAIR_SETUP)] && $::env(REPAIR_SETUP)} {
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_utilization 80
   sta::set_crpr_enabled 1
 }
-unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -max_utilization 80
-set_dont_use [get_lib_cells HB*]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
+if {$repair_at_route} {
+  unset_dont_use [get_lib_cells HB*]
+  repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -max_utilization 80
+  set_dont_use [get_lib_cells HB*]
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
+}
 
 # Report and write
 estimate_parasitics -global_routing
