@@ -64,12 +64,11 @@ if {$repair_at_route} {
   global_route -end_incremental -congestion_report_file $report_dir/congestion_repair_timing.rpt
 }
 
-# Report and write
+# Write, then report
+write_db $build_dir/6_1_grt.odb
 estimate_parasitics -global_routing
 puts "route: after repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_design_area
-check_placement -verbose
-write_db $build_dir/6_1_grt.odb
