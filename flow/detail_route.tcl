@@ -5,8 +5,8 @@ set_thread_count $thread_count
 file mkdir $report_dir
 
 read_db $build_dir/6_1_grt.odb
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 detailed_route -output_drc $report_dir/route_drc.rpt -output_maze $build_dir/logs/maze.log \
-  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
   -drc_report_iter_step 5 -verbose 1
 if {![design_is_routed]} {
   error "route: nets are left unrouted"
