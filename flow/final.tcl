@@ -6,12 +6,15 @@ file mkdir $report_dir
 
 read_db $build_dir/6_2_route.odb
 
-# Fill the rows, decaps first
+# Fill the rows, decaps first, in every threshold flavour, because the
+# placer fills each gap with cells of its neighbours' implant
 set fill_masters {}
-foreach size {10 6 4 2 1} {
-  lappend fill_masters DECAPx${size}_ASAP7_75t_L
+foreach tag {L R SL} {
+  foreach size {10 6 4 2 1} {
+    lappend fill_masters DECAPx${size}_ASAP7_75t_$tag
+  }
+  lappend fill_masters FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
-lappend fill_masters FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 filler_placement $fill_masters
 global_connect
 check_placement -verbose
@@ -26,3 +29,6 @@ write_verilog -remove_cells [concat $fill_masters $tap_master] $build_dir/6_fina
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
+if {![file exists $build_dir/6_final.spef] || [file size $build_dir/6_final.spef] == 0} {
+  error "final: no parasitics were written"
+}
