@@ -67,8 +67,8 @@ Every finding was accepted, and its fix is part of *Specification of the home ag
    * - R11
      - A macro clock 80 ps late needs about eight hold buffers on each of the 1,024 directory write-data pins, the whole hold-buffer budget.
      - serious
-     - Macro clock pins are balanced to arrive about 20 ps before the registers that drive them.
-     - clock-tree run, hold-buffer share after routing
+     - Each macro clock pin has a buffer of its own beside the macro, fed from the input of the nearest last-level buffer below its old net, so that it arrives about one buffer ahead of the registers around it. On estimated wires the pins arrive on average 21 ps after the register mean, not 20 ps before it, and hold repair added 2,270 buffers over both modes and corners (run C1, R1).
+     - run C1, ``scripts/check_clocks.tcl`` (macro clock offset), ``scripts/check_cells.tcl`` (hold-buffer share)
    * - R12
      - A RdShared to an Exclusive line ends Shared or Owned depending on a response that arrives after WR. Writing Shared lets a later read take stale memory.
      - serious

@@ -4,47 +4,59 @@
 It keeps a sparse directory of which of up to 128 caching agents hold each line, orders the requests to each line, and sends snoops, memory commands and completions.
 It is one flat ASAP7 block at 800 MHz with twelve SRAM macros: eight 256x128 directory macros in two banks, two 64x64 payload macros and two 32x46 parking macros.
 
-![Placed slice, run P2](runs/place.png)
+![Placed slice, run P4](runs/place.png)
 
-The picture is the placement of run P2 (see `runs/`): the directory banks in face-to-face pairs along the south edge, the payload and parking macros above them, and the transaction table and pipeline in the band under the mesh pins on the north edge.
+The picture is the placement of run P4 (see `runs/`), with the chains stitched: the directory banks in face-to-face pairs along the south edge, the payload and parking macros above them, and the transaction table and pipeline in the band under the mesh pins on the north edge.
 
-**The design is not signed off.** It has been placed with timing inside the milestone's margin; scan stitching, the clock trees, routing and the rest of sign-off are open, and every open item stands in `signoff/pending`.
+**The design is not signed off.** One routed GDS exists and `signoff` has been run on it; every failure stands in `signoff/pending` with its figure.
+
+## RTL freeze
+
+The RTL is frozen at commit 63ff4fd.
+Later RTL changes need a reason from a report, a review or a failing test, written in the commit message.
+The 54% starting utilization and the 1.6:1 shape give a core of 239.76 x 149.85 um (35,928 um2) and a die of 244.08 x 154.17 um (37,630 um2, `die_area_um2`), resting on 19,398 um2 of cells at synthesis: 7,490 um2 of standard cells and 11,908 um2 of macros.
 
 ## Targets and results
 
-Figures are from run P2 (commit 7acb439) for the layout and from the testbench through `signoff` for the rest; timing is at SS with 5% OCV and the uncertainties, after placement, with ideal clocks.
+Timing is at SS with 5% OCV and the specification's uncertainties; figures after the clock trees are on estimated wires until the routed run R1 is extracted.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| fclk setup, func | 1.25 ns | worst slack -5 ps, TNS -63 ps (P3 on the final RTL: -6 ps, -75 ps) | P2, P3 |
-| Setup, shift | 10 ns | worst slack +1,201 ps | P2 |
-| Hold, every corner | 0 ps | SS only before repair: func +34 ps, shift -7 ps; TT and FF not yet run | P2 |
-| Sustained throughput, `bench_requests_per_kcycle` | at least 600 | 612 | bench `test=workload`, TABLE_DEPTH 46 (D1) |
+| fclk setup, func | 1.25 ns | -5.59 ps after placement (TNS -136 ps); -67.6 ps after the trees and hold repair, before setup repair | P4, R1 |
+| Setup, shift | 10 ns | +2,309 ps after the trees | R1 |
+| Hold, func and shift at SS and FF | 0 ps | after repair on estimated wires: func +0.6 ps (SS), +9.3 ps (FF); shift +10.5 ps (SS), +10.0 ps (FF) | R1 |
+| Hold buffers | under 10% of cell area | 2,270 buffers over the four repair sessions | R1 |
+| Clock insertion at SS | 350 ps within 10% | fclk 355.9 ps, uclk 350.3 ps, cfg_clk 371.0 ps | C1 |
+| Clock skew per domain | at most 80 ps | fclk 43.0 ps, uclk 39.9 ps, cfg_clk 62.8 ps at SS | C1 |
+| Scan chains | 16, balanced within 5% | 16 of 541 or 542 flops, 7 lockup latches, chain check and shift simulation pass | P4 |
+| Sustained throughput, `bench_requests_per_kcycle` | at least 600 | 612 | bench `test=workload` (D1) |
 | First snoop, `bench_first_snoop_cycles` | at most 7 | 6 | bench `test=latency` |
+| Mutants | 85% of 30, 70% of 20 in control | 93% (28 of 30), 80% (16 of 20) | M2 |
+| Coverage | 90% of lines and branches | 99.3% of lines, 99.0% of branches | M2 |
 | Table depth | 32 to 48 | 46 | D1 |
 | Placed cells | about 50,000 | 67,040 without taps (over plan) | P2 |
-| Starting utilization | 54% | 54.0% | P2 |
-| Outline | 1.6:1, long side north | 239.76 x 149.85 um | P2 |
-| SLVT share | at most 35% of cells | 17.5% at synthesis | P2 |
-| Signal routing layers | M1 to M7 | M1 to M7 in the flow settings, checked | P2 |
-| Constraints (uncertainty, port budgets, derates, crossings) | the specification's | `signoff --early`: sdc, constrained and exceptions pass | P1 database |
-| Clock skew 80 ps, insertion 350 ps | | no clock tree yet | |
-| Hold buffers under 10% of cell area | | no hold repair yet | |
-| Static IR drop per rail | 3% | not routed yet | |
+| Starting utilization, outline | 54%, 1.6:1 long side north | 54.0%, core 239.76 x 149.85 um | P4 |
+| SLVT share | at most 35% of cells | 13.7% | C1 database |
+| Signal routing layers | M1 to M7 | M2 to M7 in global routing, no overflow | R1 |
+| Constraints | the specification's | `signoff --early`: sdc 25 of 25, exceptions 3 of 3 | P4 |
+| Crossings and structure | listed schemes | `signoff` crossings 9 of 9, structure 7 of 7 on the clock-tree database | C1 database |
+| Static IR drop per rail | 3% | not yet measured | |
 
 ## Using it
 
-You need the machine's tools: Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, rumur for the models, and the sign-off command `signoff`, which judges every result.
+You need the machine's tools: Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, rumur for the models, and the sign-off command `signoff`, which judges every result.
 The repository builds from its own checkout; `build/` holds every output and can be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit tests, the four-state reset check, `signoff` lock, design, bench and mutants, the flow through placement with its checks, and `signoff --early` on the placed database |
+| `make ci` | the test command: unit tests, the four-state reset check, `signoff` lock, design, bench, coverage and mutants, the flow through placement with its constraint, floorplan and scan-chain checks (each with its failing case), and `signoff --early` on the placed database |
+| `make signoff` | the whole design to GDS, the hand-off views and the final timing, every own check, then `signoff run` on everything; fails if any step fails |
 | `make bench` | the top-level testbench through `signoff` |
-| `make unit` | the unit benches of the crossing, codec, memory and mesh input units |
-| `make xcheck` | the four-state reset check in Icarus |
+| `make unit`, `make xcheck` | the unit benches, and the four-state reset check in Icarus |
 | `make model` | the Murphi models of the protocol and the pipeline (outside CI) |
-| `make synth floorplan pdn place` | the physical flow, one checkpoint per stage |
+| `make synth floorplan pdn place cts route final gds` | the physical flow, one checkpoint per stage |
+| `make final-timing views layout-image` | timing per mode and corner, the LEF abstract and timing models, and the layout picture |
+| `make check-scan scan-shift layout-checks` | the chain check, the scan shift simulation and the layout checks (`SCAN_ODB`, `CHECK_ODB` pick the database) |
 
 ## Documents
 
@@ -57,9 +69,10 @@ The repository builds from its own checkout; `build/` holds every output and can
 
 ## Status
 
-- The RTL is complete at full size and the testbench has twelve runs. The runs that fail stand in `signoff/pending` with their cause; the bench is never weakened to pass.
+- The RTL is frozen at commit 63ff4fd; the testbench has twelve runs, all passing, and catches the mutants and covers the RTL above the bars (run M2).
 - `make model` passes both Murphi models; what they leave out is in `doc/model_check.rst`.
-- The flow reaches placement. `make ci` runs the unit tests, `signoff` lock, design and bench, the flow through placement with its own checks (each seen to fail on a bad input under `tests/cases/`), and `signoff --early` on the placed database.
-- Mutants run in CI: 24 of 30 caught over all modules and 10 of 20 in control logic, under the bars of 85% and 70% (run M1); the survivors need better tests.
-- Not yet done: scan stitching and the scan shift simulation, clock trees, routing, GDS and the hand-off views, coverage, and the whole `signoff` run. `make signoff` runs what exists and fails on the rest.
+- The flow runs from synthesis through scan stitching, clock trees, repair per mode and corner, global and detailed routing, fill, extraction, GDS and the views. Run R1 is the first pass to GDS; its record in `runs/` says which stages were run by hand and with which settings.
+- Setup repair after the trees runs with OpenSTA's clock reconvergence pessimism removal off, because with it each move took about 6 s; the global-route estimate read setup far worse (-797 ps) than the placement estimate, and its repairs were left out of R1.
+- Own checks, each seen to fail on a bad input in `tests/cases/`: the four-state reset check, the floorplan check, the scan-chain check, the scan shift simulation, the cell check (hold-buffer and SLVT shares, outline), the routing-layer check and the clock check.
 - Three cases of the second plan review (C5 to C7 in `doc/design_review.rst`) are open.
+- Every open signoff item stands in `signoff/pending` with its figure or reason.
