@@ -190,8 +190,8 @@ The standard-cell power and the drop figure are planned, from the workload run o
 Views handed over
 -----------------
 
-The Makefile builds these views from the routed database.
-All of them are planned until the first full flow run.
+The Makefile builds these views from the routed database (``make gds views final-timing``).
+The LEF abstract and the timing models are also committed under ``views/``, and signoff checks that the committed copies equal the ones just built.
 
 .. list-table::
    :header-rows: 1
@@ -200,20 +200,18 @@ All of them are planned until the first full flow run.
    * - View
      - Content
    * - GDS
-     - The slice's layout. The kit's fakeram macros have no layout, so the GDS holds only references to them.
+     - ``build/flow/6_final.gds``, the slice's layout. The kit's fakeram macros have no layout, so the GDS holds only references to them.
    * - LEF
-     - The abstract, with signal pins on their edges, supply pins on M8 and M9, and obstructions up to M7.
+     - ``views/ha_slice.lef``, the abstract, with signal pins on their edges, supply pins on M8 and M9, and obstructions up to M7.
    * - Liberty
-     - One for each mode (``func`` and ``shift``) at each corner (SS, TT and FF), each written in a session with only its own corner loaded.
+     - ``views/ha_slice_MODE_CORNER.lib``, one for each mode (``func`` and ``shift``) at each corner (SS, TT and FF), each written in a session with only its own corner loaded and without the port drivers.
    * - Netlist
-     - The final Verilog netlist, with the scan chains.
+     - ``build/flow/6_final.v``, the final Verilog netlist, with the scan chains.
    * - SPEF
-     - Parasitics extracted from the final layout.
+     - ``build/flow/6_final.spef``, parasitics extracted from the final layout with the kit's one set of rules.
    * - SDC
-     - One for each mode, ``func`` and ``shift``.
+     - ``constraints/func.sdc`` and ``constraints/shift.sdc``, which read ``constraints/common.sdc``.
    * - Routed database
-     - The OpenROAD database that the views come from.
-   * - Run record
-     - The hold-buffer share of standard-cell area and the hold slack at SS, TT and FF.
+     - ``build/flow/6_final.odb``, the OpenROAD database that the views come from.
 
 The timing through the macros rests on the kit's single typical view of each macro, so the Liberty arcs that pass through a macro are estimates.

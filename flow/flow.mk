@@ -123,8 +123,8 @@ final-timing: $(FINAL_REPORTS)
 # Hand-off views: an abstract and a timing model for each corner
 VIEW_DIR ?= build/views
 $(VIEW_DIR)/ha_slice_%.lib: $(FLOW_DIR)/6_final.odb flow/views.tcl $(CORNER_FILES) $(SDC_FILES)
-	$(call logged,views_$*,CORNER=$* VIEW_DIR=$(VIEW_DIR) $(OPENROAD) flow/views.tcl)
-views: $(foreach corner,SS TT FF,$(VIEW_DIR)/ha_slice_$(corner).lib)
+	$(call logged,views_$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) VIEW_DIR=$(VIEW_DIR) $(OPENROAD) flow/views.tcl)
+views: $(foreach mode,func shift,$(foreach corner,SS TT FF,$(VIEW_DIR)/ha_slice_$(mode)_$(corner).lib))
 
 # Timing by mode and the placement picture
 $(FLOW_DIR)/report.md5: FORCE $(FLOW_DIR)/4_place.odb flow/report.tcl $(SDC_FILES) $(FLOW_SETTINGS)

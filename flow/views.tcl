@@ -5,6 +5,7 @@ source flow/libraries.tcl
 source flow/corners.tcl
 set_thread_count $thread_count
 set view_corner $::env(CORNER)
+set view_mode $::env(MODE)
 set view_dir $::env(VIEW_DIR)
 file mkdir $view_dir
 
@@ -18,14 +19,14 @@ read_spef $build_dir/6_final.spef
 # out, since the model would count the clock port's driver into every arc.
 set ::clock_tree_built 1
 set ::views_without_drivers 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$view_mode.sdc
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name ha_slice_$view_corner $view_dir/ha_slice_$view_corner.lib
-puts "views: wrote the $view_corner timing model"
+write_timing_model -library_name ha_slice_${view_mode}_$view_corner $view_dir/ha_slice_${view_mode}_$view_corner.lib
+puts "views: wrote the $view_mode timing model at $view_corner"
 
 # The abstract needs no timing, so the slow session writes it
-if {$view_corner eq "SS"} {
+if {$view_corner eq "SS" && $view_mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/ha_slice.lef
   puts "views: wrote the abstract"
 }
