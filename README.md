@@ -8,7 +8,7 @@ It is one flat ASAP7 block at 800 MHz with twelve SRAM macros: eight 256x128 dir
 
 The picture is the placement of run P4 (see `runs/`), with the chains stitched: the directory banks in face-to-face pairs along the south edge, the payload and parking macros above them, and the transaction table and pipeline in the band under the mesh pins on the north edge.
 
-**The design is not signed off.** One routed GDS exists and `signoff` has been run on it; every failure stands in `signoff/pending` with its figure.
+**The design is not signed off.** The first pass to GDS, run R1, is in detailed routing; every open signoff item stands in `signoff/pending` with its figure or reason.
 
 ## RTL freeze
 
