@@ -110,12 +110,12 @@ The record of each run is in the file that the last column names.
      - ``c1_clock_trees.rst``
    * - R1
      - 61432b6 to 1ed3c6c, stages after the tree by hand
-     - trees, repair per mode and corner, global routing, detailed routing
-     - -68 on estimated wires before setup repair; -797 on global-route wires
-     - -35,535 on estimated wires
-     - +2,309
-     - +0.6 after repair (FF +9.3, shift +10.0)
+     - trees, repair per mode and corner, routing, fill, extraction, GDS
+     - -1,039 routed (-68 on estimated wires, -797 on global-route wires)
+     - -746,462 routed
+     - +1,996 routed
+     - -178 routed (SS), -180 (FF)
      - 0 after global routing
-     - 
+     - 0 router violations
      - 21,667 with macros after repair
      - ``r1_first_route.rst``

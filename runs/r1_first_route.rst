@@ -64,3 +64,48 @@ On the global-route wires the timer read the worst setup slack at -796.5 ps and 
 The worst path launched from a register whose clock arrived at 632.6 ps against a capture at 373.0 ps, so the estimate of the clock wires is as much at fault as the data path.
 ``repair_design`` on those wires had not finished its first pass in ten minutes, and R1 was routed without the repairs of this stage (``REPAIR_AT_ROUTE=0``).
 The first global-route session also ended in a Tcl error at its placement check before it wrote its database; the stage now writes first.
+
+Detailed routing, fill and GDS
+------------------------------
+
+Detailed routing took 49 minutes on 8 threads and ended clean::
+
+    [INFO DRT-0199]   Number of violations = 54317.      (first pass)
+    [INFO DRT-0199]   Number of violations = 825.        (fourth optimization iteration)
+    [INFO DRT-0199]   Number of violations = 0.          (21st stubborn tiles iteration)
+    Total wire length = 916866 um.
+    Total number of vias = 1060841.
+
+Fill, extraction (the kit's one set of rules) and the GDS stream followed in two minutes, and the picture in ``layout.png`` is drawn from that GDS.
+
+Timing from the extracted parasitics (``flow/final_report.tcl``, one mode and corner per session):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Worst setup
+     - Setup TNS
+     - Worst hold
+   * - func, SS
+     - -1,039 ps
+     - -746 ns
+     - -178 ps
+   * - func, FF
+     - -149 ps
+     - -2.1 ns
+     - -180 ps
+   * - shift, SS
+     - +1,996 ps
+     - 0
+     - -178 ps
+   * - shift, FF
+     - +2,994 ps
+     - 0
+     - -180 ps
+
+The routed slice is far from closed, as the global-route estimate foretold.
+The worst setup path launches from a register whose clock arrives at 632 ps against a capture at 373 ps, so the routed clock trees are far more skewed than the estimate of run C1 (43 ps).
+The worst hold paths are scan hops and scan inputs (``scan_in[2]`` to ``u_cfg_port.cfg_rdata[8]``, ``u_dir_pipe.dec_address[11]/SI``): the kit's scan flop keeps its SI checks with ``scan_en`` held low, and the crossing bound from ``fclk`` catches ``scan_in`` at the chain heads on ``cfg_clk``.
+The next run must first build the trees on the routed wires' terms (clock wires estimated from a routed sample, balance buffers placed where the tree needs them rather than at each leaf), repair setup and hold on global-route wires with the reconvergence credit off, and give the scan inputs a bound of their own.
+The chain check passes on the final database.

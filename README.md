@@ -4,11 +4,11 @@
 It keeps a sparse directory of which of up to 128 caching agents hold each line, orders the requests to each line, and sends snoops, memory commands and completions.
 It is one flat ASAP7 block at 800 MHz with twelve SRAM macros: eight 256x128 directory macros in two banks, two 64x64 payload macros and two 32x46 parking macros.
 
-![Placed slice, run P4](runs/place.png)
+![Routed slice, run R1](runs/layout.png)
 
-The picture is the placement of run P4 (see `runs/`), with the chains stitched: the directory banks in face-to-face pairs along the south edge, the payload and parking macros above them, and the transaction table and pipeline in the band under the mesh pins on the north edge.
+The picture is the routed layout of run R1 (see `runs/`), drawn from its GDS: the directory banks in face-to-face pairs along the south edge, the payload and parking macros above them, and the transaction table and pipeline in the band under the mesh pins on the north edge.
 
-**The design is not signed off.** The first pass to GDS, run R1, is in detailed routing; every open signoff item stands in `signoff/pending` with its figure or reason.
+**The design is not signed off.** Run R1 took the full-size slice to a routed GDS with no router violation, but its timing is far from closed (worst functional setup -1,039 ps at SS, hold -180 ps); every open signoff item stands in `signoff/pending` with its figure or reason.
 
 ## RTL freeze
 
@@ -22,12 +22,12 @@ Timing is at SS with 5% OCV and the specification's uncertainties; figures after
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| fclk setup, func | 1.25 ns | -5.59 ps after placement (TNS -136 ps); -67.6 ps after the trees and hold repair, before setup repair | P4, R1 |
-| Setup, shift | 10 ns | +2,309 ps after the trees | R1 |
-| Hold, func and shift at SS and FF | 0 ps | after repair on estimated wires: func +0.6 ps (SS), +9.3 ps (FF); shift +10.5 ps (SS), +10.0 ps (FF) | R1 |
+| fclk setup, func | 1.25 ns | -5.59 ps after placement (TNS -136 ps); routed and extracted: -1,039 ps at SS, -149 ps at FF | P4, R1 |
+| Setup, shift | 10 ns | routed: +1,996 ps at SS | R1 |
+| Hold, func and shift at SS and FF | 0 ps | routed: -178 ps (SS) and -180 ps (FF) in both modes, on scan hops and scan inputs; +0.6 ps to +10.5 ps on estimated wires after repair | R1 |
 | Hold buffers | under 10% of cell area | 2,270 buffers over the four repair sessions | R1 |
 | Clock insertion at SS | 350 ps within 10% | fclk 355.9 ps, uclk 350.3 ps, cfg_clk 371.0 ps | C1 |
-| Clock skew per domain | at most 80 ps | fclk 43.0 ps, uclk 39.9 ps, cfg_clk 62.8 ps at SS | C1 |
+| Clock skew per domain | at most 80 ps | fclk 43.0 ps, uclk 39.9 ps, cfg_clk 62.8 ps at SS on estimated wires; the routed fclk tree has leaves 260 ps apart on its worst path | C1, R1 |
 | Scan chains | 16, balanced within 5% | 16 of 541 or 542 flops, 7 lockup latches, chain check and shift simulation pass | P4 |
 | Sustained throughput, `bench_requests_per_kcycle` | at least 600 | 612 | bench `test=workload` (D1) |
 | First snoop, `bench_first_snoop_cycles` | at most 7 | 6 | bench `test=latency` |
@@ -37,7 +37,7 @@ Timing is at SS with 5% OCV and the specification's uncertainties; figures after
 | Placed cells | about 50,000 | 67,040 without taps (over plan) | P2 |
 | Starting utilization, outline | 54%, 1.6:1 long side north | 54.0%, core 239.76 x 149.85 um | P4 |
 | SLVT share | at most 35% of cells | 13.7% | C1 database |
-| Signal routing layers | M1 to M7 | M2 to M7 in global routing, no overflow | R1 |
+| Signal routing layers | M1 to M7 | M1 to M6 used, no overflow, 0 router violations, 917 mm of wire | R1 |
 | Constraints | the specification's | `signoff --early`: sdc 25 of 25, exceptions 3 of 3 | P4 |
 | Crossings and structure | listed schemes | `signoff` crossings 9 of 9, structure 7 of 7 on the clock-tree database | C1 database |
 | Static IR drop per rail | 3% | not yet measured | |
