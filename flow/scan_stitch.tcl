@@ -38,6 +38,16 @@ proc add_scan_buffer {name master input output point} {
   return $inst
 }
 
+# Find one bit of a bus port, named plainly or escaped as the netlist wrote it
+proc port_bit {bus bit} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm "$bus\[$bit\]"]
+  if {$port eq "NULL"} {
+    set port [$block findBTerm "$bus\\\[$bit\\\]"]
+  }
+  return $port
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set latch_master [$db findMaster $scan_lockup_master]
@@ -93,8 +103,8 @@ foreach band $chains {
 set latches 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set order [lindex $ordered $chain]
-  set in_port [$block findBTerm "scan_in\\\[$chain\\\]"]
-  set out_port [$block findBTerm "scan_out\\\[$chain\\\]"]
+  set in_port [port_bit scan_in $chain]
+  set out_port [port_bit scan_out $chain]
   if {$in_port eq "NULL" || $out_port eq "NULL"} {
     error "scan: no port for chain $chain"
   }

@@ -60,7 +60,7 @@ opt_clean -purge
 
 # Tie constants and buffer feedthroughs
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
-splitnets -ports
+splitnets
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge
 
