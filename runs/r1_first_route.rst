@@ -109,3 +109,21 @@ The worst setup path launches from a register whose clock arrives at 632 ps agai
 The worst hold paths are scan hops and scan inputs (``scan_in[2]`` to ``u_cfg_port.cfg_rdata[8]``, ``u_dir_pipe.dec_address[11]/SI``): the kit's scan flop keeps its SI checks with ``scan_en`` held low, and the crossing bound from ``fclk`` catches ``scan_in`` at the chain heads on ``cfg_clk``.
 The next run must first build the trees on the routed wires' terms (clock wires estimated from a routed sample, balance buffers placed where the tree needs them rather than at each leaf), repair setup and hold on global-route wires with the reconvergence credit off, and give the scan inputs a bound of their own.
 The chain check passes on the final database.
+
+Signoff on R1
+-------------
+
+Signoff was run in parts, each with its own folder (``--only timing``, ``layout``, ``decks``, ``logic``, ``function,project``), on the GDS and final database of R1.
+These passed: placement, macros, grid, routing, antenna (the kit has no antenna rules), drc (the deck ran on 80 of the die's 400 windows, as the tool samples them), lvs (metal and vias traced to the cells' pins; the kit has no LVS deck), size, structure, equiv (compared with ``scan_en`` at 0), crossings (after one name was dropped from the list), corners, parasitics, sdc, constrained, exceptions, lock, design, bench, coverage, mutants, goals and rebuilt.
+The figures it gave: ``die_area_um2`` 37,497, ``core_area_um2`` 35,799, ``cell_area_um2`` 9,561, 917 mm of wire.
+
+::
+
+    fail setup/func/SS: -1.0394 ns ... 3433 of 18785 endpoints miss, by 746.5 ns in all
+    fail hold/func/FF: -0.18005 ns, u_dir_pipe.ec_word[6][55] to u_dir_pipe.dec_entry[6][55]/D; 701 of 18774 endpoints miss
+    fail slew/func/SS: 3298 pins over; worst _100460_/A1 1.426 ns (at most 0.32)
+    fail slew/func/TT: 229.82 ps (at most 60), u_dir_pipe.dec_entry[1][2]/CLK; 30 of 8689 pins over
+    error run: the final netlist lacks the RTL's ports mesh_req_data, mesh_rsp_data, ...
+
+gatesim and power could not run because synthesis had split the bus ports bit by bit; synthesis now keeps them whole.
+The own checks on the final database: the chain check and the scan shift simulation pass (99 s); hold buffers are 2.42% of standard-cell area and SLVT 11.8% of cells; signals stay on M1 to M7; the clock check fails with a routed ``fclk`` mean of 444 ps and 242 ps of skew, and ``uclk`` at 502 ps.

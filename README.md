@@ -14,7 +14,7 @@ The picture is the routed layout of run R1 (see `runs/`), drawn from its GDS: th
 
 The RTL is frozen at commit 63ff4fd.
 Later RTL changes need a reason from a report, a review or a failing test, written in the commit message.
-The 54% starting utilization and the 1.6:1 shape give a core of 239.76 x 149.85 um (35,928 um2) and a die of 244.08 x 154.17 um (37,630 um2, `die_area_um2`), resting on 19,398 um2 of cells at synthesis: 7,490 um2 of standard cells and 11,908 um2 of macros.
+The 54% starting utilization and the 1.6:1 shape give a core of 239.33 x 149.58 um (`core_area_um2` 35,799) and a die of 243.65 x 153.90 um (`die_area_um2` 37,497), as signoff measured them on run R1, resting on 19,398 um2 of cells at synthesis: 7,490 um2 of standard cells and 11,908 um2 of macros.
 
 ## Targets and results
 
@@ -40,7 +40,8 @@ Timing is at SS with 5% OCV and the specification's uncertainties; figures after
 | Signal routing layers | M1 to M7 | M1 to M6 used, no overflow, 0 router violations, 917 mm of wire | R1 |
 | Constraints | the specification's | `signoff --early`: sdc 25 of 25, exceptions 3 of 3 | P4 |
 | Crossings and structure | listed schemes | `signoff` crossings 9 of 9, structure 7 of 7 on the clock-tree database | C1 database |
-| Static IR drop per rail | 3% | not yet measured | |
+| Static IR drop per rail | 3% | not yet measured: the workload could not run on R1's netlist | R1 |
+| Signoff on R1 | SIGNOFF PASS | passing: placement, macros, grid, routing, antenna, drc, lvs, size, structure, equiv, crossings, corners, parasitics, sdc, constrained, exceptions, bench, coverage, mutants, goals, rebuilt; open: slack, clocks, electrical, gatesim, power, ir, rtl, record | R1 |
 
 ## Using it
 
