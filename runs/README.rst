@@ -119,3 +119,14 @@ The record of each run is in the file that the last column names.
      - 0 router violations
      - 21,667 with macros after repair
      - ``r1_first_route.rst``
+   * - P5
+     - a0a6b3a and the next commit
+     - synthesis with whole bus ports, global and detailed placement
+     - -4
+     - -30
+     - 
+     - 
+     - not routed
+     - not routed
+     - 19,486 with macros at synthesis
+     - ``p5_whole_ports.rst``
