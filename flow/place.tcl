@@ -58,14 +58,19 @@ global_connect
 buffer_ports
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_mode -buffer_name scan_mode_buffer
 
+# Pad every cell by one site on each side. R6's detailed route stalled at
+# 9,000 violations, nine in ten among the table's address compare cells,
+# while the placer's congestion estimate there stayed under its target.
+set place_padding 1
+
 # Spread cells, stitch the chains by location, put the pins next to their
 # cells, then place for timing
-global_placement -skip_io -density $place_density
+global_placement -skip_io -density $place_density -pad_left $place_padding -pad_right $place_padding
 source flow/scan_stitch.tcl
 global_connect
 source flow/pins.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding
 
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
