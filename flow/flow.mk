@@ -12,7 +12,7 @@ FLOW_SETTINGS := flow/settings.tcl flow/libraries.tcl flow/wire_rc.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 FUNC_SDC_FILES := constraints/func.sdc constraints/common.sdc
 
-.PHONY: synth cell-count floorplan pdn place cts route eco final gds layout-image congestion-map final-timing views timing image flow-ci flow-check \
+.PHONY: synth cell-count floorplan pdn place cts route eco final gds layout-image unit-image congestion-map final-timing views timing image flow-ci flow-check \
 	flow-check-test check-floorplan check-floorplan-test FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -164,6 +164,15 @@ gds: $(FLOW_DIR)/6_final.gds
 $(FLOW_DIR)/6_final.png: $(FLOW_DIR)/6_final.gds flow/layout_image.py
 	$(call logged,6_image,QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/layout_image.py $< $@)
 layout-image: $(FLOW_DIR)/6_final.png
+
+# Standard cells by unit, from the final or any other stage's database
+UNIT_ODB ?= $(FLOW_DIR)/6_final.odb
+UNIT_IMAGE ?= $(FLOW_DIR)/$(notdir $(basename $(UNIT_ODB)))_units.png
+$(UNIT_IMAGE): $(UNIT_ODB) flow/unit_dump.tcl flow/unit_image.py
+	@mkdir -p $(@D) $(FLOW_LOGS)
+	$(call logged,units,UNIT_ODB=$(UNIT_ODB) UNIT_DATA=$(basename $@).txt $(OPENROAD) flow/unit_dump.tcl)
+	$(call logged,units_image,QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/unit_image.py $(basename $@).txt $@)
+unit-image: $(UNIT_IMAGE)
 
 # Congestion maps of the horizontal layers from the global-route guides
 CONGESTION_ODB ?= $(FLOW_DIR)/6_1_grt.odb
