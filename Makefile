@@ -55,7 +55,7 @@ ci-function: unit xcheck
 
 # Whole sign-off run: the design to GDS and its views, the project's own
 # checks, then signoff. Every step runs, and any failure fails the target.
-signoff: gds layout-image final-timing views
+signoff: gds layout-image unit-image final-timing views
 	@status=0; \
 	for target in unit xcheck model flow-ci layout-checks layout-checks-test; do \
 	  $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
