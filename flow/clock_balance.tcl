@@ -27,6 +27,7 @@ proc leaf_groups {clock} {
 # Put count buffers ahead of the driver of a leaf net, beside it. Where that
 # driver also feeds further branches of the tree, padding it would delay them
 # as well, so a strong buffer beside it takes over the leaf's registers first.
+# The same goes for a clock mux, which has no single input to pad.
 # Returns the buffers added.
 proc pad_leaf {block id count master name} {
   set net [odb::dbNet_getNet $block $id]
@@ -48,7 +49,8 @@ proc pad_leaf {block id count master name} {
   set db [ord::get_db]
   lassign [$driver getLocation] x y
   set added 0
-  if {$branches > 0} {
+  set single_input [expr {[$driver findITerm A] ne "NULL" || [string match ICG* [[$driver getMaster] getName]]}]
+  if {$branches > 0 || !$single_input} {
     set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] ${name}_leaf]
     set buffer_net [odb::dbNet_create $block ${name}_leaf_net]
     $buffer_net setSigType CLOCK
