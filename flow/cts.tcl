@@ -139,7 +139,7 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set db [ord::get_db]
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} {
+  if {![string match clkbuf* [$inst getName]] && ![string match clock_balance_*_leaf [$inst getName]]} {
     continue
   }
   set output [[$inst findITerm Y] getNet]

@@ -58,10 +58,14 @@ global_connect
 buffer_ports
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_mode -buffer_name scan_mode_buffer
 
-# Pad every cell by one site on each side. R6's detailed route stalled at
-# 9,000 violations, nine in ten among the table's address compare cells,
-# while the placer's congestion estimate there stayed under its target.
+# Pad every cell by one site on each side and raise the target density to
+# match, which leaves the cells about as dense as on run R5 (61,800 cells at
+# 0.62), whose detailed route converged. R6's stalled at 9,000 violations,
+# nine in ten among the table's address compare cells, while the placer's
+# congestion estimate there stayed under its target. On the first attempt
+# of run R7, padding at 0.62 made the fclk leaves 90 ps later.
 set place_padding 1
+set place_density 0.68
 
 # Spread cells, stitch the chains by location, put the pins next to their
 # cells, then place for timing
@@ -71,23 +75,6 @@ global_connect
 source flow/pins.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding
-
-# Put each clock mux at its functional clock pin. The placer pulls the muxes
-# toward the scan pins on the west edge: on run R7's first placement the fclk
-# mux stood 120 um from its pin and the fclk leaves arrived 90 ps later.
-set core [$block getCoreArea]
-foreach {mux port} {u_fclk_mux.u_mux fclk u_uclk_mux.u_mux uclk u_cfg_clk_mux.u_mux cfg_clk} {
-  set inst [$block findInst $mux]
-  if {$inst eq "NULL"} {
-    error "place: clock mux $mux not found"
-  }
-  set pin [[$block findBTerm $port] getBBox]
-  set master [$inst getMaster]
-  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin xMin]))}]
-  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin yMin]))}]
-  $inst setLocation $x $y
-  puts [format "place: %s moved to its pin %s at %.1f %.1f um" $mux $port [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
-}
 
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
