@@ -117,12 +117,13 @@ foreach clock {fclk uclk cfg_clk} {
 }
 puts "cts: $balance_count balance buffers"
 
-# Find the clock buffer that drives a net, if the flow made it
+# Find the buffer that drives a clock net. The tree builder's delay buffers
+# count too, since they can stand between the root and the register tree.
 proc clock_buffer_driving {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set inst [$iterm getInst]
-      if {[string match clkbuf* [$inst getName]] || [string match clock_* [$inst getName]]} {
+      if {[string match BUF* [[$inst getMaster] getName]]} {
         return $inst
       }
     }
