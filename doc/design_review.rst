@@ -229,8 +229,8 @@ Rows marked open still stand.
    * - D6
      - The hand-over picks the lowest ready entry, so a high entry can wait as long as lower entries keep retiring with parked requests.
      - minor
-     - Open. A round-robin pick, as in the payload reader, has not been made or timed.
-     - none
+     - The pick is round robin, the lowest ready entry above the last hand-over first. The entries above it are a registered mask, so the ready vector meets one more AND with a flop and the wrap adds one 2:1 select before the pick register.
+     - ``test=collide`` (four chains of 14 refused requests on entries 0 to 3 beside one request parked on entry 4: 43 chain requests completed ahead of it before the fix, and 4 with the fix)
    * - D7
      - The retry kind was not said to leave out its own pick, so a waiting transaction could be fetched twice.
      - minor

@@ -246,7 +246,7 @@ The hand-over takes three cycles, because the pick of the entry and the correcti
    * - Cycle
      - Hand-over
    * - r
-     - The entry retires with requests parked on it. The lowest such entry is picked into a register.
+     - The entry retires with requests parked on it. One such entry is picked into a register, round robin: the lowest ready entry above the one handed over last, else the lowest ready entry.
    * - r + 1
      - The hand-over starts if no replay is being read or waits for HEAD. The entry's line address and the head of its chain are read through the registered pick, and the replay macro reads the head slot.
    * - r + 2
@@ -256,6 +256,10 @@ The hand-over takes three cycles, because the pick of the entry and the correcti
 
 A replay therefore reaches HEAD two cycles later than a hand-over in the retiring cycle would allow, and a new hand-over can start every third cycle at most.
 Because the entry stays busy, the extra cycles change no outcome, only the latency of a request that waited on a busy line.
+
+The round-robin pick keeps a high entry from waiting while lower entries keep retiring with requests parked.
+Entries whose chains refill within one round of hand-overs would otherwise be served again and again ahead of it.
+The entries above the last hand-over are kept as a mask in a register, written from the registered pick, so the ready vector meets only an AND with a flop before the two lowest-entry searches, and the wrap selects between their results.
 
 Replay chains
 ~~~~~~~~~~~~~
@@ -1045,7 +1049,7 @@ Only ``test=workload`` prints ``requests_per_kcycle`` and only ``test=latency`` 
    * - ``test=latency``
      - Uncontended requests, and streams that alternate banks or stay in one bank. Prints ``FIGURE first_snoop_cycles`` and checks the entry rates. Two requests to one set in consecutive cycles, after a refused request that writes no row and after an Evict, must complete six cycles apart. A stream of 48 reads that alternates banks behind a refused request must send its last 40 first snoops in 40 consecutive cycles.
    * - ``test=collide``
-     - Every row of the collision table in the interface, including WrBack, Evict and Upgrade crossing snoops, RdShared to E and M lines followed by a read and the owner's eviction, an Upgrade from a sharer of a dirty Owned line, and a coarse SnpInval that reaches an agent whose CompWrBack is still on its way. A walk of three SnpInval is followed by a new SnpShared grant in every cycle, and after the walk the snoops sent straight from ISSUE and the pending ones must alternate. A RdUnique is sent at each offset from 2 to 29 cycles behind a transaction with one or two requests parked on it, so that it parks in each reachable cycle around the hand-over.
+     - Every row of the collision table in the interface, including WrBack, Evict and Upgrade crossing snoops, RdShared to E and M lines followed by a read and the owner's eviction, an Upgrade from a sharer of a dirty Owned line, and a coarse SnpInval that reaches an agent whose CompWrBack is still on its way. A walk of three SnpInval is followed by a new SnpShared grant in every cycle, and after the walk the snoops sent straight from ISSUE and the pending ones must alternate. A RdUnique is sent at each offset from 2 to 29 cycles behind a transaction with one or two requests parked on it, so that it parks in each reachable cycle around the hand-over. Four chains of 14 parked requests on low entries retire beside one request parked on a higher entry, which must complete before the 13th chain request.
    * - ``test=victims``
      - A full directory with misses to many sets, misses in a full set with another way in flight, same-set replays behind a retry, a full table, and the back-invalidation of a dirty owned line (SnpFlush with its MemWr) followed by a read of that line. The victim reserve is checked with three and with two misses waiting for a victim entry, and two freed entries must go to them while a new request waits. A miss behind eight busy ways, in an upper table entry, must be served within 500 cycles while new reads of those eight lines keep arriving every 40 cycles.
    * - ``test=coarse``

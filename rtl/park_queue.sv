@@ -45,12 +45,15 @@ module park_queue
   logic [5:0]       next_q [64];
   logic [63:0]      free_q;
   logic [DEPTH-1:0] handover_pick_q;
+  logic [DEPTH-1:0] handover_above_q;
   logic             link_valid_q;
   logic             advance_q;
   logic [5:0]       link_from_q;
   logic [5:0]       link_to_q;
 
   logic [5:0]       handover_index;
+  logic [DEPTH-1:0] handover_upper;
+  logic [DEPTH-1:0] pick_above;
   logic [5:0]       park_slot;
   logic [5:0]       park_tail;
   logic [DEPTH-1:0] park_starts_chain;
@@ -91,12 +94,33 @@ module park_queue
   // Pick one retired entry whose chain is waiting, a cycle ahead of its
   // hand-over, so that the address and pointer reads start from a register.
   // The pick is stale only in the cycle after a hand-over, when the read of
-  // the replay row holds the next one back.
+  // the replay row holds the next one back. Entries above the last hand-over
+  // come first, and both searches run at once so that the wrap only selects.
+  assign handover_upper = handover_ready & handover_above_q;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       handover_pick_q <= '0;
+    end else if (|handover_upper) begin
+      handover_pick_q <= DEPTH'(lowest_one(128'(handover_upper)));
     end else begin
       handover_pick_q <= DEPTH'(lowest_one(128'(handover_ready)));
+    end
+  end
+
+  // Mark the entries above the one handed over
+  always_comb begin
+    pick_above = handover_pick_q << 1;
+    for (int step = 1; step < DEPTH; step = step * 2) begin
+      pick_above = pick_above | (pick_above << step);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      handover_above_q <= '0;
+    end else if (handover) begin
+      handover_above_q <= pick_above;
     end
   end
 

@@ -861,6 +861,55 @@ module ha_slice_tb;
     end
 
     snoop_turns();
+    handover_rotation();
+  endtask
+
+  // Chains of refused requests on four low entries keep retiring with requests parked, beside one request parked on
+  // a higher entry. Each chain's entry is ready for its next hand-over within one round of the four, so a pick of
+  // the lowest ready entry would serve the higher entry only after the chains ran dry.
+  task automatic handover_rotation();
+    bit [32:0] lines[$];
+    bit [32:0] high_line;
+    Request chain[$];
+    Request high;
+    int ahead;
+    note("collide: four chains of parked requests on low entries beside one on a higher entry");
+    settle("before the hand-over rotation");
+    for (int k = 0; k < 4; k++)
+      lines.push_back(line_at(k % 2, 20 + k, 700));
+    high_line = line_at(0, 26, 700);
+
+    // Spend the completion credits, then open a transaction on each line, held by a completion without a credit
+    sys.completion_credit_allowance = 0;
+    for (int i = sys.slice_completion_credits; i > 0; i--)
+      void'(sys.send(40 + i, 6, line_at(i % 2, 30 + i, 700), 1));
+    wait_requests_sent();
+    cycles(20);
+    foreach (lines[k])
+      void'(sys.send(k, 6, lines[k], 1));
+    void'(sys.send(4, 6, high_line, 1));
+    wait_requests_sent();
+    cycles(20);
+
+    // Park fourteen requests on each low line and one on the high line
+    for (int i = 0; i < 14; i++)
+      foreach (lines[k])
+        chain.push_back(sys.send(10 + i, 6, lines[k], 1));
+    high = sys.send(30, 6, high_line, 1);
+    wait_requests_sent();
+    cycles(20);
+
+    // Release the completions and count the chain requests served first
+    sys.completion_credit_allowance = -1;
+    settle("hand-over rotation");
+    ahead = 0;
+    foreach (chain[i])
+      ahead += chain[i].completion_cycle >= 0 && chain[i].completion_cycle < high.completion_cycle;
+    note($sformatf("collide: %0d of %0d chain requests completed before the request parked on the higher entry",
+                   ahead, chain.size()));
+    if (high.completion_cycle < 0 || ahead > 12)
+      fail($sformatf("the request parked on the higher entry completed in cycle %0d after %0d of %0d chain requests, expected within the first round of hand-overs (at most 12)",
+                     high.completion_cycle, ahead, chain.size()));
   endtask
 
   // Waiting and new snoop jobs take turns for the free engine
