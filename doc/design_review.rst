@@ -224,13 +224,13 @@ Rows marked open still stand.
    * - D5
      - The held set is released when the waiting transaction turns to waiting for a victim entry, and a new request can then take the way that it needed.
      - minor
-     - Open. Keeping the hold until the transaction passes ISSUE with no retry is a small change, but no test that builds the case has been written yet.
-     - none
+     - The held set is released only when the transaction passes ISSUE, so it stays held while the transaction waits for a victim entry. The pipeline model holds the set through that wait as well.
+     - ``test=victims`` (a miss waits for a way, then for a victim entry with the table full, while a later miss to its set waits: the later miss was served 76 cycles ahead of it before the fix, and 50 cycles after it with the fix), ``make model-pipeline-three``
    * - D6
      - The hand-over picks the lowest ready entry, so a high entry can wait as long as lower entries keep retiring with parked requests.
      - minor
      - The pick is round robin, the lowest ready entry above the last hand-over first. The entries above it are a registered mask, so the ready vector meets one more AND with a flop and the wrap adds one 2:1 select before the pick register.
-     - ``test=collide`` (four chains of 14 refused requests on entries 0 to 3 beside one request parked on entry 4: 43 chain requests completed ahead of it before the fix, and 4 with the fix)
+     - ``test=collide`` (four chains of 14 refused requests on low entries beside one request parked on the entry above them: 43 chain requests completed ahead of it before the fix, and 4 with the fix)
    * - D7
      - The retry kind was not said to leave out its own pick, so a waiting transaction could be fetched twice.
      - minor

@@ -61,7 +61,7 @@ Directory initialization and register-port reads are left out, since they only t
 HEAD takes, in this order, a replay, a retry, then the oldest new request.
 It chooses once per cycle, and a chosen request whose set is in RD to WR, or which meets a WR write of its bank, waits, so that nothing else enters in that cycle.
 A new request that parks on a busy line does not wait for these compares.
-A new request to the set of a transaction that waits for a way waits at HEAD until that transaction has a way.
+A new request to the set of a transaction that waits for a way waits at HEAD until that transaction has a way, including while it waits for a victim entry after the way has freed.
 An entry keeps its way flops from DEC until it retires and across a hand-over.
 DEC takes a victim entry before HEAD counts free entries in the same cycle.
 

@@ -311,7 +311,8 @@ Without it, all entries could end up holding a transaction that waits for a vict
 The pipeline model checks the two-free condition: without it the table hangs (see Verification). At the model's two entries no transaction ever waits for a victim entry, so the model does not exercise the count.
 
 A transaction that waits for a way can be overtaken for ever if new requests keep parking on the busy lines of its set, because each hand-over keeps the line's way in flight.
-HEAD therefore holds every new request to the set of one transaction that waits for a way, busy line or not, until that transaction passes ISSUE without waiting for a way again.
+HEAD therefore holds every new request to the set of one transaction that waits for a way, busy line or not, until that transaction passes ISSUE.
+A transaction that finds a way but no entry for its victim keeps the hold while it waits for the entry, because a new miss to the set could otherwise take that way as its own victim.
 The held set and the transaction's index are registers beside the table, loaded from ISSUE when a transaction starts to wait for a way and no set is held, so the check is a 9-bit compare against a register.
 The busy lines of the set then drain, since their parked requests are finite, and the transaction finds a way when one of them retires.
 When transactions in several sets wait for ways, the one that next fails in ISSUE after the set is released takes the hold, and the round-robin retries give each of them its turn.
@@ -1051,7 +1052,7 @@ Only ``test=workload`` prints ``requests_per_kcycle`` and only ``test=latency`` 
    * - ``test=collide``
      - Every row of the collision table in the interface, including WrBack, Evict and Upgrade crossing snoops, RdShared to E and M lines followed by a read and the owner's eviction, an Upgrade from a sharer of a dirty Owned line, and a coarse SnpInval that reaches an agent whose CompWrBack is still on its way. A walk of three SnpInval is followed by a new SnpShared grant in every cycle, and after the walk the snoops sent straight from ISSUE and the pending ones must alternate. A RdUnique is sent at each offset from 2 to 29 cycles behind a transaction with one or two requests parked on it, so that it parks in each reachable cycle around the hand-over. Four chains of 14 parked requests on low entries retire beside one request parked on a higher entry, which must complete before the 13th chain request.
    * - ``test=victims``
-     - A full directory with misses to many sets, misses in a full set with another way in flight, same-set replays behind a retry, a full table, and the back-invalidation of a dirty owned line (SnpFlush with its MemWr) followed by a read of that line. The victim reserve is checked with three and with two misses waiting for a victim entry, and two freed entries must go to them while a new request waits. A miss behind eight busy ways, in an upper table entry, must be served within 500 cycles while new reads of those eight lines keep arriving every 40 cycles.
+     - A full directory with misses to many sets, misses in a full set with another way in flight, same-set replays behind a retry, a full table, and the back-invalidation of a dirty owned line (SnpFlush with its MemWr) followed by a read of that line. The victim reserve is checked with three and with two misses waiting for a victim entry, and two freed entries must go to them while a new request waits. A miss behind eight busy ways, in an upper table entry, must be served within 500 cycles while new reads of those eight lines keep arriving every 40 cycles. A miss that waited for a way and then finds no entry for its victim must be served before a later miss to its set.
    * - ``test=coarse``
      - Overflow to the coarse states, RdUnique and Upgrades to coarse lines, an Upgrade from the owner of an OwnedCoarse line, and a partial ``PRESENT`` mask. A RdUnique to an OwnedCoarse line whose owner is the only present agent of its marked group must send the SnpUnique to the owner in cycle 6.
    * - ``test=starve``

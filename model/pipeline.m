@@ -295,7 +295,9 @@ ruleset arrival: 0..2*LINE_COUNT; complete: Mask do
         end;
       end;
 
-      table[operation.entry].waitsForWay := operation.outcome = NoWay;
+      -- A transaction that waited for a way keeps its set held while it waits for a victim entry
+      table[operation.entry].waitsForWay := operation.outcome = NoWay
+        | operation.outcome = NoVictimEntry & oldTable[operation.entry].waitsForWay;
       table[operation.entry].retrying := operation.outcome = NoWay | operation.outcome = NoVictimEntry;
       switch operation.outcome
       case NoWay:

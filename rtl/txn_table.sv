@@ -186,7 +186,8 @@ module txn_table
 
   // Hold new requests to the set of one transaction that waits for a way, so that requests parking
   // on its busy lines cannot keep every way in flight for ever. The set is taken from ISSUE when the
-  // hold is free, and released when that transaction passes ISSUE without waiting for a way again.
+  // hold is free, and released only when that transaction passes ISSUE. A transaction that finds a
+  // way but no entry for its victim keeps the hold, or a new miss could take that way meanwhile.
   assign way_wait = issue_valid && issue_retry && !issue_retry_for_entry;
 
   always_ff @(posedge clk) begin
@@ -195,7 +196,7 @@ module txn_table
       held_index_q <= '0;
       held_set_q <= '0;
     end else if (held_valid_q) begin
-      if (issue_valid && issue_index == held_index_q && !way_wait) begin
+      if (issue_valid && issue_index == held_index_q && !issue_retry) begin
         held_valid_q <= 1'b0;
       end
     end else if (way_wait) begin

@@ -1129,6 +1129,7 @@ module ha_slice_tb;
     victim_reserve(3, 230, 240);
     victim_reserve(2, 234, 241);
     way_retry_under_parking();
+    way_wait_then_entry_wait();
 
     // Random traffic over full sets
     note("victims: random traffic over two full sets");
@@ -1274,6 +1275,92 @@ module ha_slice_tb;
     sys.slow_agents = '0;
     sys.slow_delay = 200;
     settle("miss under parking");
+  endtask
+
+  // A miss waits for a way, and when a way frees it finds no entry for its victim. A later miss to the same set
+  // must not take that way meanwhile. Refused requests whose completions find no credit hold the lower entries.
+  task automatic way_wait_then_entry_wait();
+    bit [32:0] lines[$];
+    bit [32:0] miss;
+    bit [32:0] later;
+    int fillers;
+    int miss_served;
+    int later_served;
+    note("victims: a miss that waited for a way then waits for a victim entry while a later miss to its set waits");
+    fill_set(0, 54, 1, 100, 0);
+    fill_set(1, 55, 1, 110, 0);
+    fill_set(1, 57, 1, 118, 0);
+    fill_set(1, 59, 1, 40, 0);
+    for (int way = 0; way < 8; way++)
+      lines.push_back(line_at(0, 54, 1 + way));
+    for (int a = 100; a < 126; a++)
+      sys.slow_agents[a] = 1;
+    for (int a = 40; a < 48; a++)
+      sys.slow_agents[a] = 1;
+    sys.snoop_cycles.delete();
+
+    // Leave fourteen entries free
+    sys.completion_credit_allowance = 0;
+    fillers = sys.slice_completion_credits + table_depth - 14;
+    for (int i = 0; i < fillers; i++)
+      void'(sys.send(50 + i % 40, 6, line_at(i % 2, 200 + i / 2, 3), 1));
+    wait_requests_sent();
+    cycles(30);
+
+    // Readers of the eight ways. The first ends first and hands over to a parked reader, the second ends next.
+    void'(request(0, OP_RD_SHARED, lines[0]));
+    cycles(5);
+    void'(request(8, OP_RD_SHARED, lines[0]));
+    cycles(20);
+    void'(request(1, OP_RD_SHARED, lines[1]));
+    cycles(100);
+    for (int way = 2; way < 8; way++)
+      void'(request(way, OP_RD_SHARED, lines[way]));
+    wait_requests_sent();
+    cycles(10);
+
+    // The miss waits for a way. Misses in three other full sets, whose memory reads cannot leave, take the last
+    // entries, and one of them is left waiting for a victim entry.
+    miss = line_at(0, 54, 40);
+    void'(request(9, OP_RD_SHARED, miss));
+    wait_requests_sent();
+    cycles(30);
+    sys.ready_low = 1;
+    void'(request(11, OP_RD_SHARED, line_at(1, 55, 40)));
+    void'(request(12, OP_RD_SHARED, line_at(1, 57, 40)));
+    void'(request(13, OP_RD_SHARED, line_at(1, 59, 40)));
+    wait_requests_sent();
+    cycles(10);
+    later = line_at(0, 54, 41);
+    void'(request(10, OP_RD_SHARED, later));
+    wait_requests_sent();
+
+    // Free entries shortly after the second reader has ended
+    if (snoops_to(lines[1]) == 0)
+      fail("the second reader sent no snoop");
+    else
+      while (cycle < sys.snoop_cycles[lines[1]][0] + sys.slow_delay + 25)
+        @(posedge fclk);
+    sys.completion_credit_allowance = -1;
+    sys.ready_low = 0;
+
+    miss_served = -1;
+    later_served = -1;
+    while ((miss_served < 0 || later_served < 0) && cycle < 100000) begin
+      @(posedge fclk);
+      if (miss_served < 0 && sys.copy(miss).state[9] != COPY_I)
+        miss_served = cycle;
+      if (later_served < 0 && sys.copy(later).state[10] != COPY_I)
+        later_served = cycle;
+    end
+    note($sformatf("victims: the waiting miss was served in cycle %0d and the later miss in cycle %0d",
+                   miss_served, later_served));
+    if (miss_served < 0 || later_served < 0 || later_served < miss_served)
+      fail($sformatf("a later miss to the set was served in cycle %0d, ahead of the miss that waited for a way and then for a victim entry (cycle %0d)",
+                     later_served, miss_served));
+    sys.slow_agents = '0;
+    sys.slow_delay = 200;
+    settle("miss that waited for a victim entry");
   endtask
 
   // RdUnique from requester to an OwnedCoarse line in way 1 of a set, owned by agent 8g+5,
