@@ -229,7 +229,7 @@ Rows marked open still stand.
    * - D6
      - The hand-over picks the lowest ready entry, so a high entry can wait as long as lower entries keep retiring with parked requests.
      - minor
-     - The pick is round robin, the lowest ready entry above the last hand-over first. The entries above it are a registered mask, so the ready vector meets one more AND with a flop and the wrap adds one 2:1 select before the pick register.
+     - The pick is round robin, the lowest ready entry above the last hand-over first. The entries above it are a registered mask, and one search over the masked and the whole ready vector replaces the select of the wrap, so the ready vector meets one more AND with a flop and one more OR level. Synthesized alone at the slow corner, the path into the pick register keeps 507 ps of slack against 500 ps before (an estimate without wires, not the sign-off timing).
      - ``test=collide`` (four chains of 14 refused requests on low entries beside one request parked on the entry above them: 43 chain requests completed ahead of it before the fix, and 4 with the fix)
    * - D7
      - The retry kind was not said to leave out its own pick, so a waiting transaction could be fetched twice.

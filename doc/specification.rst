@@ -259,7 +259,9 @@ Because the entry stays busy, the extra cycles change no outcome, only the laten
 
 The round-robin pick keeps a high entry from waiting while lower entries keep retiring with requests parked.
 Entries whose chains refill within one round of hand-overs would otherwise be served again and again ahead of it.
-The entries above the last hand-over are kept as a mask in a register, written from the registered pick, so the ready vector meets only an AND with a flop before the two lowest-entry searches, and the wrap selects between their results.
+The entries above the last hand-over are kept as a mask in a register, written from the registered pick.
+One lowest-entry search runs over the ready vector masked by it, placed below the whole ready vector, and the two halves of its result are ORed into the pick register.
+The ready vector therefore meets only an AND with a flop ahead of the search, which is one level deeper for twice the width, and no select waits for an OR of the upper entries.
 
 Replay chains
 ~~~~~~~~~~~~~

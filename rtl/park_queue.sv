@@ -53,6 +53,7 @@ module park_queue
 
   logic [5:0]       handover_index;
   logic [DEPTH-1:0] handover_upper;
+  logic [2*DEPTH-1:0] handover_search;
   logic [DEPTH-1:0] pick_above;
   logic [5:0]       park_slot;
   logic [5:0]       park_tail;
@@ -95,16 +96,16 @@ module park_queue
   // hand-over, so that the address and pointer reads start from a register.
   // The pick is stale only in the cycle after a hand-over, when the read of
   // the replay row holds the next one back. Entries above the last hand-over
-  // come first, and both searches run at once so that the wrap only selects.
+  // come first. Both halves go through one search over the two copies, so
+  // that no select waits for an OR of the upper entries.
   assign handover_upper = handover_ready & handover_above_q;
+  assign handover_search = (2*DEPTH)'(lowest_one(128'({handover_ready, handover_upper})));
 
   always_ff @(posedge clk) begin
     if (reset) begin
       handover_pick_q <= '0;
-    end else if (|handover_upper) begin
-      handover_pick_q <= DEPTH'(lowest_one(128'(handover_upper)));
     end else begin
-      handover_pick_q <= DEPTH'(lowest_one(128'(handover_ready)));
+      handover_pick_q <= handover_search[DEPTH-1:0] | handover_search[2*DEPTH-1:DEPTH];
     end
   end
 
