@@ -189,8 +189,7 @@ Review of the timing and forward-progress changes
 --------------------------------------------------
 
 The changed plan, with the hand-over and the payload reader started from registers and the fixes for C5 to C7, was reviewed again in the same way.
-Each finding was checked against the RTL. D1 was a fault of the RTL. D2, D3, D4 and D7 were faults of the text only, because the RTL already handled the case, and D8 and D10 were misstatements of the text.
-Rows marked open still stand.
+Each finding was checked against the RTL. D1, D5 and D6 were faults of the RTL. D2, D3, D4 and D7 were faults of the text only, because the RTL already handled the case, and D8 and D10 were misstatements of the text. D9 was a gap in the model checking.
 
 .. list-table::
    :header-rows: 1
@@ -244,8 +243,8 @@ Rows marked open still stand.
    * - D9
      - The pipeline model has two entries and cannot reach a wait for a victim entry, which needs three.
      - minor
-     - Open. The pipeline model has not been run at three entries with one-way sets.
-     - none
+     - The pipeline model also runs with three entries and one parking slot, where a retry for a way reaches the wait for a victim entry. It passes with the set held through that wait, and it needs about 20 minutes, beyond the five-minute budget of ``make model``, so it is a target of its own.
+     - ``make model-pipeline-three`` (8,626,525 states in 1,131 s on two threads)
    * - D10
      - The interface said that later requests wait behind a held or parking request, while a request of the other bank can pass, and that a request that waits alone loses at most one cycle, which does not hold behind older requests of its bank.
      - minor

@@ -116,22 +116,32 @@ Results
      - ``single writer`` failed
    * - ``pipeline``
      - 475,065
-     - 56 s
+     - 61 s
      - No error found
    * - ``pipeline_no_reserve``
      - 2,436,493
-     - 220 s
+     - 235 s
      - ``everything drains`` violated
    * - ``pipeline_no_bypass``
-     - 827
+     - 1,026
      - 0 s
      - ``a parked request belongs to a live entry`` failed
    * - ``pipeline_no_hold``
-     - 494,553
-     - 7 s
+     - 404,559
+     - 6 s
      - ``retry overtaken too often``
+   * - ``pipeline_three``
+     - 8,626,525
+     - 1,131 s
+     - No error found
 
-The pipeline rows are from ``make model-pipeline MODEL_THREADS=2``, with two threads instead of four.
+The pipeline rows are from ``make model-pipeline MODEL_THREADS=2`` and ``make model-pipeline-three MODEL_THREADS=2``, with two threads instead of four.
+
+``make model-pipeline-three`` runs the pipeline model with three entries and one parking slot, and one takeover allowed per waiting retry to match the slot.
+At three entries a retry that waited for a way can find the way free but no entry for its victim, which two entries never reach, and the cover ``a retry for a way waits for a victim entry`` fails the run if that case is missing.
+Most of the run is the proof of ``everything drains``, after 320 s of exploring the states, and the cover was hit 990,360 times.
+It needs about 20 minutes, beyond the five-minute budget of ``make model``, so it is a target of its own with a time-out of 1,800 s, and the CI does not run it.
+With the set held only while a transaction waits for the way itself, as before D5 of *Design review of the home agent slice* was fixed, the same size also passed, in 8,305,741 states and 1,066 s.
 The message model has not changed since its rows were taken.
 
 Counterexamples
@@ -200,9 +210,9 @@ What the models leave out
   Because a request cannot stay in the network while later requests for its line are served, the model does not reach R4 of the design review (an Upgrade that arrives after its group bit has been set again), and the rule that serves every Upgrade to a coarse entry as RdUnique is not checked by it.
   R4 is left to the testbench run that the design review names.
 * The message model has no snoop or completion credits, so starved channels appear only as late messages.
-* In the pipeline model, a request never waits for a victim entry, because at two entries the allocation rule prevents it.
-  Whether such a request can be kept waiting by replays that take over every retiring entry is therefore not checked.
-  Three entries with one replay slot did not finish in 240 s.
+* In the two-entry pipeline model, a request never waits for a victim entry, because the allocation rule prevents it.
+  The three-entry variant reaches that wait, but only with one parking slot and outside ``make model``.
 * The pipeline model has one bank, so the request buffer's choice between the oldest requests of two banks is not modeled.
 * At two entries at most one transaction waits for a way, so holding the set of every waiting transaction, as the model does, is the same as the slice's single held set.
+  At three entries two transactions can wait for ways in different sets, and the model holds both sets while the slice holds one, so the hand-off of the single hold between sets is not checked.
 * Directory initialization, register-port reads, errors and the uclk crossing are not modeled.

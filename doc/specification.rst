@@ -310,7 +310,7 @@ Two free entries are seen at once from the free flags.
 
 The two-free condition is needed because a replay inherits an entry and may then need a victim entry too.
 Without it, all entries could end up holding a transaction that waits for a victim entry, and nothing could retire.
-The pipeline model checks the two-free condition: without it the table hangs (see Verification). At the model's two entries no transaction ever waits for a victim entry, so the model does not exercise the count.
+The pipeline model checks the two-free condition: without it the table hangs (see Verification). At the model's two entries no transaction ever waits for a victim entry, so only its three-entry variant exercises the count.
 
 A transaction that waits for a way can be overtaken for ever if new requests keep parking on the busy lines of its set, because each hand-over keeps the line's way in flight.
 HEAD therefore holds every new request to the set of one transaction that waits for a way, busy line or not, until that transaction passes ISSUE.
@@ -1073,6 +1073,7 @@ Only ``test=workload`` prints ``requests_per_kcycle`` and only ``test=latency`` 
 Two Murphi models, run by ``make model``, check ownership, data, order and deadlock.
 The message model has three agents, one home, two lines and one sharer pointer, so that the coarse states are reached, and a message that a state does not expect is an error.
 The pipeline model follows the pipeline cycle by cycle, with the table, the replay chains and only the stalls above, at two one-way sets, four lines, two table entries and two parking slots (the least at which the retry case is reached), so that victims, retries and the victim reserve are reached.
+A wait for a victim entry needs three entries, which ``make model-pipeline-three`` checks with one parking slot, outside ``make model`` because it runs for about 20 minutes.
 Their results, their limits and what their writer had to decide are in *Model checking*.
 
 The sign-off is ``signoff run`` on the slice's configuration.

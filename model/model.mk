@@ -5,11 +5,14 @@ MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 RUMUR := rumur
 
-# Check one model or variant: NAME, SOURCE, switch to clear, expected failure
+# Check one model or variant: NAME, SOURCE, switch to clear, expected failure, size to set (CONSTANT VALUE)
 define model_check
 	@echo "model: $(1)"
-	@sed '$(if $(3),s/^  $(3): true;/  $(3): false;/)' model/$(2).m > $(MODEL_DIR)/$(1).m
+	@sed -e '$(if $(3),s/^  $(3): true;/  $(3): false;/)' \
+	  $(foreach size,$(5),-e 's/^  $(word 1,$(subst =, ,$(size))): [0-9]*;/  $(word 1,$(subst =, ,$(size))): $(word 2,$(subst =, ,$(size)));/') \
+	  model/$(2).m > $(MODEL_DIR)/$(1).m
 	@$(if $(3),grep -q '^  $(3): false;' $(MODEL_DIR)/$(1).m || { echo "model: $(1): switch $(3) not found" >&2; exit 1; })
+	@$(foreach size,$(5),grep -q '^  $(subst =,: ,$(size));' $(MODEL_DIR)/$(1).m || { echo "model: $(1): size $(size) not set" >&2; exit 1; };)
 	@$(RUMUR) --quiet --colour off --threads $(MODEL_THREADS) --deadlock-detection stuck \
 	  --output $(MODEL_DIR)/$(1).c $(MODEL_DIR)/$(1).m
 	@cc -O2 -mcx16 -o $(MODEL_DIR)/$(1) $(MODEL_DIR)/$(1).c -lpthread
@@ -22,7 +25,7 @@ define model_check
 	    echo "model: $(1) passes")
 endef
 
-.PHONY: model model-tool model-messages model-pipeline
+.PHONY: model model-tool model-messages model-pipeline model-pipeline-three
 
 model: model-messages model-pipeline
 
@@ -41,3 +44,9 @@ model-pipeline: model-tool
 	$(call model_check,pipeline_no_reserve,pipeline,RESERVE_TWO_FREE,everything drains)
 	$(call model_check,pipeline_no_bypass,pipeline,PARK_BYPASS,a parked request belongs to a live entry)
 	$(call model_check,pipeline_no_hold,pipeline,HOLD_WAITING_SET,retry overtaken too often)
+
+# Three entries and one parking slot, so that a retry for a way can go on to wait for a victim entry.
+# The run takes about 20 minutes, beyond the budget of make model, so it is a target of its own.
+model-pipeline-three: MODEL_TIMEOUT := 1800
+model-pipeline-three: model-tool
+	$(call model_check,pipeline_three,pipeline,,,ENTRY_COUNT=3 REPLAY_SLOTS=1 TAKEOVER_LIMIT=1)

@@ -567,3 +567,10 @@ cover "all ways busy with a parked request and a retry waiting"
         & SetOf(table[entry].line) = SetOf(table[busyEntry].line)
       end
   end;
+
+-- Needs three entries, so the two-entry model takes it as reached
+cover "a retry for a way waits for a victim entry"
+  ENTRY_COUNT < 3
+  | exists entry: EntryIndex do
+      table[entry].valid & table[entry].phase = NeedsVictim & table[entry].waitsForWay
+    end;
