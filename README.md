@@ -83,6 +83,6 @@ The repository builds from its own checkout; `build/` holds every output and can
 - The timing ECO (`make eco`, `flow/eco.tcl`) is in the chain to the final database. It swaps threshold flavours only and checks that no cell moved and no net changed, because an incremental detailed route on this block stopped on pins without an access point (DRT-1231) on R2, R4 and R5. Hold is therefore repaired before the detailed route, in both modes at every corner (`flow/route_hold.tcl`).
 - Hold sessions at FF and TT in the functional mode load SS beside them, so that no hold buffer takes setup there; on R5 the FF session alone cost 55 ps of setup at SS. The kit's FF Liberty of the SIMPLE group differs in its XOR and half-adder arcs from the SS one (STA-1111 warnings), so in those sessions the FF timing of those cells is not exact; signoff and the final reports time each corner alone.
 - Own checks, each seen to fail on a bad input in `tests/cases/` (the synchronizer fault of the scan check now follows repair buffers on a chain's tail): the four-state reset check, the floorplan check, the scan-chain check, the scan shift simulation, the cell check (hold-buffer and SLVT shares, outline), the routing-layer check and the clock check.
-- C5 to C7 of the second plan review are fixed, each with a directed test. The review of those changes and of the timing cuts (D1 to D10 in `doc/design_review.rst`) found the payload reader's throughput lock after memory back-pressure (D1, fixed and tested); D5 (the set hold released when a waiting transaction turns to wait for a victim entry), D6 (fixed-priority hand-over pick) and D9 (the pipeline model does not reach a victim-entry wait) are open.
-- Three mutants of the current draw survive, each argued equivalent at the ports by hand, not proved: `dir_init.sv:14` (the initialization counter visits all 256 sets in another order), `park_queue.sv:79` (a parking chain on an entry implies that the entry is valid, so STATUS.idle is low either way) and `txn_table.sv:359` (the retry flag is set only while the retry kind is blocked otherwise). The other survivors of the previous draw are caught by the owner-alone coarse cases and the starve-bench cases of the last table entry.
+- C5 to C7 of the second plan review are fixed, each with a directed test. The review of those changes and of the timing cuts (D1 to D10 in `doc/design_review.rst`) found the payload reader's throughput lock after memory back-pressure (D1, fixed and tested). D5 (the set hold released when a waiting transaction turns to wait for a victim entry) and D6 (fixed-priority hand-over pick) are fixed, each with a directed test in the victims and collision runs that fails on the RTL before the fix. For D9 the pipeline model passes at three entries and one parking slot (`make model-pipeline-three`, 1,131 s, outside `make model`). These two RTL changes have passed the twelve bench runs and the unit tests, but not yet coverage, mutants, gate-level simulation or a flow run.
+- Three mutants of the current draw survive, each argued equivalent at the ports by hand, not proved: `dir_init.sv:14` (the initialization counter visits all 256 sets in another order), `park_queue.sv:83` (a parking chain on an entry implies that the entry is valid, so STATUS.idle is low either way) and `txn_table.sv:360` (the retry flag is set only while the retry kind is blocked otherwise). The other survivors of the previous draw are caught by the owner-alone coarse cases and the starve-bench cases of the last table entry.
 - Every open signoff item stands in `signoff/pending` with its figure or reason.
