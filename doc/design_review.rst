@@ -189,8 +189,7 @@ Review of the timing and forward-progress changes
 --------------------------------------------------
 
 The changed plan, with the hand-over and the payload reader started from registers and the fixes for C5 to C7, was reviewed again in the same way.
-Each finding was checked against the RTL. D1 was a fault of the RTL. D2, D3, D4 and D7 were faults of the text only, because the RTL already handled the case, and D8 and D10 were misstatements of the text.
-Rows marked open still stand.
+Each finding was checked against the RTL. D1, D5 and D6 were faults of the RTL. D2, D3, D4 and D7 were faults of the text only, because the RTL already handled the case, and D8 and D10 were misstatements of the text. D9 was a gap in the model checking.
 
 .. list-table::
    :header-rows: 1
@@ -224,13 +223,13 @@ Rows marked open still stand.
    * - D5
      - The held set is released when the waiting transaction turns to waiting for a victim entry, and a new request can then take the way that it needed.
      - minor
-     - Open. Keeping the hold until the transaction passes ISSUE with no retry is a small change, but no test that builds the case has been written yet.
-     - none
+     - The held set is released only when the transaction passes ISSUE, so it stays held while the transaction waits for a victim entry. The pipeline model holds the set through that wait as well.
+     - ``test=victims`` (a miss waits for a way, then for a victim entry with the table full, while a later miss to its set waits: the later miss was served 76 cycles ahead of it before the fix, and 50 cycles after it with the fix), ``make model-pipeline-three``
    * - D6
      - The hand-over picks the lowest ready entry, so a high entry can wait as long as lower entries keep retiring with parked requests.
      - minor
-     - Open. A round-robin pick, as in the payload reader, has not been made or timed.
-     - none
+     - The pick is round robin, the lowest ready entry above the last hand-over first. The entries above it are a registered mask, and one search over the masked and the whole ready vector replaces the select of the wrap, so the ready vector meets one more AND with a flop and one more OR level. Synthesized alone at the slow corner, the path into the pick register keeps 507 ps of slack against 500 ps before (an estimate without wires, not the sign-off timing).
+     - ``test=collide`` (four chains of 14 refused requests on low entries beside one request parked on the entry above them: 43 chain requests completed ahead of it before the fix, and 4 with the fix)
    * - D7
      - The retry kind was not said to leave out its own pick, so a waiting transaction could be fetched twice.
      - minor
@@ -244,8 +243,8 @@ Rows marked open still stand.
    * - D9
      - The pipeline model has two entries and cannot reach a wait for a victim entry, which needs three.
      - minor
-     - Open. The pipeline model has not been run at three entries with one-way sets.
-     - none
+     - The pipeline model also runs with three entries and one parking slot, where a retry for a way reaches the wait for a victim entry. It passes with the set held through that wait, and it needs about 20 minutes, beyond the five-minute budget of ``make model``, so it is a target of its own.
+     - ``make model-pipeline-three`` (8,626,525 states in 1,131 s on two threads)
    * - D10
      - The interface said that later requests wait behind a held or parking request, while a request of the other bank can pass, and that a request that waits alone loses at most one cycle, which does not hold behind older requests of its bank.
      - minor

@@ -246,7 +246,7 @@ The hand-over takes three cycles, because the pick of the entry and the correcti
    * - Cycle
      - Hand-over
    * - r
-     - The entry retires with requests parked on it. The lowest such entry is picked into a register.
+     - The entry retires with requests parked on it. One such entry is picked into a register, round robin: the lowest ready entry above the one handed over last, else the lowest ready entry.
    * - r + 1
      - The hand-over starts if no replay is being read or waits for HEAD. The entry's line address and the head of its chain are read through the registered pick, and the replay macro reads the head slot.
    * - r + 2
@@ -256,6 +256,12 @@ The hand-over takes three cycles, because the pick of the entry and the correcti
 
 A replay therefore reaches HEAD two cycles later than a hand-over in the retiring cycle would allow, and a new hand-over can start every third cycle at most.
 Because the entry stays busy, the extra cycles change no outcome, only the latency of a request that waited on a busy line.
+
+The round-robin pick keeps a high entry from waiting while lower entries keep retiring with requests parked.
+Entries whose chains refill within one round of hand-overs would otherwise be served again and again ahead of it.
+The entries above the last hand-over are kept as a mask in a register, written from the registered pick.
+One lowest-entry search runs over the ready vector masked by it, placed below the whole ready vector, and the two halves of its result are ORed into the pick register.
+The ready vector therefore meets only an AND with a flop ahead of the search, which is one level deeper for twice the width, and no select waits for an OR of the upper entries.
 
 Replay chains
 ~~~~~~~~~~~~~
@@ -304,10 +310,11 @@ Two free entries are seen at once from the free flags.
 
 The two-free condition is needed because a replay inherits an entry and may then need a victim entry too.
 Without it, all entries could end up holding a transaction that waits for a victim entry, and nothing could retire.
-The pipeline model checks the two-free condition: without it the table hangs (see Verification). At the model's two entries no transaction ever waits for a victim entry, so the model does not exercise the count.
+The pipeline model checks the two-free condition: without it the table hangs (see Verification). At the model's two entries no transaction ever waits for a victim entry, so only its three-entry variant exercises the count.
 
 A transaction that waits for a way can be overtaken for ever if new requests keep parking on the busy lines of its set, because each hand-over keeps the line's way in flight.
-HEAD therefore holds every new request to the set of one transaction that waits for a way, busy line or not, until that transaction passes ISSUE without waiting for a way again.
+HEAD therefore holds every new request to the set of one transaction that waits for a way, busy line or not, until that transaction passes ISSUE.
+A transaction that finds a way but no entry for its victim keeps the hold while it waits for the entry, because a new miss to the set could otherwise take that way as its own victim.
 The held set and the transaction's index are registers beside the table, loaded from ISSUE when a transaction starts to wait for a way and no set is held, so the check is a 9-bit compare against a register.
 The busy lines of the set then drain, since their parked requests are finite, and the transaction finds a way when one of them retires.
 When transactions in several sets wait for ways, the one that next fails in ISSUE after the set is released takes the hold, and the round-robin retries give each of them its turn.
@@ -1045,9 +1052,9 @@ Only ``test=workload`` prints ``requests_per_kcycle`` and only ``test=latency`` 
    * - ``test=latency``
      - Uncontended requests, and streams that alternate banks or stay in one bank. Prints ``FIGURE first_snoop_cycles`` and checks the entry rates. Two requests to one set in consecutive cycles, after a refused request that writes no row and after an Evict, must complete six cycles apart. A stream of 48 reads that alternates banks behind a refused request must send its last 40 first snoops in 40 consecutive cycles.
    * - ``test=collide``
-     - Every row of the collision table in the interface, including WrBack, Evict and Upgrade crossing snoops, RdShared to E and M lines followed by a read and the owner's eviction, an Upgrade from a sharer of a dirty Owned line, and a coarse SnpInval that reaches an agent whose CompWrBack is still on its way. A walk of three SnpInval is followed by a new SnpShared grant in every cycle, and after the walk the snoops sent straight from ISSUE and the pending ones must alternate. A RdUnique is sent at each offset from 2 to 29 cycles behind a transaction with one or two requests parked on it, so that it parks in each reachable cycle around the hand-over.
+     - Every row of the collision table in the interface, including WrBack, Evict and Upgrade crossing snoops, RdShared to E and M lines followed by a read and the owner's eviction, an Upgrade from a sharer of a dirty Owned line, and a coarse SnpInval that reaches an agent whose CompWrBack is still on its way. A walk of three SnpInval is followed by a new SnpShared grant in every cycle, and after the walk the snoops sent straight from ISSUE and the pending ones must alternate. A RdUnique is sent at each offset from 2 to 29 cycles behind a transaction with one or two requests parked on it, so that it parks in each reachable cycle around the hand-over. Four chains of 14 parked requests on low entries retire beside one request parked on a higher entry, which must complete before the 13th chain request.
    * - ``test=victims``
-     - A full directory with misses to many sets, misses in a full set with another way in flight, same-set replays behind a retry, a full table, and the back-invalidation of a dirty owned line (SnpFlush with its MemWr) followed by a read of that line. The victim reserve is checked with three and with two misses waiting for a victim entry, and two freed entries must go to them while a new request waits. A miss behind eight busy ways, in an upper table entry, must be served within 500 cycles while new reads of those eight lines keep arriving every 40 cycles.
+     - A full directory with misses to many sets, misses in a full set with another way in flight, same-set replays behind a retry, a full table, and the back-invalidation of a dirty owned line (SnpFlush with its MemWr) followed by a read of that line. The victim reserve is checked with three and with two misses waiting for a victim entry, and two freed entries must go to them while a new request waits. A miss behind eight busy ways, in an upper table entry, must be served within 500 cycles while new reads of those eight lines keep arriving every 40 cycles. A miss that waited for a way and then finds no entry for its victim must be served before a later miss to its set.
    * - ``test=coarse``
      - Overflow to the coarse states, RdUnique and Upgrades to coarse lines, an Upgrade from the owner of an OwnedCoarse line, and a partial ``PRESENT`` mask. A RdUnique to an OwnedCoarse line whose owner is the only present agent of its marked group must send the SnpUnique to the owner in cycle 6.
    * - ``test=starve``
@@ -1066,6 +1073,7 @@ Only ``test=workload`` prints ``requests_per_kcycle`` and only ``test=latency`` 
 Two Murphi models, run by ``make model``, check ownership, data, order and deadlock.
 The message model has three agents, one home, two lines and one sharer pointer, so that the coarse states are reached, and a message that a state does not expect is an error.
 The pipeline model follows the pipeline cycle by cycle, with the table, the replay chains and only the stalls above, at two one-way sets, four lines, two table entries and two parking slots (the least at which the retry case is reached), so that victims, retries and the victim reserve are reached.
+A wait for a victim entry needs three entries, which ``make model-pipeline-three`` checks with one parking slot, outside ``make model`` because it runs for about 20 minutes.
 Their results, their limits and what their writer had to decide are in *Model checking*.
 
 The sign-off is ``signoff run`` on the slice's configuration.

@@ -295,7 +295,9 @@ ruleset arrival: 0..2*LINE_COUNT; complete: Mask do
         end;
       end;
 
-      table[operation.entry].waitsForWay := operation.outcome = NoWay;
+      -- A transaction that waited for a way keeps its set held while it waits for a victim entry
+      table[operation.entry].waitsForWay := operation.outcome = NoWay
+        | operation.outcome = NoVictimEntry & oldTable[operation.entry].waitsForWay;
       table[operation.entry].retrying := operation.outcome = NoWay | operation.outcome = NoVictimEntry;
       switch operation.outcome
       case NoWay:
@@ -565,3 +567,10 @@ cover "all ways busy with a parked request and a retry waiting"
         & SetOf(table[entry].line) = SetOf(table[busyEntry].line)
       end
   end;
+
+-- Needs three entries, so the two-entry model takes it as reached
+cover "a retry for a way waits for a victim entry"
+  ENTRY_COUNT < 3
+  | exists entry: EntryIndex do
+      table[entry].valid & table[entry].phase = NeedsVictim & table[entry].waitsForWay
+    end;

@@ -861,6 +861,55 @@ module ha_slice_tb;
     end
 
     snoop_turns();
+    handover_rotation();
+  endtask
+
+  // Chains of refused requests on four low entries keep retiring with requests parked, beside one request parked on
+  // a higher entry. Each chain's entry is ready for its next hand-over within one round of the four, so a pick of
+  // the lowest ready entry would serve the higher entry only after the chains ran dry.
+  task automatic handover_rotation();
+    bit [32:0] lines[$];
+    bit [32:0] high_line;
+    Request chain[$];
+    Request high;
+    int ahead;
+    note("collide: four chains of parked requests on low entries beside one on a higher entry");
+    settle("before the hand-over rotation");
+    for (int k = 0; k < 4; k++)
+      lines.push_back(line_at(k % 2, 20 + k, 700));
+    high_line = line_at(0, 26, 700);
+
+    // Spend the completion credits, then open a transaction on each line, held by a completion without a credit
+    sys.completion_credit_allowance = 0;
+    for (int i = sys.slice_completion_credits; i > 0; i--)
+      void'(sys.send(40 + i, 6, line_at(i % 2, 30 + i, 700), 1));
+    wait_requests_sent();
+    cycles(20);
+    foreach (lines[k])
+      void'(sys.send(k, 6, lines[k], 1));
+    void'(sys.send(4, 6, high_line, 1));
+    wait_requests_sent();
+    cycles(20);
+
+    // Park fourteen requests on each low line and one on the high line
+    for (int i = 0; i < 14; i++)
+      foreach (lines[k])
+        chain.push_back(sys.send(10 + i, 6, lines[k], 1));
+    high = sys.send(30, 6, high_line, 1);
+    wait_requests_sent();
+    cycles(20);
+
+    // Release the completions and count the chain requests served first
+    sys.completion_credit_allowance = -1;
+    settle("hand-over rotation");
+    ahead = 0;
+    foreach (chain[i])
+      ahead += chain[i].completion_cycle >= 0 && chain[i].completion_cycle < high.completion_cycle;
+    note($sformatf("collide: %0d of %0d chain requests completed before the request parked on the higher entry",
+                   ahead, chain.size()));
+    if (high.completion_cycle < 0 || ahead > 12)
+      fail($sformatf("the request parked on the higher entry completed in cycle %0d after %0d of %0d chain requests, expected within the first round of hand-overs (at most 12)",
+                     high.completion_cycle, ahead, chain.size()));
   endtask
 
   // Waiting and new snoop jobs take turns for the free engine
@@ -1080,6 +1129,7 @@ module ha_slice_tb;
     victim_reserve(3, 230, 240);
     victim_reserve(2, 234, 241);
     way_retry_under_parking();
+    way_wait_then_entry_wait();
 
     // Random traffic over full sets
     note("victims: random traffic over two full sets");
@@ -1225,6 +1275,92 @@ module ha_slice_tb;
     sys.slow_agents = '0;
     sys.slow_delay = 200;
     settle("miss under parking");
+  endtask
+
+  // A miss waits for a way, and when a way frees it finds no entry for its victim. A later miss to the same set
+  // must not take that way meanwhile. Refused requests whose completions find no credit hold the lower entries.
+  task automatic way_wait_then_entry_wait();
+    bit [32:0] lines[$];
+    bit [32:0] miss;
+    bit [32:0] later;
+    int fillers;
+    int miss_served;
+    int later_served;
+    note("victims: a miss that waited for a way then waits for a victim entry while a later miss to its set waits");
+    fill_set(0, 54, 1, 100, 0);
+    fill_set(1, 55, 1, 110, 0);
+    fill_set(1, 57, 1, 118, 0);
+    fill_set(1, 59, 1, 40, 0);
+    for (int way = 0; way < 8; way++)
+      lines.push_back(line_at(0, 54, 1 + way));
+    for (int a = 100; a < 126; a++)
+      sys.slow_agents[a] = 1;
+    for (int a = 40; a < 48; a++)
+      sys.slow_agents[a] = 1;
+    sys.snoop_cycles.delete();
+
+    // Leave fourteen entries free
+    sys.completion_credit_allowance = 0;
+    fillers = sys.slice_completion_credits + table_depth - 14;
+    for (int i = 0; i < fillers; i++)
+      void'(sys.send(50 + i % 40, 6, line_at(i % 2, 200 + i / 2, 3), 1));
+    wait_requests_sent();
+    cycles(30);
+
+    // Readers of the eight ways. The first ends first and hands over to a parked reader, the second ends next.
+    void'(request(0, OP_RD_SHARED, lines[0]));
+    cycles(5);
+    void'(request(8, OP_RD_SHARED, lines[0]));
+    cycles(20);
+    void'(request(1, OP_RD_SHARED, lines[1]));
+    cycles(100);
+    for (int way = 2; way < 8; way++)
+      void'(request(way, OP_RD_SHARED, lines[way]));
+    wait_requests_sent();
+    cycles(10);
+
+    // The miss waits for a way. Misses in three other full sets, whose memory reads cannot leave, take the last
+    // entries, and one of them is left waiting for a victim entry.
+    miss = line_at(0, 54, 40);
+    void'(request(9, OP_RD_SHARED, miss));
+    wait_requests_sent();
+    cycles(30);
+    sys.ready_low = 1;
+    void'(request(11, OP_RD_SHARED, line_at(1, 55, 40)));
+    void'(request(12, OP_RD_SHARED, line_at(1, 57, 40)));
+    void'(request(13, OP_RD_SHARED, line_at(1, 59, 40)));
+    wait_requests_sent();
+    cycles(10);
+    later = line_at(0, 54, 41);
+    void'(request(10, OP_RD_SHARED, later));
+    wait_requests_sent();
+
+    // Free entries shortly after the second reader has ended
+    if (snoops_to(lines[1]) == 0)
+      fail("the second reader sent no snoop");
+    else
+      while (cycle < sys.snoop_cycles[lines[1]][0] + sys.slow_delay + 25)
+        @(posedge fclk);
+    sys.completion_credit_allowance = -1;
+    sys.ready_low = 0;
+
+    miss_served = -1;
+    later_served = -1;
+    while ((miss_served < 0 || later_served < 0) && cycle < 100000) begin
+      @(posedge fclk);
+      if (miss_served < 0 && sys.copy(miss).state[9] != COPY_I)
+        miss_served = cycle;
+      if (later_served < 0 && sys.copy(later).state[10] != COPY_I)
+        later_served = cycle;
+    end
+    note($sformatf("victims: the waiting miss was served in cycle %0d and the later miss in cycle %0d",
+                   miss_served, later_served));
+    if (miss_served < 0 || later_served < 0 || later_served < miss_served)
+      fail($sformatf("a later miss to the set was served in cycle %0d, ahead of the miss that waited for a way and then for a victim entry (cycle %0d)",
+                     later_served, miss_served));
+    sys.slow_agents = '0;
+    sys.slow_delay = 200;
+    settle("miss that waited for a victim entry");
   endtask
 
   // RdUnique from requester to an OwnedCoarse line in way 1 of a set, owned by agent 8g+5,
