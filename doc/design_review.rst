@@ -223,7 +223,7 @@ Each finding was checked against the RTL. D1, D5 and D6 were faults of the RTL. 
    * - D5
      - The held set is released when the waiting transaction turns to waiting for a victim entry, and a new request can then take the way that it needed.
      - minor
-     - The held set is released only when the transaction passes ISSUE, so it stays held while the transaction waits for a victim entry. The pipeline model holds the set through that wait as well.
+     - The held set is released only when the transaction passes ISSUE, so it stays held while the transaction waits for a victim entry. The pipeline model holds the set through that wait as well. The case cannot be seen at the ports, so the directed test builds it from cycle timing: a later change to the pipeline's timing can let the test pass without building the case.
      - ``test=victims`` (a miss waits for a way, then for a victim entry with the table full, while a later miss to its set waits: the later miss was served 76 cycles ahead of it before the fix, and 50 cycles after it with the fix), ``make model-pipeline-three``
    * - D6
      - The hand-over picks the lowest ready entry, so a high entry can wait as long as lower entries keep retiring with parked requests.
