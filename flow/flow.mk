@@ -90,12 +90,12 @@ $(eval $(call repair_stage,5_cts,5_4_shift_ss,shift,FF))
 cts: $(FLOW_DIR)/5_cts.odb
 
 # Routing
-$(FLOW_DIR)/guides.md5: FORCE $(FLOW_DIR)/5_cts.odb flow/global_route.tcl flow/clock_balance.tcl $(FUNC_SDC_FILES) $(FLOW_SETTINGS)
+$(FLOW_DIR)/guides.md5: FORCE $(FLOW_DIR)/5_cts.odb flow/global_route.tcl flow/route_layers.tcl flow/clock_balance.tcl $(FUNC_SDC_FILES) $(FLOW_SETTINGS)
 	$(hash_inputs)
 $(FLOW_DIR)/6_1_guides.odb: $(FLOW_DIR)/guides.md5
 	$(call logged,6_1_guides,$(OPENROAD) flow/global_route.tcl)
 
-$(FLOW_DIR)/grt.md5: FORCE $(FLOW_DIR)/6_1_guides.odb flow/route_repair.tcl flow/clock_balance.tcl flow/after_tree.tcl $(CORNER_FILES) $(FUNC_SDC_FILES) $(FLOW_SETTINGS)
+$(FLOW_DIR)/grt.md5: FORCE $(FLOW_DIR)/6_1_guides.odb flow/route_repair.tcl flow/route_layers.tcl flow/clock_balance.tcl flow/after_tree.tcl $(CORNER_FILES) $(FUNC_SDC_FILES) $(FLOW_SETTINGS)
 	$(hash_inputs)
 $(FLOW_DIR)/6_1_grt.odb: $(FLOW_DIR)/grt.md5
 	$(call logged,6_1_grt,$(OPENROAD) flow/route_repair.tcl)
@@ -106,7 +106,7 @@ $(FLOW_DIR)/6_1_grt.odb: $(FLOW_DIR)/grt.md5
 # worse than the global-route estimate (11.0 ps on average over 61
 # functional endpoints), and at SS the placement estimate read 4.8 ps more
 # hold slack than the global-route one, hence the margin of 25 ps.
-HOLD_INPUTS := flow/route_hold.tcl flow/after_tree.tcl $(CORNER_FILES) $(SDC_FILES) $(FLOW_SETTINGS)
+HOLD_INPUTS := flow/route_hold.tcl flow/route_layers.tcl flow/after_tree.tcl $(CORNER_FILES) $(SDC_FILES) $(FLOW_SETTINGS)
 define hold_stage
 $(FLOW_DIR)/$(1).md5: FORCE $(FLOW_DIR)/$(2).odb $(HOLD_INPUTS)
 	$$(hash_inputs)

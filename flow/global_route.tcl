@@ -13,12 +13,9 @@ read_sdc constraints/func.sdc
 
 source flow/clock_balance.tcl
 
-# Route signals on M2 to M7 and clocks from M4 up. With a quarter of each
-# layer held back, the router was still removing overflow after 16 extra
-# iterations and 15 minutes (run R1), so it holds back 15% and leaves what
-# little overflow remains to detailed routing.
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.15
+# Route signals on M2 to M7 and clocks from M4 up, and leave what little
+# overflow remains to detailed routing
+source flow/route_layers.tcl
 pin_access
 global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 30 -allow_congestion -verbose
 

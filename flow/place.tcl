@@ -58,23 +58,14 @@ global_connect
 buffer_ports
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_mode -buffer_name scan_mode_buffer
 
-# Pad every cell by one site on each side and raise the target density to
-# match, which leaves the cells about as dense as on run R5 (61,800 cells at
-# 0.62), whose detailed route converged. R6's stalled at 9,000 violations,
-# nine in ten among the table's address compare cells, while the placer's
-# congestion estimate there stayed under its target. On the first attempt
-# of run R7, padding at 0.62 made the fclk leaves 90 ps later.
-set place_padding 1
-set place_density 0.68
-
 # Spread cells, stitch the chains by location, put the pins next to their
 # cells, then place for timing
-global_placement -skip_io -density $place_density -pad_left $place_padding -pad_right $place_padding
+global_placement -skip_io -density $place_density
 source flow/scan_stitch.tcl
 global_connect
 source flow/pins.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
-global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding
+global_placement -timing_driven -density $place_density
 
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement

@@ -47,8 +47,7 @@ report_worst_slack -min
 unset_dont_use [get_lib_cells HB*]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40 -max_utilization 80
 set_dont_use [get_lib_cells HB*]
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.15
+source flow/route_layers.tcl
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_$stage.rpt

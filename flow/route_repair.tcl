@@ -17,8 +17,7 @@ set_estimate_rc $rc_scale_route
 foreach pattern $dont_use {
   set_dont_use [get_lib_cells $pattern]
 }
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-set_global_routing_layer_adjustment [join $signal_layers -] 0.15
+source flow/route_layers.tcl
 
 estimate_parasitics -global_routing
 move_port_delays
