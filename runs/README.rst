@@ -226,7 +226,18 @@ The record of each run is in the file that the last column names.
      - +2,056 on estimated wires
      - +19.7 at FF after the hold sessions, estimated
      - 42
-     - not yet routed
+     - not routed: 8,554 violations after eight iterations, stopped
      - 22,754 with macros before the route
      - ``r6_sixth_run.rst``
+   * - R7
+     - 12c8b5e
+     - every cell padded by one site in global placement, at density 0.68; stopped after the first global route
+     - +25.0 at the end of the tree stage (+45.4 after placement)
+     - 0 at the end of the tree stage
+     - 
+     - 
+     - 375
+     - not routed
+     - 22,172 with macros after the trees
+     - ``r7_seventh_run.rst``
 

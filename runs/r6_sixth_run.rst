@@ -90,6 +90,6 @@ The detailed route started at 09:41 at 12 threads and converged far more slowly 
 The router's report after iteration 5 puts 9,900 of its 10,905 violations (end-of-line keep-outs, shorts and spacing on M2 to M4) in the band from x = 40 to 100 um and y = 120 to 150 um, along the north edge west of the middle, above the first parking macro.
 That band holds the mesh input, the request buffer and the table's address registers: 8,797 of the 81,821 cells of the database before the route, 10.8%, with 601 of its 5,219 hold buffers, so the hold buffers are not denser there than elsewhere.
 The global route's congestion report lists 14 overflowing places, 6 of them in that band (5 at x = 60 to 80 um, y = 135 to 150 um) 7 of the other 8 between and beside the west payload and parking macros, and one in the directory band; R5 had 3, all at x = 60 to 80 um, y = 150 um. What in that band crowds M2 to M4 was not yet read.
-The route was still running when the session ended; R6 has no routed database.
+The router's log shows 9,741 violations after iteration 6 and 8,554 after iteration 8 (15 minutes for that iteration), when the route was stopped with the session; R6 has no routed database.
 
 Not run: the ECO, final, and every signoff check on R6.
