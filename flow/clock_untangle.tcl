@@ -62,13 +62,14 @@ proc untangle_pins {net} {
   return [list $driver $loads]
 }
 
-# Split the loads of each leaf net into groups that no macro separates, and
-# give every group but the largest a buffer of its own, fed from the leaf's
-# input net and placed at the group's centre
-proc untangle_split_leaves {block boxes pattern master} {
+# Split the loads of each buffer's net into groups that no macro separates,
+# and give every group but the largest a buffer of its own, fed from the
+# buffer's input net and placed at the group's centre. The new buffers are
+# named from clock_split_FIRST on. Returns the number of buffers added.
+proc untangle_split_leaves {block boxes pattern master {first 0}} {
   set db [ord::get_db]
   set split 0
-  set index 0
+  set index $first
   foreach inst [$block getInsts] {
     if {![string match $pattern [$inst getName]]} {
       continue
@@ -151,8 +152,27 @@ proc untangle_split_leaves {block boxes pattern master} {
     }
     incr split
   }
-  puts "cts: $split leaf nets split at a macro, $index buffers added"
-  return $index
+  puts "cts: $split nets of $pattern split at a macro, [expr {$index - $first}] buffers added"
+  return [expr {$index - $first}]
+}
+
+# Split the nets of the tree's numbered levels too, deepest first, so that
+# no buffer drives loads on both sides of a macro. On run R8's first tree a
+# fifth-level buffer with leaves on both sides of a directory macro was moved
+# below the macro, to the die's south edge, and its leaves arrived 40 to 60 ps
+# after the median leaf.
+proc untangle_split_levels {block boxes master first} {
+  set deepest -1
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_(\d+)_} [$inst getName] -> level]} {
+      set deepest [expr {max($deepest, $level)}]
+    }
+  }
+  set added 0
+  for {set level $deepest} {$level >= 1} {incr level -1} {
+    incr added [untangle_split_leaves $block $boxes clkbuf_${level}_* $master [expr {$first + $added}]]
+  }
+  return $added
 }
 
 # Move each of the tree's buffers, lowest level first, to where no macro

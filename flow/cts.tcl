@@ -71,7 +71,8 @@ source flow/clock_untangle.tcl
 detailed_placement
 set macro_boxes [untangle_macro_boxes $block [expr {int($macro_halo * $dbu)}]]
 puts "cts: [untangle_count $block $macro_boxes] clock nets cross a macro before untangling"
-untangle_split_leaves $block $macro_boxes clkbuf_leaf_* BUFx12f_ASAP7_75t_L
+set split_count [untangle_split_leaves $block $macro_boxes clkbuf_leaf_* BUFx12f_ASAP7_75t_L]
+untangle_split_levels $block $macro_boxes BUFx12f_ASAP7_75t_L $split_count
 untangle_move_buffers $block $macro_boxes {clkbuf_* clock_split_*}
 detailed_placement
 puts "cts: [untangle_count $block $macro_boxes] clock nets cross a macro after untangling"

@@ -12,7 +12,7 @@ FLOW_SETTINGS := flow/settings.tcl flow/libraries.tcl flow/wire_rc.tcl
 SDC_FILES := $(wildcard constraints/*.sdc)
 FUNC_SDC_FILES := constraints/func.sdc constraints/common.sdc
 
-.PHONY: synth cell-count floorplan pdn place cts route eco final gds layout-image unit-image congestion-map final-timing views timing image flow-ci flow-check \
+.PHONY: synth cell-count floorplan pdn place cts route eco final gds layout-image unit-image unit-counts congestion-map final-timing views timing image flow-ci flow-check \
 	flow-check-test check-floorplan check-floorplan-test FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
@@ -173,6 +173,10 @@ $(UNIT_IMAGE): $(UNIT_ODB) flow/unit_dump.tcl flow/unit_image.py
 	$(call logged,units,UNIT_ODB=$(UNIT_ODB) UNIT_DATA=$(basename $@).txt $(OPENROAD) flow/unit_dump.tcl)
 	$(call logged,units_image,QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/unit_image.py $(basename $@).txt $@)
 unit-image: $(UNIT_IMAGE)
+
+# Cell counts by unit, from the cell list of the unit picture
+unit-counts: $(UNIT_IMAGE) scripts/unit_counts.py
+	@set -o pipefail; $(PYTHON_EXE) scripts/unit_counts.py $(basename $(UNIT_IMAGE)).txt | tee $(basename $(UNIT_IMAGE))_counts.rst
 
 # Congestion maps of the horizontal layers from the global-route guides
 CONGESTION_ODB ?= $(FLOW_DIR)/6_1_grt.odb

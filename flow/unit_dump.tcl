@@ -51,7 +51,7 @@ foreach inst [$block getInsts] {
     set kind cell
   }
   set box [$inst getBBox]
-  puts $out "inst [$inst getId] [$inst getName] $kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  puts $out "inst [$inst getId] [$inst getName] $kind [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$master getName]"
 }
 if {$macros == 0} {
   close $out
