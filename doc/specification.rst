@@ -758,55 +758,94 @@ At 46 entries the margin over the goal is about 2% (612 measured).
 The goal is 600 requests per 1,000 ``fclk`` cycles on a stream of reads to distinct lines that fit the directory's free ways.
 ``FIGURE requests_per_kcycle`` from ``test=workload`` measures it: 612 at 46 entries (run D1).
 
-``TABLE_DEPTH`` is set from the first synthesis run's cell count, to the depth that brings the placed count nearest 50,000, but not below 45.
-Each entry costs about 75 flops and 350 synthesized cells.
+``TABLE_DEPTH`` is 46 (run D1): 45 is the least that the throughput derivation above allows, and 46 keeps a margin of about 2%.
+The planned rule, the depth that brings the placed count nearest 50,000 but not below 45, would give 45, because the slice places over 50,000 cells at any depth from 45 up (below); 46 was kept for the margin.
+The table takes 3,209 flops and 21,891 cells at 46 entries, about 70 flops and 475 cells an entry with its shared logic.
 
 Cells and area
 ~~~~~~~~~~~~~~
 
-The planned budget by unit is below, for 40 entries.
-The first synthesis run replaces it with the real counts.
+The counts by unit below are measured on a hierarchical synthesis of the RTL of commit 58cb2f1 (``make cell-count``, which prints this table through ``scripts/unit_counts.py``), beside the plan's budget for 40 entries.
+Each module is synthesized on its own there, so no logic is shared across a module boundary; the flat synthesis that the flow uses merges such logic and gives 67,469 cells in all, 9,749 of them flops (run R8).
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 40 15 15 15 15
 
    * - Unit
+     - Flops, planned
+     - Cells, planned
      - Flops
      - Cells
    * - Mesh input, request buffer, response register
      - 700
      - 2,500
+     - 978
+     - 3,111
+   * - HEAD stage
+     - in the table
+     - in the table
+     - 0
+     - 498
    * - Transaction table (address compare, state, counters, chains, schedulers)
      - 3,000
      - 14,000
+     - 3,209
+     - 21,891
    * - Directory pipeline (stages, decoders, tag compares, victim choice, encoder, initialization)
      - 1,600
      - 12,000
+     - 2,104
+     - 21,630
    * - Replay queue control and codec
      - 500
      - 2,500
+     - 1,245
+     - 8,367
    * - Snoop, completion and memory command issue
      - 400
      - 4,000
+     - 512
+     - 4,772
    * - Memory command crossing and ``uclk`` side
      - 620
      - 2,000
+     - 610
+     - 1,758
    * - Register port and registers
      - 500
      - 2,500
+     - 645
+     - 4,927
    * - Payload codec and wrappers
      - 200
      - 1,500
-   * - Total synthesized
+     - 487
+     - 7,091
+   * - Clock multiplexers, reset synchronizers, top level
+     -
+     -
+     - 10
+     - 77
+   * - Total synthesized (the twelve macros counted as cells)
      - 7,520
      - 41,000
-   * - Placed, with buffers, clock tree and hold repair
-     -
-     - about 50,000
+     - 9,800
+     - 74,122
 
-At 48 entries there are about 8,100 flops.
-As SDFH scan flops of 0.36 um2 they take about 2,950 um2, and the other 42,000 cells at an estimated 0.07 um2 each take about as much again, so standard cells need about 6,000 um2 (planned, from the first synthesis run).
+The size is over the plan's 41,000 synthesized cells for four reasons that the module counts show.
+
+* The table has 46 entries, not 40, at about 475 cells an entry rather than the planned 350.
+* The directory pipeline carries eight SECDED decoders of 314 cells and ten encoders of 186 cells (4,372 cells), and 2,104 flops against 1,600 planned.
+* The replay queue takes 1,245 flops and 8,367 cells against 500 and 2,500 planned; its codec is 624 of those cells, so the rest is its control, which keeps state for each of the 46 table entries.
+* The payload store carries four decoders or classifiers and three encoders (1,568 cells) beside its reader, 7,091 cells against 1,500 planned.
+
+The flow then adds cells.
+On run R8 (commit 58cb2f1) 61,580 standard cells enter placement, after synthesis's buffers are removed, and placement adds 6,139: 5,720 repair buffers, 298 port buffers, 76 wire buffers, 41 scan cells and 4 dummy loads, for 67,703 placed cells before the clock trees.
+The placed count therefore passes 50,000 before any clock-tree or hold cell; the trees, the repairs after them and the hold buffers add the rest (see the record of run R8).
+
+At 46 entries there are 9,728 scan flops on the chains.
+With the other cells the standard cells take 8,311 um2 at synthesis (run R8's floorplan), against the planned 6,000 um2.
 
 The macro areas come from the kit's LEF sizes.
 

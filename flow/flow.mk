@@ -45,9 +45,9 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.md5
 	@grep -E "cells$$|Chip area" $(FLOW_DIR)/reports/synth_stat.txt
 
 # Cell count by module, from a hierarchical synthesis
-cell-count: $(FLOW_DIR)/synth.md5
+cell-count: $(FLOW_DIR)/synth.md5 scripts/unit_counts.py
 	$(call logged,cell_count,SYNTH_HIERARCHY=1 yosys -c flow/synth.tcl)
-	@echo "flow: $(FLOW_DIR)/reports/synth_cells_by_module.txt"
+	@set -o pipefail; $(PYTHON_EXE) scripts/unit_counts.py --synthesis $(FLOW_DIR)/reports/synth_cells_by_module.txt | tee $(FLOW_DIR)/reports/synth_cells_by_unit.rst
 
 # Floorplan
 $(FLOW_DIR)/floorplan.md5: FORCE $(FLOW_DIR)/1_synth.v flow/floorplan.tcl flow/pins.tcl $(FLOW_SETTINGS)

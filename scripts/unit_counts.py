@@ -14,7 +14,7 @@ from collections import Counter
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
-from unit_image import NEUTRAL, NEUTRAL_ENTRY, UNASSIGNED, UNASSIGNED_ENTRY, UNITS, seed, spread  # noqa: E402
+from unit_image import NEUTRAL, NEUTRAL_ENTRY, UNASSIGNED, UNASSIGNED_ENTRY, UNIT_OF_PREFIX, UNITS, seed, spread  # noqa: E402
 
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC_DFF)")
 ADDED = re.compile(r"^([A-Za-z]+)")
@@ -78,9 +78,72 @@ def tally(path):
     return source, flops, logic, added, classes
 
 
+def synthesis(path):
+    """Flops and cells by unit from Yosys's statistics of a hierarchical
+    synthesis, where each module's local counts exclude its submodules"""
+    flops, cells = Counter(), Counter()
+    module, in_counts, modules = None, False, 0
+    with open(path) as data:
+        for line in data:
+            header = re.match(r"^=== (\S+) ===$", line.strip())
+            if header:
+                module = header.group(1)
+                in_counts = module != "design"
+                if in_counts:
+                    modules += 1
+                continue
+            if module is None or not in_counts:
+                continue
+            fields = line.split()
+            if len(fields) == 3 and fields[2] == "cells":
+                cells[unit_of_module(module)] += int(fields[0])
+            elif len(fields) == 3 and re.match(r"^[A-Z][A-Za-z0-9_]*_ASAP7_", fields[2]):
+                if FLOP.match(fields[2]):
+                    flops[unit_of_module(module)] += int(fields[0])
+            elif "Chip area for module" in line:
+                module = None
+    if not modules:
+        sys.exit(f"counts: {path} holds no module statistics")
+    return flops, cells
+
+
+def unit_of_module(module):
+    """The legend entry of a module, by its first instance below the top"""
+    if module == "ha_slice":
+        return "Top level"
+    path = module.split("$", 1)[1] if "$" in module else module
+    parts = path.split(".")
+    if len(parts) < 2:
+        sys.exit(f"counts: no instance path in module name {module}")
+    prefix = parts[1]
+    if prefix in UNIT_OF_PREFIX:
+        return UNITS[UNIT_OF_PREFIX[prefix]][0]
+    if prefix.endswith(("_mux", "_reset")):
+        return NEUTRAL_ENTRY[0]
+    return prefix.removeprefix("u_").replace("_", " ").capitalize()
+
+
+def print_synthesis(path):
+    flops, cells = synthesis(path)
+    print(f"Flops and cells by unit in {path}, from scripts/unit_counts.py")
+    print()
+    print(".. list-table::")
+    print("   :header-rows: 1")
+    print()
+    print("   * - Unit\n     - Flops\n     - Cells")
+    order = [label for label, _, _ in UNITS] + sorted(set(cells) - {label for label, _, _ in UNITS})
+    for label in order:
+        if cells[label]:
+            print(f"   * - {label}\n     - {flops[label]:,}\n     - {cells[label]:,}")
+    print(f"   * - Total\n     - {sum(flops.values()):,}\n     - {sum(cells.values()):,}")
+
+
 def main():
+    if len(sys.argv) == 3 and sys.argv[1] == "--synthesis":
+        print_synthesis(sys.argv[2])
+        return
     if len(sys.argv) != 2:
-        sys.exit("usage: unit_counts.py CELLS")
+        sys.exit("usage: unit_counts.py CELLS | unit_counts.py --synthesis STATISTICS")
     source, flops, logic, added, classes = tally(sys.argv[1])
     labels = [label for label, _, _ in UNITS] + [NEUTRAL_ENTRY[0], UNASSIGNED_ENTRY[0]]
     print(f"Cells of {source} by unit, from scripts/unit_counts.py")
