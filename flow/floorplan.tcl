@@ -36,16 +36,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core at the starting utilization, long side north, on the site grid
+# Keep the frozen core, long side north
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / ($core_utilization / 100.0)}]
-set core_height [expr {$row_height * round(sqrt($core_area / $aspect_ratio) / $row_height)}]
-set core_width [expr {$site_width * round($aspect_ratio * $core_height / $site_width)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}]]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

@@ -185,7 +185,7 @@ congestion-map: $(CONGESTION_ODB) flow/congestion_dump.tcl flow/congestion_map.p
 	@for layer in M4 M6; do $(PYTHON_EXE) flow/congestion_map.py $(FLOW_DIR)/reports/congestion_guides.txt $$layer $(FLOW_DIR)/congestion_$$layer.png || exit 1; done
 
 # Final timing by mode and corner, one session each
-FINAL_REPORTS := $(foreach mode,func shift,$(foreach corner,SS FF,$(FLOW_DIR)/reports/final_$(mode)_$(corner).txt))
+FINAL_REPORTS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(FLOW_DIR)/reports/final_$(mode)_$(corner).txt))
 $(FLOW_DIR)/reports/final_%.txt: $(FLOW_DIR)/6_final.odb flow/final_report.tcl $(CORNER_FILES) $(SDC_FILES)
 	$(call logged,final_$*,MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/final_report.tcl)
 final-timing: $(FINAL_REPORTS)

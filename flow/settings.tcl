@@ -29,8 +29,13 @@ set abc_driver BUFx2_ASAP7_75t_L
 set abc_load_ff 3.898
 
 # Floorplan
+# The outline was frozen at the RTL freeze, where 54% utilization of a 1.6:1
+# core gave these sizes on the site grid. Later RTL changes fill the same
+# core more densely.
 set core_utilization 54.0
 set aspect_ratio 1.6
+set core_width 239.76
+set core_height 149.85
 set core_margin 2.16
 set directory_orientations {MY R0 MY R0}
 set channel_width 14.0

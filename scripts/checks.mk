@@ -5,6 +5,7 @@ CHECK_OPENROAD := openroad -no_init -exit
 CHECK_ODB ?= $(FLOW_DIR)/6_final.odb
 SPEF_SS ?= $(FLOW_DIR)/6_final.spef
 SPEF_FF ?= $(FLOW_DIR)/6_final.spef
+SPEF_TT ?= $(FLOW_DIR)/6_final.spef
 TREELESS_ODB ?= $(FLOW_DIR)/4_place.odb
 
 .PHONY: check-cells check-layers check-clocks layout-checks \
@@ -27,13 +28,14 @@ check-layers:
 	@echo "check: routing layers of $(CHECK_ODB)"
 	@$(call check_run,layers,ODB=$(CHECK_ODB) $(CHECK_OPENROAD) scripts/check_layers.tcl)
 
-# One corner per session, both corners even if the first fails. An empty
+# One corner per session, every corner even if one fails. An empty
 # SPEF_SS or SPEF_FF estimates parasitics from placement instead.
 check-clocks:
 	@mkdir -p $(CHECK_DIR)
-	@echo "check: clock trees of $(CHECK_ODB) at SS and FF"
+	@echo "check: clock trees of $(CHECK_ODB) at SS, TT and FF"
 	@status=0; \
 	$(call check_run,clocks_SS,ODB=$(CHECK_ODB) CORNER=SS SPEF=$(SPEF_SS) $(CHECK_OPENROAD) scripts/check_clocks.tcl) || status=1; \
+	$(call check_run,clocks_TT,ODB=$(CHECK_ODB) CORNER=TT SPEF=$(SPEF_TT) $(CHECK_OPENROAD) scripts/check_clocks.tcl) || status=1; \
 	$(call check_run,clocks_FF,ODB=$(CHECK_ODB) CORNER=FF SPEF=$(SPEF_FF) $(CHECK_OPENROAD) scripts/check_clocks.tcl) || status=1; \
 	exit $$status
 
