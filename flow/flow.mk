@@ -226,10 +226,11 @@ flow-check-test: $(FLOW_DIR)/4_place.odb
 	@echo "flow: check failed on both bad inputs, as it must"
 
 check-floorplan-test: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/2_floorplan.odb
-	@echo "flow: floorplan check must fail on settings with a wrong orientation and layer"
+	@echo "flow: floorplan check must fail on settings with a wrong orientation, layer and core"
 	@! FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_settings.tcl $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_LOGS)/check_floorplan_bad.log 2>&1
 	@grep -q "FAIL orientation" $(FLOW_LOGS)/check_floorplan_bad.log
 	@grep -q "FAIL routing layers" $(FLOW_LOGS)/check_floorplan_bad.log
+	@grep -q "FAIL core setting" $(FLOW_LOGS)/check_floorplan_bad.log
 	@echo "flow: floorplan check failed on the bad settings, as it must"
 
 flow-ci: place flow-check check-floorplan flow-check-test check-floorplan-test

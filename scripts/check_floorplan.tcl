@@ -45,6 +45,7 @@ verdict [expr {![llength $stray]}] "routing layers $signal_layers, clock $clock_
 verdict [expr {$directory_orientations eq $target_orientations}] \
   "orientation setting $directory_orientations against $target_orientations"
 verdict [expr {$scan_chains == $target_chains}] "scan chain setting $scan_chains against $target_chains"
+verdict [expr {[list $core_width $core_height] eq $frozen_core}] "core setting $core_width x $core_height um against the frozen [join $frozen_core { x }] um"
 
 # Utilization at the floorplan, cells and macros over the core, taps left out
 set floorplan_db [odb::dbDatabase_create]
