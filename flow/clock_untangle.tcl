@@ -156,11 +156,13 @@ proc untangle_split_leaves {block boxes pattern master {first 0}} {
   return [expr {$index - $first}]
 }
 
-# Split the nets of the tree's numbered levels too, deepest first, so that
-# no buffer drives loads on both sides of a macro. On run R8's first tree a
-# fifth-level buffer with leaves on both sides of a directory macro was moved
-# below the macro, to the die's south edge, and its leaves arrived 40 to 60 ps
-# after the median leaf.
+# Split the nets of the tree's two deepest numbered levels too, so that no
+# buffer there drives loads on both sides of a macro. On run R8's first tree
+# a fifth-level buffer with leaves on both sides of a directory macro was
+# moved below the macro, to the die's south edge, and its leaves arrived 40
+# to 60 ps after the median leaf. Splitting the upper levels as well loaded
+# their long nets and spread the leaves further (353 to 529 ps on R8's
+# frozen outline, against 362 to 414 ps with the two deepest levels split).
 proc untangle_split_levels {block boxes master first} {
   set deepest -1
   foreach inst [$block getInsts] {
@@ -169,7 +171,7 @@ proc untangle_split_levels {block boxes master first} {
     }
   }
   set added 0
-  for {set level $deepest} {$level >= 1} {incr level -1} {
+  for {set level $deepest} {$level >= max(1, $deepest - 1)} {incr level -1} {
     incr added [untangle_split_leaves $block $boxes clkbuf_${level}_* $master [expr {$first + $added}]]
   }
   return $added
