@@ -999,10 +999,10 @@ Scan
 ----
 
 Scan uses mux-D scan flops (SDFH) with synchronous functional resets.
-There are 16 chains, on ``scan_in`` and ``scan_out`` at the west edge, balanced within 5%, with 541 or 542 flops each at 46 entries (8,661 flops).
+There are 16 chains, on ``scan_in`` and ``scan_out`` at the west edge, balanced within 5%, with 608 flops each at 46 entries (9,728 flops, run R8).
 Chains are stitched by location after global placement.
 The core is cut into 16 bands of equal flop count, one chain each, and within its band a chain takes the ``cfg_clk`` flops, then the ``uclk`` flops, then the ``fclk`` flops, each group running east along the band's upper half and back west along its lower half.
-A lockup latch (DLLx1, open while the launching clock is low) stands wherever a chain passes from one clock tree to another, seven in all.
+A lockup latch (DLLx1, open while the launching clock is low) stands wherever a chain passes from one clock tree to another, nine on run R8.
 Because SDFH has only an inverted output, data inverts at every flop of a chain.
 ``scripts/check_scan.tcl`` traces every chain in the database, and ``scripts/scan_shift.sh`` shifts a pattern through all of them on the written netlist.
 The reset synchronizers are the only flops outside the chains.
