@@ -8,50 +8,64 @@ The slice carries no line data, so its only wide paths are the mesh flits, the m
 
 The port list, the message formats and the registers are in *Interface of the home agent slice*.
 Sizes, budgets and the floorplan are derived in *Specification of the home agent slice*.
-Figures marked planned have not been measured yet.
+Every figure names the run that measured it.
 
 Outline and pins
 ----------------
 
-The core is planned at 230 um (north and south) by 144 um, rounded to whole rows and sites by the floorplan run.
+The die is 244.08 um (north and south) by 154.17 um, 37,630 um2, with the core of 239.76 x 149.85 um inset 2.16 um on every side.
 Place each copy with its north edge toward its mesh stop and its south edge toward its memory controller.
+The pin positions below are measured on run R8's database by ``scripts/pin_summary.tcl``, in um along the edge from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 14 38
+   :widths: 34 12 12 14 28
 
    * - Interface
      - Edge
      - Clock
      - Pins
-   * - Request, response, snoop and completion channels
+     - Span along the edge (um)
+   * - Request, response, snoop and completion channels (``mesh_``)
      - north
      - ``fclk``
-     - 207 ``mesh_`` pins
+     - 207
+     - 6.25 to 197.20
    * - ``fclk``, ``rst_fclk_n``
      - north
      -
      - 2
-   * - Memory command port
-     - south, centre
+     - 120.20 and 120.11
+   * - Memory command port (``mc_``)
+     - south
      - ``uclk``
-     - 66 ``mc_`` pins
+     - 66
+     - 107.05 to 113.48
    * - ``uclk``, ``rst_uclk_n``
-     - south, centre
+     - south
      -
      - 2
-   * - Register port
+     - 113.10 and 112.14
+   * - Register port (``cfg_``)
      - west
      - ``cfg_clk``
-     - 84 ``cfg_`` pins
+     - 84
+     - 84.30 to 105.23
    * - ``cfg_clk``, ``rst_cfg_n``
      - west
      -
      - 2
-   * - Scan
+     - 92.56 and 92.27
+   * - Scan chains (``scan_in``, ``scan_out``)
      - west
      - ``scan_clk``
-     - 34 ``scan_`` pins and ``scan_clk``
+     - 32
+     - 17.87 to 150.16
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``
+     - west
+     -
+     - 3
+     - 92.65, 92.36 and 111.95
 
 Each mesh input goes into a flop next to its pin, and each mesh and ``mc_`` output comes from a flop.
 Signal routing inside the slice stays on M1 to M7.

@@ -904,18 +904,21 @@ The floorplan follows the data flow from the mesh at the north edge, through the
      - 35
 
 The directory macros stand in one row along the south edge, flush with the core, upright.
-Their pins are on one long side, on M4, so each bank is two face-to-face pairs (MY, a channel 14 um wide, R0), and each channel serves the pins of two macros.
-The pairs of a bank stand back to back.
-Bank 0 is in the west half and bank 1 in the east half.
-Eight macros (133.76 um), four channels (56 um) and a centre gap of 30 um take 219.76 um of the 230 um.
+Their pins are on one long side, on M4, so the row is four face-to-face pairs (MY, a channel 14 um wide, R0), and each channel serves the pins of two macros.
+Pair m, counted from the west, holds macro m of bank 0 (MY) and macro m of bank 1 (R0), which store ways 2m and 2m+1 of the two banks.
+Two pairs stand back to back on each side of the centre gap.
+Eight macros (133.76 um), four channels (56 um) and a centre gap of 30 um take 219.76 um of the 239.76 um core.
 Placing the pins outward instead would need six channels, 247.8 um in all, which does not fit.
 
 The macros' address, enable and clock pins are at their north ends, next to HEAD.
-Read data leaves low on the pin side and climbs the channel to the RD registers, and write data enters in the middle of the side.
+Read data leaves low on the pin side, and write data enters in the middle of the side.
+The bank multiplexer of ways 2m and 2m+1 and their check encoders stand in pair m's channel, between the two macros that feed them, and register the selected ways there, so that 128 data bits and 14 syndrome bits leave each channel rather than the 256 read bits of its two macros.
+With bank 0 in the west half and bank 1 in the east half, as first planned, every read bit had to reach a multiplexer at the centre.
+On run R8 that placed 1,172 nets across the innermost macro of bank 0, level with it, where only M6 runs east and west over the macro (about 1,310 tracks over its 84 um before the straps), and the first global route overflowed there.
 A channel carries 532 signal pins of two macros, against about 900 vertical tracks on M3, M5 and M7 before the straps, and routing also crosses the macros on M5 to M7, since their obstructions cover M1 to M4.
 
 The centre gap holds the memory command queue and the ``uclk`` logic under the ``mc_`` pins.
-The band above the macros, about 60 um high, holds the mesh registers along the north edge, the transaction table in the centre, the RD registers and the eight decoders over the inner pairs of both banks, where the read data of the two banks meets, and the payload and replay macros beside the table with their pins toward it.
+The band above the macros, about 60 um high, holds the mesh registers along the north edge, the transaction table in the centre, the eight decoders and the later directory stages over the centre, and the payload and replay macros beside the table with their pins toward it.
 The register port logic and its synchronizers are at the west edge.
 Soft blockages keep the channel mouths open for routing.
 Signal routing uses M1 to M7.

@@ -59,9 +59,11 @@ proc macros_of {master} {
   return [lsort -dictionary $found]
 }
 
-# Directory row along the south edge. Each bank is two face-to-face pairs
-# (MY, channel, R0) standing back to back, bank 0 west and bank 1 east of a
-# centre gap that holds the command FIFO.
+# Directory row along the south edge: four face-to-face pairs (MY, channel,
+# R0) standing back to back, two on each side of a centre gap that holds the
+# command FIFO. Pair m holds macro m of bank 0 and macro m of bank 1, so
+# that the bank multiplexer of ways 2m and 2m+1 stands in the pair's channel
+# and only the selected ways leave it.
 set core_left $core_margin
 set core_bottom $core_margin
 set centre [expr {$core_left + $core_width / 2.0}]
@@ -83,14 +85,16 @@ set bank_left [list [expr {$centre - $centre_gap / 2.0 - $bank_width}] [expr {$c
 set spacings [list 0.0 $channel_width 0.0 $channel_width]
 set channels {}
 set joints {}
-foreach bank {0 1} {
-  set x [expr {[lindex $bank_left $bank] - $ram_width}]
+foreach half {0 1} {
+  set x [expr {[lindex $bank_left $half] - $ram_width}]
   foreach index {0 1 2 3} {
-    set name [lindex $directory [expr {4 * $bank + $index}]]
+    set pair [expr {2 * $half + $index / 2}]
+    set bank [expr {$index % 2}]
+    set name [lindex $directory [expr {4 * $bank + $pair}]]
     set left $x
     set x [expr {$site_width * ceil(($x + $ram_width + [lindex $spacings $index]) / $site_width)}]
     place_macro -macro_name $name -location [list $x $core_bottom] -orientation [lindex $directory_orientations $index]
-    puts "floorplan: $name bank $bank at $x [lindex $directory_orientations $index]"
+    puts "floorplan: $name bank $bank pair $pair at $x [lindex $directory_orientations $index]"
     if {$index % 2} {
       lappend channels [list [expr {$left + $ram_width}] $x]
     } elseif {$index == 2} {

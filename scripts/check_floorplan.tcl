@@ -128,17 +128,20 @@ verdict $flush "directory macros flush with the south edge of the core"
 set expected [concat $target_orientations $target_orientations]
 verdict [expr {$orientations eq $expected}] "directory orientations west to east $orientations"
 
-# Bank 0 holds the first four by name and lies west of the centre
-set by_name [lsort -dictionary -index 1 [lmap inst $directory {list $inst [$inst getName]}]]
-set banks_apart 1
-foreach entry $by_name index {0 1 2 3 4 5 6 7} {
-  set box [[lindex $entry 0] getBBox]
-  set west [expr {[$box xMax] <= $centre}]
-  if {($index < 4) != $west} {
-    set banks_apart 0
+# Pair m, counted from the west, holds macro m of bank 0 on its west side
+# and macro m of bank 1 on its east side
+set paired 1
+set names {}
+foreach entry $row slot {0 1 2 3 4 5 6 7} {
+  set name [[lindex $entry 1] getName]
+  lappend names $name
+  set expected_macro [expr {$slot / 2}]
+  set expected_bank [expr {$slot % 2}]
+  if {![regexp {g_bank\\?\[(\d)\\?\]\.g_macro\\?\[(\d)\\?\]} $name -> bank macro] || $bank != $expected_bank || $macro != $expected_macro} {
+    set paired 0
   }
 }
-verdict $banks_apart "bank 0 in the west half and bank 1 in the east half"
+verdict $paired "directory pairs west to east hold macro m of bank 0 and of bank 1, m = 0 to 3"
 
 # Channels between the faces of each pair, and the centre gap
 set channels {}
