@@ -55,3 +55,50 @@ Trial trees on R8's placement of the frozen outline, at five threads:
      - 69
 
 Splitting the upper levels loads their long nets with more buffers, which delays every leaf below them.
+
+Placement and the trees
+-----------------------
+
+On the frozen outline placement read +6.77 ps with no failing endpoint (estimate at 1.3), and the tree stage ended with the fclk leaves from 362.5 to 413.8 ps and mean insertions of 378.0 ps (fclk), 344.9 ps (uclk) and 350.9 ps (cfg_clk).
+The repair sessions after the trees ended at +32.3 ps of setup at SS (451 hold buffers), -0.85 ps after the hold session at FF with SS loaded (1,208 hold buffers), and with hold met in the shift sessions at SS and FF (124 and 63 hold buffers).
+
+First global route
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capacity held back
+     - Overflow after 30 congestion iterations
+     - Wire length (um)
+   * - M2 45%, M3 35%, M4 25%, M5 20%, M6 15%, M7 10% (commit 161f060)
+     - 2,217 (M6 1,682, M4 385, M2 110)
+     - 1,248,643
+   * - 15% on every layer (commit e5619ce)
+     - 340 (M6 238, M4 91)
+     - 1,193,617
+
+Both routes ran on the same tree database; the second ran at four threads beside the first.
+Holding back more of the lower layers only pushed wire onto M6, and the flow returned to 15%.
+With the second route the estimate on its wires read::
+
+    route: before repair
+    worst slack max -1162.62
+
+The worst path ran from ``u_dir_pipe.ec_syndrome[2][5]`` to ``u_dir_pipe.dec_found_without_owner[2]`` through two-pin nets of 25 um between the centre gap and the channel east of the innermost bank-1 macro, whose guides went round the macro's north end::
+
+    _106773_ net _053159_ guides 133 : _106774_@131.382,60.75 _106773_@155.898,60.75
+     1   40.5  659.5  488.6 2464.3 ^ _106773_/Y (AO21x1_ASAP7_75t_R)
+
+The congestion map (``r8_congestion_m6.png``, M6 demand against tracks from the guides, white over capacity) shows M6 full over the inner macros of both banks and over the second and third macros of bank 0.
+Only M6 runs east and west over a directory macro, whose obstructions cover M1 to M4, and the 84 um height of a macro holds about 1,310 M6 tracks before the straps.
+Counted on the tree database, 1,172 signal nets had pins on both sides of the innermost macro of bank 0, level with it, and 1,080 across the innermost macro of bank 1 (42, 314 and 438 across the other three of bank 0).
+The cause is the bank multiplexer: ``rd_word[way]`` selects between macro way/2 of bank 0, in the west half, and the same macro of bank 1, in the east half, so all 1,024 read bits of the eight macros meet at the centre, and the placer spread the directory pipeline over the centre gap and the inner channels (``r8_units.png``).
+
+Not run on R8: the repair on the global-route wires (stopped in its first pass), the hold stages, the detailed route and every signoff check.
+
+Fix
+---
+
+Commit 7fd74a0 pairs macro m of bank 0 with macro m of bank 1 face to face, so that the multiplexer of ways 2m and 2m+1 and their check encoders can stand in the pair's channel and 128 data bits leave each channel instead of 256.
+This changes the floorplan of the specification, and run R9 takes it to the global route.
