@@ -241,3 +241,14 @@ The record of each run is in the file that the last column names.
      - 22,172 with macros after the trees
      - ``r7_seventh_run.rst``
 
+   * - R8
+     - 3b7f111 (RTL), e5619ce (flow)
+     - the core held at the frozen outline (it had grown to 244.94 x 153.09 um), the tree's two deepest levels split at the macros; stopped in the repair on the global-route wires
+     - -1,162.6 on global-route wires before repair (+32.3 after the first repair after the trees, +6.8 after placement)
+     - 
+     - 
+     - 
+     - 340 with 15% held back (2,217 with more of M2 to M4 held back)
+     - not routed
+     - 
+     - ``r8_eighth_run.rst``
