@@ -8,7 +8,7 @@ It is one flat ASAP7 block at 800 MHz with twelve SRAM macros: eight 256x128 dir
 
 The picture is the routed layout of run R4 (see `runs/`), drawn by `flow/layout_image.py` from its GDS with M2 to M9 in colour and the die and macros outlined: the directory banks in face-to-face pairs along the south edge, the payload and parking macros above them, and the transaction table and pipeline in the band under the mesh pins on the north edge.
 
-**The design is not signed off.** Run R4 is the last database judged by a whole `signoff run` (`runs/r4_fourth_route.rst`): 26 checks pass, among them rtl, equivalence, gate-level simulation, routing, DRC, LVS, clocks, power, coverage and mutants. Run R5 (the power grid of commit 0c70fa6) meets the IR-drop limit, and the timing ECO on its routed database (record E1), which now swaps threshold flavours only, leaves functional setup at -81.1 ps at SS over 198 endpoints and hold misses up to -60 ps in the shift mode; its slew, capacitance and fanout pass. Run R6 carries the RTL timing cuts and the fixes for review cases C5 to C7, with hold repaired in both modes at every corner before the route: it reaches the global route with +24.4 ps of setup on that estimate and no failing endpoint, and its detailed route was still running when this was written (`runs/r6_sixth_run.rst`). Every open signoff item stands in `signoff/pending` with its figure.
+**The design is not signed off.** Run R4 is the last database judged by a whole `signoff run` (`runs/r4_fourth_route.rst`): 26 checks pass, among them rtl, equivalence, gate-level simulation, routing, DRC, LVS, clocks, power, coverage and mutants. The timing ECO on R5's routed database (record E1) leaves functional setup at -81.1 ps at SS over 198 endpoints and hold misses up to -60 ps in the shift mode. Runs R6 and R7 carried the RTL timing cuts and the review fixes, but on a core that the floorplan had grown with the RTL, over the die area goal; R6's detailed route did not finish in its session. Run R8 holds the core at the frozen outline again, and its first global route overflowed on M6 over the inner directory macros, because the bank multiplexer drew all 1,024 read bits to the centre of the die (`runs/r8_eighth_run.rst`). The floorplan now pairs each bank-0 directory macro with its bank-1 twin, and run R9 takes that to the global route. Every open signoff item stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -28,14 +28,14 @@ Timing is at SS with 5% OCV and the specification's uncertainties, on the routed
 | Hold buffers | under 10% of cell area | 1,767 buffers, 1.77% of standard-cell area | R4 |
 | Clock insertion at SS | 350 ps within 10% | signoff's mean arrivals fclk 358.2 ps, uclk 321.4 ps, cfg_clk 332.0 ps; own check fclk 367.5 ps, uclk 327.4 ps, cfg_clk 337.8 ps | R4 |
 | Clock skew per domain | at most 80 ps | own check on the routed database: fclk 70.8 ps, uclk 43.2 ps, cfg_clk 50.0 ps at SS; 52.5, 19.3, 14.0 ps at FF | R4 |
-| Scan chains | 16, balanced within 5% | 16 of 541 or 542 flops, chain check and shift simulation pass on the final database | R4 |
+| Scan chains | 16, balanced within 5% | 16 of 541 or 542 flops, chain check and shift simulation pass on the final database (R4); 16 of 608 flops at placement (R8) | R4, R8 |
 | Sustained throughput, `bench_requests_per_kcycle` | at least 600 | 613, and 615 over the 1,000 cycles after 100 cycles of memory back-pressure | bench `test=workload` on commit 5800298 |
 | First snoop, `bench_first_snoop_cycles` | at most 7 | 6 | bench `test=latency` |
-| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20); the three survivors are argued equivalent at the ports, not proved (below) | signoff mutants on the merge of the starve-bench cases |
-| Coverage | 90% of lines and branches | 98.3% of lines, 98.0% of branches | signoff coverage at commit a7b5d53 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20); the three survivors are argued equivalent at the ports, not proved (below) | signoff mutants on the RTL of commit 3b7f111 |
+| Coverage | 90% of lines and branches | 98.3% of lines, 98.0% of branches | signoff coverage on the RTL of commit 3b7f111 |
 | Table depth | 32 to 48 | 46 | D1 |
-| Placed cells | about 50,000 | 74,486 with repair and hold buffers, 56,371 logic cells at synthesis (over plan) | R4 |
-| Starting utilization, outline | 54%, 1.6:1 long side north | 54.0%, core 239.76 x 149.85 um | P4 |
+| Placed cells | about 50,000 | 67,703 after placement and 71,130 after the trees and their repairs, from 61,580 synthesized cells (over plan; the specification's size table gives the reasons) | R8 |
+| Starting utilization, outline | 54%, 1.6:1 long side north | 54.0% at the RTL freeze (P4); 56.3% on today's netlist, because the core stays at the frozen 239.76 x 149.85 um (miss, listed) | P4, R8 |
 | SLVT share | at most 35% of cells | 16.6% | R4 |
 | Signal routing layers | M1 to M7 | M2 to M7 used, 0 router violations, 894 mm of wire | R4 |
 | Constraints | the specification's | `signoff --early`: sdc 25 of 25, exceptions 3 of 3 | P4 |
@@ -60,6 +60,8 @@ The repository builds from its own checkout; `build/` holds every output and can
 | `make final-timing views layout-image` | timing per mode and corner, the LEF abstract and timing models, and the layout picture |
 | `make check-scan scan-shift layout-checks` | the chain check, the scan shift simulation and the layout checks (`SCAN_ODB`, `CHECK_ODB` pick the database) |
 | `make congestion-map` | pictures of M4 and M6 demand from the global-route guides (`CONGESTION_ODB` picks the database) |
+| `make unit-image unit-counts` | the standard cells coloured by unit, and the cell counts by unit and by the flow step that added them (`UNIT_ODB` picks the database) |
+| `make cell-count` | flops and cells by unit from a hierarchical synthesis, as in the specification's size table |
 
 ## Documents
 
@@ -83,6 +85,9 @@ The repository builds from its own checkout; `build/` holds every output and can
 - The timing ECO (`make eco`, `flow/eco.tcl`) is in the chain to the final database. It swaps threshold flavours only and checks that no cell moved and no net changed, because an incremental detailed route on this block stopped on pins without an access point (DRT-1231) on R2, R4 and R5. Hold is therefore repaired before the detailed route, in both modes at every corner (`flow/route_hold.tcl`).
 - Hold sessions at FF and TT in the functional mode load SS beside them, so that no hold buffer takes setup there; on R5 the FF session alone cost 55 ps of setup at SS. The kit's FF Liberty of the SIMPLE group differs in its XOR and half-adder arcs from the SS one (STA-1111 warnings), so in those sessions the FF timing of those cells is not exact; signoff and the final reports time each corner alone.
 - Own checks, each seen to fail on a bad input in `tests/cases/` (the synchronizer fault of the scan check now follows repair buffers on a chain's tail): the four-state reset check, the floorplan check, the scan-chain check, the scan shift simulation, the cell check (hold-buffer and SLVT shares, outline), the routing-layer check and the clock check.
-- C5 to C7 of the second plan review are fixed, each with a directed test. The review of those changes and of the timing cuts (D1 to D10 in `doc/design_review.rst`) found the payload reader's throughput lock after memory back-pressure (D1, fixed and tested). D5 (the set hold released when a waiting transaction turns to wait for a victim entry) and D6 (fixed-priority hand-over pick) are fixed, each with a directed test in the victims and collision runs that fails on the RTL before the fix. For D9 the pipeline model passes at three entries and one parking slot (`make model-pipeline-three`, 1,131 s, outside `make model`). These two RTL changes have passed the twelve bench runs and the unit tests, but not yet coverage, mutants, gate-level simulation or a flow run.
+- C5 to C7 of the second plan review are fixed, each with a directed test. The review of those changes and of the timing cuts (D1 to D10 in `doc/design_review.rst`) found the payload reader's throughput lock after memory back-pressure (D1, fixed and tested). D5 (the set hold released when a waiting transaction turns to wait for a victim entry) and D6 (fixed-priority hand-over pick) are fixed, each with a directed test in the victims and collision runs that fails on the RTL before the fix. For D9 the pipeline model passes at three entries and one parking slot (`make model-pipeline-three`, 1,131 s, outside `make model`). These two RTL changes have passed the twelve bench runs, the unit tests, coverage and the mutants, but not yet a gate-level simulation or a routed flow run.
 - Three mutants of the current draw survive, each argued equivalent at the ports by hand, not proved: `dir_init.sv:14` (the initialization counter visits all 256 sets in another order), `park_queue.sv:83` (a parking chain on an entry implies that the entry is valid, so STATUS.idle is low either way) and `txn_table.sv:360` (the retry flag is set only while the retry kind is blocked otherwise). The other survivors of the previous draw are caught by the owner-alone coarse cases and the starve-bench cases of the last table entry.
+- The core is held at the outline frozen at the RTL freeze (239.76 x 149.85 um, die 37,630 um2 against the goal of 37,700 um2). The RTL changes after the freeze fill it to 56.3% at the floorplan, against the 54% starting utilization; the floorplan check reports that as a miss and fails on any other core setting.
+- The tree stage splits the nets of the leaves and of the tree's two deepest levels at the macros, so that no buffer there drives registers on both sides of a macro (`runs/r8_eighth_run.rst`).
+- Two weaknesses found by reasoning are not tested: a payload-row error is read back and counted only when the transaction's messages take the deferred path through the payload reader, so an error in a row whose messages left directly is not seen; and an armed INJECT on payload row A is used up by a request that then parks, whose row is written again on its replay, so that injection may never be observed.
 - Every open signoff item stands in `signoff/pending` with its figure or reason.
