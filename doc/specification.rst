@@ -874,9 +874,10 @@ The macro areas come from the kit's LEF sizes.
      - 12
      - 11,908.29
 
-At 54% starting utilization, (6,000 + 11,908) / 0.54 = 33,163 um2 of core.
-A 1.6:1 rectangle of that area is 230.4 um by 144.0 um.
-The core is 230 um wide (north and south) and 144 um high, which the floorplan run rounds to whole sites (0.054 um) and rows (0.27 um), giving 229.99 um by 143.91 um and 54.1% utilization.
+The plan sized the core at 54% starting utilization from its estimate of 6,000 um2 of standard cells.
+At the RTL freeze the first synthesis gave 7,490 um2 of standard cells, and (7,490 + 11,908) / 0.54 = 35,922 um2 of core, a 1.6:1 rectangle that the floorplan run rounded to whole sites (0.054 um) and rows (0.27 um).
+That core, 239.76 um wide (north and south) by 149.85 um high, is the outline frozen at the freeze, with a die of 244.08 um by 154.17 um (37,630 um2) against the goal of at most 37,700 um2.
+The RTL changes after the freeze raised the standard cells to 8,311 um2 at synthesis (run R8), which fills the same core to 56.3%.
 
 Floorplan
 ---------
@@ -912,7 +913,7 @@ Placing the pins outward instead would need six channels, 247.8 um in all, which
 
 The macros' address, enable and clock pins are at their north ends, next to HEAD.
 Read data leaves low on the pin side, and write data enters in the middle of the side.
-The bank multiplexer of ways 2m and 2m+1 and their check encoders stand in pair m's channel, between the two macros that feed them, and register the selected ways there, so that 128 data bits and 14 syndrome bits leave each channel rather than the 256 read bits of its two macros.
+The bank multiplexer of ways 2m and 2m+1 and their check encoders stand in pair m's channel, between the two macros that feed them, and register the selected ways there, so that 150 registered bits (128 data bits, 14 syndrome bits and 8 state checks) leave each channel rather than the 256 read bits of its two macros (planned; run R9 measures the placement).
 With bank 0 in the west half and bank 1 in the east half, as first planned, every read bit had to reach a multiplexer at the centre.
 On run R8 that placed 1,172 nets across the innermost macro of bank 0, level with it, where only M6 runs east and west over the macro (about 1,310 tracks over its 84 um before the straps), and the first global route overflowed there.
 A channel carries 532 signal pins of two macros, against about 900 vertical tracks on M3, M5 and M7 before the straps, and routing also crosses the macros on M5 to M7, since their obstructions cover M1 to M4.

@@ -104,7 +104,7 @@ foreach half {0 1} {
 }
 set directory_top [expr {$core_bottom + $ram_height}]
 
-# Payload and replay macros stand above the back-to-back joint of each bank,
+# Payload and replay macros stand above the back-to-back joint of each half,
 # where no directory pins leave, with their pins turned toward the table
 set payload [macros_of fakeregfile_64x64]
 set replay [macros_of fakeregfile_32x46]
@@ -130,7 +130,7 @@ foreach side {0 1} {
 }
 
 # Keep standard cells off the channel mouths during global placement, so
-# that the read and write buses can climb out of the channels
+# that the write buses can climb into the channels
 foreach channel $channels {
   lassign $channel left right
   create_blockage -soft -region [list $left [expr {$directory_top - $mouth_depth}] $right [expr {$directory_top + $mouth_depth}]]

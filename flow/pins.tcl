@@ -5,7 +5,7 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set centre [expr {([$core_box xMin] + [$core_box xMax]) / 2.0 / $dbu}]
 
 # fclk and its reset sit at the middle of the north edge, over the table,
-# so that the fclk tree starts equally far from both banks
+# so that the fclk tree starts equally far from both halves of the row
 set_io_pin_constraint -region top:[expr {$centre - 2.0}]-[expr {$centre + 2.0}] -pin_names {fclk rst_fclk_n}
 
 # The mc_ pins stand over the centre gap, next to the command FIFO

@@ -14,7 +14,7 @@ The picture is the routed layout of run R4 (see `runs/`), drawn by `flow/layout_
 
 The RTL is frozen at commit 63ff4fd.
 Later RTL changes need a reason from a report, a review or a failing test, written in the commit message.
-The 54% starting utilization and the 1.6:1 shape give a core of 239.33 x 149.58 um (`core_area_um2` 35,799) and a die of 243.65 x 153.90 um (`die_area_um2` 37,497), as signoff measured them on run R1, resting on 19,398 um2 of cells at synthesis: 7,490 um2 of standard cells and 11,908 um2 of macros.
+The 54% starting utilization and the 1.6:1 shape gave, at the freeze, a core of 239.76 x 149.85 um and a die of 244.08 x 154.17 um (37,630 um2; signoff measured 37,629.8 on run R4), resting on 19,398 um2 of cells at synthesis: 7,490 um2 of standard cells and 11,908 um2 of macros. That outline is frozen, and the floorplan keeps it whatever the RTL adds.
 
 ## Targets and results
 
