@@ -253,3 +253,65 @@ Each finding was checked against the RTL. D1, D5 and D6 were faults of the RTL. 
 
 The ``test=`` entries are runs of the top-level testbench, named by their plusargs.
 A later change to the architecture is reviewed the same way, and its cases are added here.
+
+The floorplan change that pairs macro m of bank 0 with macro m of bank 1 was reviewed in the same way, by a reviewer given the requirements and the changed specification, who measured its cases on the placed databases of runs R8 and R9 at SS with the placement estimate and ideal clocks.
+The function of the directory is unchanged, since the RTL already selected between macro m of the two banks and the hazard rules are stated per bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - On R9 the multiplexers stand in their channels, but the RD registers of the inner pairs and the later stages went to the centre gap, 1,076 nets left the channel of pair 1 against the 150 bits planned, and 863 and 747 nets lay across the innermost macros against 1,224 and 1,080 on R8. The command queue stood up to 90 um west of its pins, on R8 too.
+     - serious
+     - The placement holds each pair's 150 RD registers in its channel and the command queue's 600 cells in the centre gap through the timing-driven pass, and releases them before legalization (run R10).
+     - run R10's placement and first global route
+   * - F2
+     - One ``rd_bank`` register drove the 512 multiplexers of all four pairs, with a buffer tree from x 30 to 213 um, and limited RD to +93.0 ps against +166.6 ps on R8.
+     - moderate
+     - Each pair has its own copy of the select register, loaded from the same address bit.
+     - ``test=`` bench runs on the changed RTL, run R10
+   * - F3
+     - The wire from the channels to the centre moved from RD into EC, whose slack from the way registers fell from +221.0 ps to +113.8 ps.
+     - moderate
+     - No change yet, because EC keeps over 100 ps at placement. The spare seventh cycle that the pipeline keeps for splitting EC is the fallback.
+     - run R10's timing after the route
+   * - F4
+     - The specification gave two cores, 230 x 144 um in its sizes and 239.76 um wide in its floorplan.
+     - moderate
+     - The sizes section now derives the frozen core once, with the utilization that today's netlist gives on it.
+     - the floorplan check (core setting and placed core against the frozen outline)
+   * - F5
+     - Each pair registers 150 bits, with the state checks, not 142.
+     - minor
+     - The floorplan section counts 150.
+     -
+   * - F6
+     - Flow comments still spoke of banks standing apart.
+     - minor
+     - The comments follow the paired row.
+     -
+
+Two weaknesses found by reasoning stay open, without a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 9 41
+
+   * - Case
+     - Weakness
+     - Severity
+     - Reason it stays open
+   * - W1
+     - A payload-row error is read back, corrected and counted only when the transaction's messages take the deferred path through the payload reader. An error in a row whose messages left directly from the request is not seen.
+     - minor
+     - The direct path is what keeps the first snoop within seven cycles, and reading the row on it would add a cycle. No test covers an error that the direct path leaves unread.
+   * - W2
+     - An armed INJECT on payload row A can be taken by a request that then parks.
+     - minor
+     - No test shows whether that error is read back and counted after the replay.
