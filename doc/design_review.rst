@@ -310,7 +310,7 @@ Two weaknesses found by reasoning stay open, without a test.
    * - W1
      - A payload-row error is read back, corrected and counted only when the transaction's messages take the deferred path through the payload reader. An error in a row whose messages left directly from the request is not seen.
      - minor
-     - The direct path is what keeps the first snoop within seven cycles, and reading the row on it would add a cycle. No test covers an error that the direct path leaves unread.
+     - Reading the row on the direct path would lengthen the uncontended first snoop, which takes 6 of the 7 allowed cycles. No test covers an error that the direct path leaves unread.
    * - W2
      - An armed INJECT on payload row A can be taken by a request that then parks.
      - minor
