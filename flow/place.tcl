@@ -61,11 +61,67 @@ insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_mode -buffer_name scan_mo
 # Spread cells, stitch the chains by location, put the pins next to their
 # cells, then place for timing
 global_placement -skip_io -density $place_density
+
+# Hold each pair's RD registers in its channel, and the command queue's
+# flops in the centre gap under the mc_ pins, through the timing-driven
+# placement. Left free, the placer drew the RD registers of the inner pairs
+# and the later stages into the centre gap, so that 1,076 nets left one
+# channel and 863 lay across the innermost macro (run R9's placement), and
+# the command queue stood up to 90 um west of its pins.
+proc hold_in_box {block pattern box} {
+  lassign $box left bottom right top
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![regexp $pattern [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr {min(max($x, $left), $right - $width)}]
+    set y [expr {min(max($y, $bottom), $top - $height)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend held $inst
+  }
+  return $held
+}
+set dbu [$block getDbUnitsPerMicron]
+set margin [expr {int(1.0 * $dbu)}]
+set directory_row {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
+    lappend directory_row [list [[$inst getBBox] xMin] $inst]
+  }
+}
+set directory_row [lmap entry [lsort -integer -index 0 $directory_row] {lindex $entry 1}]
+set row_top [[[lindex $directory_row 0] getBBox] yMax]
+set held {}
+for {set pair 0} {$pair < 4} {incr pair} {
+  set west [[lindex $directory_row [expr {2 * $pair}]] getBBox]
+  set east [[lindex $directory_row [expr {2 * $pair + 1}]] getBBox]
+  set channel [list [expr {[$west xMax] + $margin}] [expr {[$west yMin] + $margin}] \
+    [expr {[$east xMin] - $margin}] [expr {$row_top - int($mouth_depth * $dbu) - $margin}]]
+  set ways "[expr {2 * $pair}]|[expr {2 * $pair + 1}]"
+  set pattern "^u_dir_pipe\\.ec_(word|syndrome|state_ok)\\\\?\\\[($ways)\\\\?\\\]"
+  set held [concat $held [hold_in_box $block $pattern $channel]]
+}
+set gap_west [[lindex $directory_row 3] getBBox]
+set gap_east [[lindex $directory_row 4] getBBox]
+set gap [list [expr {[$gap_west xMax] + $margin}] [expr {[$gap_west yMin] + $margin}] \
+  [expr {[$gap_east xMin] - $margin}] [expr {$row_top - $margin}]]
+set fifo [hold_in_box $block {^u_cmd_fifo\.} $gap]
+puts "place: [expr {[llength $held]}] RD registers held in their channels, [llength $fifo] command queue cells in the centre gap"
+set held [concat $held $fifo]
+
 source flow/scan_stitch.tcl
 global_connect
 source flow/pins.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 global_placement -timing_driven -density $place_density
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement

@@ -81,7 +81,7 @@ module dir_pipe
 
   // RD stage registers
   logic             rd_valid;
-  logic             rd_bank;
+  logic [3:0]       rd_bank;
   logic             rd_cfg;
   logic [5:0]       rd_index;
   logic [32:0]      rd_address;
@@ -196,11 +196,12 @@ module dir_pipe
     end
   end
 
-  // The bank multiplexer has a select register of its own, so that its load stays off the
-  // set compare in HEAD, which reads rd_address
+  // The bank multiplexer has select registers of its own, so that its load stays off the
+  // set compare in HEAD, which reads rd_address. Each directory pair has its own copy,
+  // because the pairs stand apart along the south edge and one select would span them all.
   always_ff @(posedge clk) begin
     if (read_launch) begin
-      rd_bank <= launch_address[0];
+      rd_bank <= {4{launch_address[0]}};
       rd_cfg <= launch_cfg;
       rd_index <= launch_index;
       rd_address <= launch_address;
@@ -224,7 +225,7 @@ module dir_pipe
     entry_t      stored;
     /* verilator lint_on UNUSEDSIGNAL */
 
-    assign rd_word[way] = macro_read[rd_bank][way/2][(way%2)*64 +: 64];
+    assign rd_word[way] = macro_read[rd_bank[way/2]][way/2][(way%2)*64 +: 64];
 
     secded_encode #(.DATA(ENTRY_BITS), .CHECK(ENTRY_CHECK_BITS)) u_check (
       .data     (rd_word[way][ENTRY_BITS-1:0]),
