@@ -63,6 +63,8 @@ The repository builds from its own checkout; `build/` holds every output and can
 | `make unit-image unit-counts` | the standard cells coloured by unit, and the cell counts by unit and by the flow step that added them (`UNIT_ODB` picks the database) |
 | `make cell-count` | flops and cells by unit from a hierarchical synthesis, as in the specification's size table |
 
+`.ci/run` runs `make ci`. From a clean clone of commit e5619ce, with an empty HOME and an empty `build/`, it passed in 1,431 s (23.9 minutes), against the aim of 20 minutes; the machine was running flow run R9 at ten threads beside it, so the time on an idle machine was not measured.
+
 ## Documents
 
 - `doc/specification.rst`: the specification, with the pipeline, memories, clocking, floorplan, power and the derivation of the sizes and margins.
