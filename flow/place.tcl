@@ -68,21 +68,33 @@ global_placement -skip_io -density $place_density
 # and the later stages into the centre gap, so that 1,076 nets left one
 # channel and 863 lay across the innermost macro (run R9's placement), and
 # the command queue stood up to 90 um west of its pins.
+# The group's spread is scaled into the box, so that its cells keep their
+# order and do not pile up on the box's edge. Cells piled on one point left
+# repair_design with a zero-length wire (RSZ-2008) on run R10's first try.
 proc hold_in_box {block pattern box} {
   lassign $box left bottom right top
   set held {}
   foreach inst [$block getInsts] {
-    if {![regexp $pattern [$inst getName]]} {
-      continue
+    if {[regexp $pattern [$inst getName]]} {
+      lappend held $inst
     }
-    lassign [$inst getLocation] x y
+  }
+  if {![llength $held]} {
+    return {}
+  }
+  set xs [lmap inst $held {lindex [$inst getLocation] 0}]
+  set ys [lmap inst $held {lindex [$inst getLocation] 1}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  foreach inst $held x $xs y $ys {
     set width [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
-    set x [expr {min(max($x, $left), $right - $width)}]
-    set y [expr {min(max($y, $bottom), $top - $height)}]
+    set x [expr {$left + int(double($x - $x0) / max(1, $x1 - $x0) * ($right - $left - $width))}]
+    set y [expr {$bottom + int(double($y - $y0) / max(1, $y1 - $y0) * ($top - $bottom - $height))}]
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
-    lappend held $inst
   }
   return $held
 }
