@@ -1,0 +1,81 @@
+R9: the paired directory row
+============================
+
+Run R9 takes run R8's netlist (RTL of commit 3b7f111) through the flow of commit 7fd74a0, which pairs macro m of bank 0 with macro m of bank 1 face to face in the directory row, so that the bank multiplexer of ways 2m and 2m+1 can stand in the pair's channel.
+The stages through the first global route ran at ten threads, the repair on the global-route wires and the hold stages at six, beside run R10.
+
+Placement
+---------
+
+Placement read +10.52 ps with no failing endpoint (R8 +6.77 ps).
+Counted on the placed databases, the signal nets with pins on both sides of a directory macro and level with it fell at the inner macros and rose a little at the outer ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro, west to east
+     - R8
+     - R9
+   * - first
+     - 51
+     - 55
+   * - second
+     - 315
+     - 401
+   * - third
+     - 439
+     - 394
+   * - fourth, beside the centre gap
+     - 1,173
+     - 811
+   * - fifth, beside the centre gap
+     - 1,082
+     - 750
+   * - sixth
+     - 400
+     - 327
+   * - seventh
+     - 266
+     - 319
+   * - eighth
+     - 0
+     - 0
+
+The tree stage ended with the fclk leaves from 358.4 to 414.0 ps and mean insertions of 377.4 ps (fclk), 344.4 ps (uclk) and 354.2 ps (cfg_clk).
+The repair sessions after the trees ended at +38.4 ps of setup at SS, with 440, 1,257, 86 and 79 hold buffers in the functional SS and FF and the shift SS and FF sessions.
+
+First global route
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R8
+     - R9
+   * - overflow after 30 congestion iterations
+     - 340 (M6 238, M4 91)
+     - 89 (M4 39, M6 27, M7 12, M5 7, M2 4)
+   * - wire length
+     - 1,193,617 um
+     - 986,870 um
+   * - worst setup slack on the global-route wires, before repair
+     - -1,162.6 ps
+     - -746.4 ps
+   * - after the repair on the global-route wires
+     - not run
+     - +13.88 ps, TNS 0, hold +12.47 ps
+
+The worst path before repair ran from ``u_dir_pipe.ec_syndrome[1][4]`` to ``u_dir_pipe.dec_hit_any`` through unbuffered nets of 33 to 35 fF, an EC path from the pair's registers to the decoders at the centre (review case F3)::
+
+     3   35.4  564.5  217.6  698.7 ^ _066702_/Y (INVx1_ASAP7_75t_R)
+     3   33.2  585.1  439.5 1735.5 ^ _066740_/Y (INVx1_ASAP7_75t_R)
+                            -746.4   slack (VIOLATED)
+
+The repair put 822 buffers on 389 nets with slew violations and resized 56 cells, and ended with no failing endpoint::
+
+    route: after repair
+    worst slack max 13.88
+    worst slack min 12.47
+
+The M4 congestion map (``r9_congestion_m4.png``, from the first global route's guides, white over capacity) shows what remains in the north band over the transaction table; M6 over the directory row has only 87 of its 116,259 cells over 90% of their tracks (R8: 3,733).
