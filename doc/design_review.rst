@@ -269,8 +269,8 @@ The function of the directory is unchanged, since the RTL already selected betwe
    * - F1
      - On R9 the multiplexers stand in their channels, but the RD registers of the inner pairs and the later stages went to the centre gap, 1,076 nets left the channel of pair 1 against the 150 bits planned, and 863 and 747 nets lay across the innermost macros against 1,224 and 1,080 on R8. The command queue stood up to 90 um west of its pins, on R8 too.
      - serious
-     - The placement holds each pair's 150 RD registers in its channel and the command queue's 600 cells in the centre gap through the timing-driven pass, and releases them before legalization (run R10).
-     - run R10's placement and first global route
+     - Open. Run R10 held each pair's 150 RD registers in its channel and the command queue's 600 cells in the centre gap through the timing-driven placement: the nets across the innermost macros fell only to 782 and 608 while those across the next ones rose, and the fclk mean insertion rose from 377.4 to 404.3 ps, so the holds were dropped. Without them, R9's first global route overflowed by 89 against 340 on R8.
+     - runs R9 and R10 (``runs/``)
    * - F2
      - One ``rd_bank`` register drove the 512 multiplexers of all four pairs, with a buffer tree from x 30 to 213 um, and limited RD to +93.0 ps against +166.6 ps on R8.
      - moderate
