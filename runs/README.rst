@@ -252,3 +252,25 @@ The record of each run is in the file that the last column names.
      - not routed
      - 
      - ``r8_eighth_run.rst``
+   * - R9
+     - 3b7f111 (RTL), 7fd74a0 (flow)
+     - directory macro m of both banks paired face to face; detailed route started
+     - +13.9 on global-route wires after repair (-746.4 before; +10.5 after placement); -28.7 after the hold session at FF
+     - 0 on global-route wires before the hold sessions
+     - +1,429 after the hold sessions, estimated
+     - +24.9 at FF after the hold sessions, estimated
+     - 89
+     - 
+     - 
+     - ``r9_ninth_run.rst``
+   * - R10
+     - def955c (RTL), 31c948a (flow)
+     - R9 with a bank select per pair, and RD registers and command queue held in place during placement; stopped after the trees
+     - +45.5 after placement
+     - 
+     - 
+     - 
+     - not routed
+     - not routed
+     - 
+     - ``r10_tenth_run.rst``
