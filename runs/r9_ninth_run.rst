@@ -79,3 +79,38 @@ The repair put 822 buffers on 389 nets with slew violations and resized 56 cells
     worst slack min 12.47
 
 The M4 congestion map (``r9_congestion_m4.png``, from the first global route's guides, white over capacity) shows what remains in the north band over the transaction table; M6 over the directory row has only 87 of its 116,259 cells over 90% of their tracks (R8: 3,733).
+
+Hold before the detailed route
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session (placement estimate)
+     - Hold buffers
+     - Setup at SS after it
+     - Hold after it
+   * - func at FF, SS loaded
+     - 5,258
+     - -28.74 ps, TNS -195.6 ps
+     - +24.93 ps
+   * - func at TT, SS loaded
+     - 0
+     - -28.74 ps
+     - +31.87 ps
+   * - shift at SS
+     - 1
+     - +1,429.2 ps
+     - +33.77 ps
+   * - shift at FF
+     - 43
+     - +3,047.1 ps
+     - +25.00 ps
+   * - shift at TT
+     - 0
+     - +2,533.6 ps
+     - +31.87 ps
+
+The functional session at FF put in 5,258 hold buffers, against 2,959 on R6, and took 42.6 ps of setup at SS.
+In 10 um bins the cells then fill 70 to 80% of 42 bins and 80 to 84.4% of two, the densest at x 30 to 40 um, y 110 to 120 um, over the payload macro of the west half.
+The detailed route started from this database at fourteen threads.
