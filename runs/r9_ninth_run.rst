@@ -112,5 +112,5 @@ Hold before the detailed route
      - +31.87 ps
 
 The functional session at FF put in 5,258 hold buffers, against 2,959 on R6, and took 42.6 ps of setup at SS.
-In 10 um bins the cells then fill 70 to 80% of 42 bins and 80 to 84.4% of two, the densest at x 30 to 40 um, y 110 to 120 um, over the payload macro of the west half.
+In 10 um bins the cells then fill 70 to 80% of 42 bins and 80 to 84.4% of two, the densest at x 30 to 40 um, y 110 to 120 um, west of the first payload macro.
 The detailed route started from this database at fourteen threads.
