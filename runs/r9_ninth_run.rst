@@ -114,3 +114,59 @@ Hold before the detailed route
 The functional session at FF put in 5,258 hold buffers, against 2,959 on R6, and took 42.6 ps of setup at SS.
 In 10 um bins the cells then fill 70 to 80% of 42 bins and 80 to 84.4% of two, the densest at x 30 to 40 um, y 110 to 120 um, west of the first payload macro.
 The detailed route started from this database at fourteen threads.
+
+Detailed route
+--------------
+
+The router's violation count after each iteration, against run R5 (which routed clean) and R6 (stopped):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - R5
+     - R6
+     - R9
+   * - 0
+     - about 91,000
+     - about 107,000
+     - 75,899
+   * - 1
+     - about 32,000
+     - about 42,000
+     - 24,624
+   * - 2
+     - about 28,000
+     - about 38,000
+     - 21,635
+   * - 3
+     - about 7,400
+     - about 16,500
+     - 8,000
+   * - 4
+     - about 3,900
+     - about 12,900
+     - 5,757
+   * - 5
+     -
+     -
+     - 4,685
+   * - 6
+     -
+     - 9,741
+     - 4,217
+   * - 7
+     -
+     -
+     - 3,741
+   * - 8
+     -
+     - 8,554
+     - 3,381
+   * - 9
+     -
+     -
+     - 3,198
+
+The router's report after iteration 5 puts 4,117 of its 4,685 violations (88%) in the band x = 40 to 120 um, y = 120 to 140 um, most of them shorts on M2 to M4 (666 on M2, 254 on M3, 340 on M4), beside the replay macro of the west half and among the table's cells, where R6's route had stalled too.
+The paired row removed the congestion over the directory macros, and what stops the route now is that band.
