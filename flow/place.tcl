@@ -58,6 +58,14 @@ global_connect
 buffer_ports
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_mode -buffer_name scan_mode_buffer
 
+# Screen the transaction table's band north-west of centre to 80% of its
+# area for global placement. On run R9 the trees, the repairs and the hold
+# buffers filled it to 70%, and 88% of the detailed route's violations after
+# five iterations stood there. The screen took the band from 55.6% to 43.0%
+# after the first global placement of R9's netlist.
+set table_screen {40 118 120 142}
+create_blockage -region $table_screen -max_density 80
+
 # Spread cells, stitch the chains by location, put the pins next to their
 # cells, then place for timing
 global_placement -skip_io -density $place_density
