@@ -75,6 +75,14 @@ source flow/pins.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 global_placement -timing_driven -density $place_density
 
+# Lift the screen before legalization, which takes a partial blockage for a
+# full one and failed on 159 cells with it in place (run R11's first try)
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 80} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
 repair_design
