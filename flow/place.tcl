@@ -58,14 +58,6 @@ global_connect
 buffer_ports
 insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net scan_mode -buffer_name scan_mode_buffer
 
-# Screen the transaction table's band north-west of centre to 80% of its
-# area for global placement. On run R9 the trees, the repairs and the hold
-# buffers filled it to 70%, and 88% of the detailed route's violations after
-# five iterations stood there. The screen took the band from 55.6% to 43.0%
-# after the first global placement of R9's netlist.
-set table_screen {40 118 120 142}
-create_blockage -region $table_screen -max_density 80
-
 # Spread cells, stitch the chains by location, put the pins next to their
 # cells, then place for timing
 global_placement -skip_io -density $place_density
@@ -74,14 +66,6 @@ global_connect
 source flow/pins.tcl
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 global_placement -timing_driven -density $place_density
-
-# Lift the screen before legalization, which takes a partial blockage for a
-# full one and failed on 159 cells with it in place (run R11's first try)
-foreach blockage [$block getBlockages] {
-  if {![$blockage isSoft] && [$blockage getMaxDensity] == 80} {
-    odb::dbBlockage_destroy $blockage
-  }
-}
 
 # Repair slew, capacitance and fanout, then legalize
 estimate_parasitics -placement
