@@ -274,3 +274,14 @@ The record of each run is in the file that the last column names.
      - not routed
      - 
      - ``r10_tenth_run.rst``
+   * - R11
+     - def955c (RTL), 1728188 (flow)
+     - R9's flow with the table's band screened to 80% during global placement, and a bank select per pair; first global route
+     - +34.4 after the first repair after the trees (+3.1 after placement)
+     - 0 after the first repair after the trees
+     - 
+     - 
+     - 196
+     - not routed
+     - 
+     - ``r11_eleventh_run.rst``
