@@ -46,4 +46,5 @@ The first attempt kept the screen through legalization, which failed on 159 cell
 
 The screen emptied the band as intended, and M4 over it is less crowded (``r11_congestion_m4.png``), but the overflow of the first global route rose from 89 to 196, most of it on M6, and setup after the hold session at FF of the tree stage read +4.7 ps against +38.4 ps on R9 (1,270 hold buffers against 1,257).
 The screen trades the band's M4 for M6 elsewhere; it is not yet shown to help the detailed route, which is the test.
+The flow drops the screen until its effect on the detailed route is measured (commit 67e368b).
 R11 was taken on to the hold stages before the route when this was written; no later figure of it is recorded here.

@@ -91,5 +91,6 @@ The repository builds from its own checkout; `build/` holds every output and can
 - Three mutants of the current draw survive, each argued equivalent at the ports by hand, not proved: `dir_init.sv:14` (the initialization counter visits all 256 sets in another order), `park_queue.sv:83` (a parking chain on an entry implies that the entry is valid, so STATUS.idle is low either way) and `txn_table.sv:360` (the retry flag is set only while the retry kind is blocked otherwise). The other survivors of the previous draw are caught by the owner-alone coarse cases and the starve-bench cases of the last table entry.
 - The core is held at the outline frozen at the RTL freeze (239.76 x 149.85 um, die 37,630 um2 against the goal of 37,700 um2). The RTL changes after the freeze fill it to 56.3% at the floorplan, against the 54% starting utilization; the floorplan check reports that as a miss and fails on any other core setting.
 - The tree stage splits the nets of the leaves and of the tree's two deepest levels at the macros, so that no buffer there drives registers on both sides of a macro (`runs/r8_eighth_run.rst`).
+- Two placement trials on the paired row did not help at the first global route and were dropped: holding the RD registers in their channels (run R10, which raised the fclk mean insertion to 404.3 ps) and screening the transaction table's band (run R11, overflow 196 against R9's 89). Each pair's own bank select (review case F2) stays in the RTL; no routed run has it yet.
 - Two weaknesses found by reasoning are not tested: a payload-row error is read back and counted only when the transaction's messages take the deferred path through the payload reader, so an error in a row whose messages left directly is not seen; and an armed INJECT on payload row A can be taken by a request that then parks, and no test shows whether that error is read back and counted.
 - Every open signoff item stands in `signoff/pending` with its figure or reason.
