@@ -47,4 +47,29 @@ The first attempt kept the screen through legalization, which failed on 159 cell
 The screen emptied the band as intended, and M4 over it is less crowded (``r11_congestion_m4.png``), but the overflow of the first global route rose from 89 to 196, most of it on M6, and setup after the hold session at FF of the tree stage read +4.7 ps against +38.4 ps on R9 (1,270 hold buffers against 1,257).
 The screen trades the band's M4 for M6 elsewhere; it is not yet shown to help the detailed route, which is the test.
 The flow drops the screen until its effect on the detailed route is measured (commit 67e368b).
-R11 was taken on to the hold stages before the route when this was written; no later figure of it is recorded here.
+R11 was then taken on through the repair on the global-route wires and the hold stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R9
+     - R11
+   * - after the repair on the global-route wires, setup at SS
+     - +13.88 ps
+     - +4.24 ps
+   * - hold buffers of the functional session at FF
+     - 5,258
+     - 5,319
+   * - setup at SS after that session (placement estimate)
+     - -28.74 ps, TNS -195.6 ps
+     - -178.06 ps, TNS -1,311.6 ps
+   * - band filled with cells after the hold stages
+     - 71.1%
+     - 59.5%
+   * - 10 um bins at 80% or more after the hold stages
+     - 2
+     - 5
+
+The band kept its room through the hold stages, but the cells it pushed out filled five bins elsewhere to 80% or more, and the hold session at FF took 182 ps of setup, against 43 ps on R9.
+R11 was not routed.

@@ -175,6 +175,10 @@ The router's violation count after each iteration, against run R5 (which routed 
      -
      -
      - 2,304
+   * - 12
+     -
+     -
+     - 1,958
 
 The router's report after iteration 5 puts 4,117 of its 4,685 violations (88%) in the band x = 40 to 120 um, y = 120 to 140 um, most of them shorts on M2 to M4 (666 on M2, 254 on M3, 340 on M4), beside the replay macro of the west half and among the table's cells, where R6's route had stalled too.
 The paired row removed the congestion over the directory macros, and what stops the route now is that band.
