@@ -182,3 +182,12 @@ The router's violation count after each iteration, against run R5 (which routed 
 
 The router's report after iteration 5 puts 4,117 of its 4,685 violations (88%) in the band x = 40 to 120 um, y = 120 to 140 um, most of them shorts on M2 to M4 (666 on M2, 254 on M3, 340 on M4), beside the replay macro of the west half and among the table's cells, where R6's route had stalled too.
 The paired row removed the congestion over the directory macros, and what stops the route now is that band.
+
+Where the hold buffers went
+---------------------------
+
+On R9's database after the repair on the global-route wires (``6_1_grt.odb``), timed at FF alone in the functional mode with the placement estimate, as the hold session sees it, 5,372 endpoints had less hold slack than the session's 25 ps margin, and 5,178 of them were scan inputs (``SI`` pins): the hops of the scan chains, where one flop's output runs straight into the next flop's scan input.
+The worst of them had +1.7 ps (``u_txn_table``); the worst of all endpoints was ``scan_out`` at -3.11 ps.
+The functional session at FF thus spent nearly all of its 5,258 hold buffers on chain hops, which carry data only in the shift mode, and the buffers took 42.6 ps of setup on R9 and 182 ps on R11 and filled the densest bins.
+The shift sessions then found the hops already repaired (43 buffers at FF).
+Whether the hops need the 25 ps margin in the functional mode, which was taken from the estimate-to-extraction error of R5's failing endpoints, is the next question for the hold stages.
