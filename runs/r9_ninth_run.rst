@@ -179,9 +179,14 @@ The router's violation count after each iteration, against run R5 (which routed 
      -
      -
      - 1,958
+   * - 13
+     -
+     -
+     - 1,756
 
 The router's report after iteration 5 puts 4,117 of its 4,685 violations (88%) in the band x = 40 to 120 um, y = 120 to 140 um, most of them shorts on M2 to M4 (666 on M2, 254 on M3, 340 on M4), beside the replay macro of the west half and among the table's cells, where R6's route had stalled too.
-The paired row removed the congestion over the directory macros, and what stops the route now is that band.
+The paired row removed the congestion over the directory macros, and what slows the route now is that band.
+The route was still running after iteration 13 (about 4 hours from its start at fourteen threads, beside runs R10 and R11) when the session that ran it ended, so R9 has no routed database.
 
 Where the hold buffers went
 ---------------------------
