@@ -8,7 +8,7 @@ It is one flat ASAP7 block at 800 MHz with twelve SRAM macros: eight 256x128 dir
 
 The picture is the routed layout of run R4 (see `runs/`), drawn by `flow/layout_image.py` from its GDS with M2 to M9 in colour and the die and macros outlined: the directory banks in face-to-face pairs along the south edge, the payload and parking macros above them, and the transaction table and pipeline in the band under the mesh pins on the north edge.
 
-**The design is not signed off.** Run R4 is the last database judged by a whole `signoff run` (`runs/r4_fourth_route.rst`): 26 checks pass, among them rtl, equivalence, gate-level simulation, routing, DRC, LVS, clocks, power, coverage and mutants. The timing ECO on R5's routed database (record E1) leaves functional setup at -81.1 ps at SS over 198 endpoints and hold misses up to -60 ps in the shift mode. Runs R6 and R7 carried the RTL timing cuts and the review fixes, but on a core that the floorplan had grown with the RTL, over the die area goal; R6's detailed route did not finish in its session. Run R8 holds the core at the frozen outline again, and its first global route overflowed on M6 over the inner directory macros, because the bank multiplexer drew all 1,024 read bits to the centre of the die (`runs/r8_eighth_run.rst`). The floorplan now pairs each bank-0 directory macro with its bank-1 twin: on run R9 that cut the first global route's overflow from 340 to 89 and its wire by 17%, and the repair on the global-route wires ended with no failing endpoint (`runs/r9_ninth_run.rst`). R9's detailed route stood at 3,198 violations after nine iterations when this was written (R5, which routed clean, had about 3,900 after four), 88% of them in the transaction table's band north-west of centre, where R6's route had stalled too. Every open signoff item stands in `signoff/pending` with its figure.
+**The design is not signed off.** Run R4 is the last database judged by a whole `signoff run` (`runs/r4_fourth_route.rst`): 26 checks pass, among them rtl, equivalence, gate-level simulation, routing, DRC, LVS, clocks, power, coverage and mutants. The timing ECO on R5's routed database (record E1) leaves functional setup at -81.1 ps at SS over 198 endpoints and hold misses up to -60 ps in the shift mode. Runs R6 and R7 carried the RTL timing cuts and the review fixes, but on a core that the floorplan had grown with the RTL, over the die area goal; R6's detailed route did not finish in its session. Run R8 holds the core at the frozen outline again, and its first global route overflowed on M6 over the inner directory macros, because the bank multiplexer drew all 1,024 read bits to the centre of the die (`runs/r8_eighth_run.rst`). The floorplan now pairs each bank-0 directory macro with its bank-1 twin: on run R9 that cut the first global route's overflow from 340 to 89 and its wire by 17%, and the repair on the global-route wires ended with no failing endpoint (`runs/r9_ninth_run.rst`). R9's detailed route stood at 1,756 violations after thirteen iterations, about four hours in, when this was written (R5, which routed clean, had about 3,900 after four), most of them in the transaction table's band north-west of centre, where R6's route had stalled too; R9 has no routed database. Every open signoff item stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
