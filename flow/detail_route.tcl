@@ -5,6 +5,8 @@ set_thread_count $thread_count
 file mkdir $report_dir
 
 read_db $build_dir/6_1_hold.odb
+source flow/guide_check.tcl
+require_guides [ord::get_db_block] route
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Stop after a fixed number of passes. On run R16 the last two violations

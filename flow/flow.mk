@@ -107,7 +107,7 @@ $(FLOW_DIR)/6_1_grt.odb: $(FLOW_DIR)/grt.md5
 # functional endpoints), and at SS the placement estimate read 4.8 ps more
 # hold slack than the global-route one, hence the margin of 25 ps. Chain
 # hops get 15 ps (flow/route_hold.tcl).
-HOLD_INPUTS := flow/route_hold.tcl flow/route_layers.tcl flow/after_tree.tcl $(CORNER_FILES) $(SDC_FILES) $(FLOW_SETTINGS)
+HOLD_INPUTS := flow/route_hold.tcl flow/guide_check.tcl flow/route_layers.tcl flow/after_tree.tcl $(CORNER_FILES) $(SDC_FILES) $(FLOW_SETTINGS)
 define hold_stage
 $(FLOW_DIR)/$(1).md5: FORCE $(FLOW_DIR)/$(2).odb $(HOLD_INPUTS)
 	$$(hash_inputs)
@@ -120,7 +120,7 @@ $(eval $(call hold_stage,6_1_hold_shift_ss,6_1_hold_func_tt,shift,SS,25,15))
 $(eval $(call hold_stage,6_1_hold_shift_ff,6_1_hold_shift_ss,shift,FF,25,15))
 $(eval $(call hold_stage,6_1_hold,6_1_hold_shift_ff,shift,TT,25,15))
 
-$(FLOW_DIR)/drt.md5: FORCE $(FLOW_DIR)/6_1_hold.odb flow/detail_route.tcl $(FLOW_SETTINGS)
+$(FLOW_DIR)/drt.md5: FORCE $(FLOW_DIR)/6_1_hold.odb flow/detail_route.tcl flow/guide_check.tcl $(FLOW_SETTINGS)
 	$(hash_inputs)
 $(FLOW_DIR)/6_2_route.odb: $(FLOW_DIR)/drt.md5
 	$(call logged,6_2_route,$(OPENROAD) flow/detail_route.tcl)

@@ -90,17 +90,22 @@ set hops [chain_hops]
 puts "route: [llength $hops] chain hops get a hold margin of $::env(HOP_MARGIN) ps"
 
 # Repair with the delay cells freed, first every endpoint but the hops to
-# the full margin, then the hops to theirs, then route the new nets
+# the full margin, then the hops to theirs, then route the new nets. The
+# incremental global route starts before the repair, so that it sees every
+# net that the repair makes, and not only those whose cells the detailed
+# placement moves.
+source flow/route_layers.tcl
+global_route -start_incremental
 unset_dont_use [get_lib_cells HB*]
 set_false_path -hold -to $hops
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 40 -max_utilization 80
 unset_path_exceptions -hold -to $hops
 repair_timing -hold -hold_margin $::env(HOP_MARGIN) -max_buffer_percent 40 -max_utilization 80
 set_dont_use [get_lib_cells HB*]
-source flow/route_layers.tcl
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_$stage.rpt
+source flow/guide_check.tcl
+require_guides [ord::get_db_block] route
 
 estimate_parasitics -placement
 puts "route: $mode mode at $hold_corner, after hold repair"
