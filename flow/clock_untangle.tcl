@@ -244,7 +244,19 @@ proc untangle_move_buffers {block boxes patterns} {
         [list $cx [expr {$y0 - $step}]] [list $cx [expr {$y1 + $step}]]]
     }
     # Pick the candidate that fewest loads are cut off from, then the
-    # shortest total distance
+    # shortest mean path from the buffer's driver through the buffer to its
+    # loads. On run R20 a third-level fclk buffer whose loads lay on both
+    # sides of a directory macro was put below the macro, the side nearer to
+    # its loads, while its driver stood 40 um above the macro; the leaves
+    # beyond it arrived 80 ps after the median leaf.
+    set input [$inst findITerm A]
+    set driver_point ""
+    if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+      lassign [untangle_pins [$input getNet]] input_driver input_loads
+      if {$input_driver ne ""} {
+        set driver_point [untangle_centre [$input_driver getInst]]
+      }
+    }
     set best ""
     foreach candidate $candidates {
       lassign $candidate x y
@@ -253,6 +265,10 @@ proc untangle_move_buffers {block boxes patterns} {
       }
       set cut 0
       set length 0
+      if {$driver_point ne ""} {
+        lassign $driver_point dx dy
+        set length [expr {[llength $points] * (abs($dx - $x) + abs($dy - $y))}]
+      }
       foreach point $points {
         lassign $point px py
         if {[untangle_separated $boxes $x $y $px $py]} {
