@@ -44,7 +44,11 @@ foreach pattern $dont_use {
   set_dont_use [get_lib_cells $pattern]
 }
 
-# The resizer reports each swap to the global router, which must be set up
+# The resizer reports each swap to the global router, which must be set up.
+# The global router then takes every net of a swapped cell as changed and
+# drops its routed wire (on run R21 two setup swaps left seven nets open), so
+# this session writes only its list of swaps, and flow/eco_apply.tcl makes
+# them on the routed database without the global router.
 source flow/wire_rc.tcl
 set_estimate_rc $rc_scale_route
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
@@ -81,6 +85,11 @@ proc net_pins {} {
 }
 set places_before [cell_places]
 set pins_before [net_pins]
+set masters_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set swaps_now {}
 
 # Swap a cell to the next flavour in the list, if the kit has it
 proc swap_flavour {cell order} {
@@ -195,4 +204,18 @@ dict for {name terms} [net_pins] {
 if {$moved > 0 || $changed > 0} {
   error "eco: $moved cells moved or resized and $changed nets changed, which would need a new route"
 }
-write_db $build_dir/$stage.odb
+
+# The swaps: each cell whose master changed, with its new master
+set swap_file [open $build_dir/$stage.swaps w]
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  lappend swaps_now [$inst getName] [[$inst getMaster] getName]
+}
+dict for {name master} $swaps_now {
+  if {[dict get $masters_before $name] ne $master} {
+    puts $swap_file "$name $master"
+    incr count
+  }
+}
+close $swap_file
+progress "$count swaps written to $stage.swaps"

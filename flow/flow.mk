@@ -134,12 +134,13 @@ $(FLOW_DIR)/eco_input.md5: FORCE $(FLOW_DIR)/6_2_route.odb flow/eco_extract.tcl 
 $(FLOW_DIR)/6_3_eco_input.spef: $(FLOW_DIR)/eco_input.md5
 	$(call logged,6_3_eco_extract,$(OPENROAD) flow/eco_extract.tcl)
 
-ECO_INPUTS := $(FLOW_DIR)/6_3_eco_input.spef flow/eco.tcl flow/after_tree.tcl $(CORNER_FILES) $(SDC_FILES) $(FLOW_SETTINGS)
+ECO_INPUTS := $(FLOW_DIR)/6_3_eco_input.spef flow/eco.tcl flow/eco_apply.tcl flow/after_tree.tcl $(CORNER_FILES) $(SDC_FILES) $(FLOW_SETTINGS)
 define eco_stage
 $(FLOW_DIR)/$(1).md5: FORCE $(FLOW_DIR)/$(2).odb $(ECO_INPUTS)
 	$$(hash_inputs)
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).md5
 	$$(call logged,$(1),MODE=$(3) CORNER=$(4) STAGE=$(1) STAGE_IN=$(2).odb $$(OPENROAD) flow/eco.tcl)
+	$$(call logged,$(1)_apply,STAGE=$(1) STAGE_IN=$(2).odb $$(OPENROAD) flow/eco_apply.tcl)
 endef
 $(eval $(call eco_stage,6_3_eco_func_ss,6_2_route,func,SS))
 $(eval $(call eco_stage,6_3_eco_func_ff,6_3_eco_func_ss,func,FF))
