@@ -381,6 +381,39 @@ The record of each run is in the file that the last column names.
      -
      -
      - 0
-     - 1,087 after four passes, unfinished
+     - 1 after fourteen to thirty passes, then stopped on 407 hold-buffer nets without guides
      -
-     - ``r16_sixteenth_run.rst``
+     - ``r16_sixteenth_run.rst``, ``r21_twenty_first_run.rst``
+   * - R21
+     - fbaf8ce, from the hold stages 9afbf18
+     - make signoff from an empty build: GDS, views, signoff
+     - +34.6 routed and extracted (-14.5 and +29.6 on global-route wires before and after repair)
+     - 0
+     - +1,772.7
+     - +17.8 at SS, +5.7 at FF (extracted); shift -15.2 at SS on scan_en in the flow's report
+     - 0
+     - 0 after thirteen passes; signoff: 7 nets open after the ECO
+     - 22,654 (63% utilization, hold stages)
+     - ``r21_twenty_first_run.rst``
+   * - R22
+     - c34196a (tree stage), R21's placement; trial
+     - the tree's buffer moves weigh the path from the driver; stopped in the detailed route
+     - +22.6 on global-route wires after repair (-4.8 before)
+     -
+     -
+     -
+     - 0
+     - 11,837 after two passes, stopped
+     - 22,622 (63% utilization, hold stages)
+     - ``r21_twenty_first_run.rst``
+   * - R23
+     - e764c50, from the ECO 339e108; R22's tree
+     - port budgets from the reference register, ECO in two sessions; GDS, views, signoff
+     - +23.5 routed and extracted (-3.0 and +28.7 on global-route wires before and after repair)
+     - 0
+     - +1,682.3
+     - +18.7 at SS, +5.4 at FF (extracted)
+     - 0
+     - 0 after thirteen passes
+     -
+     - ``r21_twenty_first_run.rst``

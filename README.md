@@ -4,11 +4,11 @@
 It keeps a sparse directory of which of up to 128 caching agents hold each line, orders the requests to each line, and sends snoops, memory commands and completions.
 It is one flat ASAP7 block at 800 MHz with twelve SRAM macros: eight 256x128 directory macros in two banks, two 64x64 payload macros and two 32x46 parking macros.
 
-![Routed slice, run R4](runs/layout.png)
+![Routed slice, run R23](runs/layout.png)
 
-The picture is the routed layout of run R4 (see `runs/`), drawn by `flow/layout_image.py` from its GDS with M2 to M9 in colour and the die and macros outlined: the directory banks in face-to-face pairs along the south edge, the payload and parking macros above them, and the transaction table and pipeline in the band under the mesh pins on the north edge.
+The picture is the routed layout of run R23 (see `runs/`), drawn by `flow/layout_image.py` from its GDS with M2 to M9 in colour and the die and macros outlined: the directory banks in face-to-face pairs along the south edge, the payload and parking macros in columns at the west and east edges above them, and the transaction table and pipeline in the band under the mesh pins on the north edge. `runs/r23_units.png` colours its standard cells by unit.
 
-**The design is not signed off.** Run R4 is the last database judged by a whole `signoff run` (`runs/r4_fourth_route.rst`): 26 checks pass, among them rtl, equivalence, gate-level simulation, routing, DRC, LVS, clocks, power, coverage and mutants. The timing ECO on R5's routed database (record E1) leaves functional setup at -81.1 ps at SS over 198 endpoints and hold misses up to -60 ps in the shift mode. No later run has reached a routed database. Runs R13 and R14 stalled in the detailed route on the transaction table's band, where the branch buffers of the trees under the table's 46 address clock gates stacked (45 in one 10 um square on R14); commit 8e571c8 replaced those gates with load enables (review cases G1 to G6 in `doc/design_review.rst`). On that RTL, run R16's detailed route fell to 381 violations after five passes (R14: 2,890) and to 2 after twenty-one, all in the 2 um gap between the directory row and the west payload macro, which 147 nets cross below M5; its late passes took up to half an hour each on one worker, and it was stopped in pass 48 without a database. Run R17 widened that gap to 6 um, and cells filled it (897 violations after five passes, 685 in the gap). The detailed route now stops after 30 passes. Run R18 cut the rows out of the gap: its detailed route reached 1 violation after sixteen passes in 63 minutes, but the stage then found an open net and stopped without a database (commit 3c99d8c now keeps it). Its global route had overflowed by 48 over the west column of payload and parking macros, a wall below M5 that 2,111 nets crossed, because the mesh input, the command queue and the register port settle west of it. Commit 53121eb moves both columns to the side edges of the core: trial R20, on the same netlist, had no overflow at its first global route, 14% less wire and setup +28.0 ps on the global-route wires after repair; its detailed route stood at 1,087 violations after four passes, fewer than any earlier run, when the session ended, and 41 of its fclk leaf buffers in the centre gap arrive up to 456 ps, on a tree branch that detours down a directory channel (`runs/r16_sixteenth_run.rst`). Every open signoff item stands in `signoff/pending` with its figure.
+**The design is not signed off.** Runs R21 and R23 (`runs/r21_twenty_first_run.rst`) are the first since R4 to reach a routed database: their detailed routes ended with no violation after thirteen passes. R23's whole `make signoff` ended in SIGNOFF FAIL with 25 checks passed, among them setup and hold in both modes at every corner (worst setup +23.5 ps at func SS, worst hold +1.3 ps), DRC, LVS, parasitics, electrical, clocks, gate-level simulation, equivalence and rtl. Its failures: rebuilt and record, because the committed views and `runs/signoff.csv` were still R4's (both now come from R23); slack only for the pending row of an item that no longer fails (removed); one M4 end-of-line spacing violation between VDD and a signal net near the north edge, which the detailed router had reported clean; and the static IR drop. The drop peaks at the park-queue macros in the top corners, 3.76% on VSS in the west and 3.12% on VDD in the east against 3%: with the bumps modelled 50 um apart for each rail, the nearest VSS bump lies about 23 um from the west macro and the nearest VDD bump about 17 um from the east one. No grid change for the corner macros has been run yet. What changed since R20: the hold stages now route the hold buffers' nets in the global route (R18's and R20's detailed routes had stopped on those nets without guides), the tree stage places a buffer cut off by a macro on its driver's side (fclk skew 56.2 ps, R21 81.3 ps), the flow's port budgets count from the reference register as the SDC does (R21 hid a -15.2 ps shift hold on `scan_en`), and the ECO makes its swaps without the global router, which had dropped the wires of seven nets on R21. Every open signoff item stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -22,12 +22,12 @@ Timing is at SS with 5% OCV and the specification's uncertainties, on the routed
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| fclk setup, func | 1.25 ns | routed and extracted: -1,039 ps at SS (R1), -212 ps (R2), -175 ps (R3), -140.9 ps at SS with 1,337 endpoints and 62.8 ns failing, +156 ps at TT, +204 ps at FF (R4); -81.1 ps at SS, 198 endpoints, 3.73 ns after the threshold ECO on R5 (E1); +24.4 ps on the global-route estimate, not yet routed (R6); +25.4 ps on the global-route estimate after repair, +25.2 ps on the placement estimate after the hold stages, not yet routed (R14) | R1 to R4, E1, R6, R14 |
-| Setup, shift | 10 ns | routed: +4,241 ps at SS | R4 |
-| Hold, func and shift at SS, TT and FF | 0 ps | routed: func -10.3 ps at FF (cfg_wdata inputs, 20 endpoints), shift -30.1 ps at SS (scan_in[0] to a chain head) (R4); func -9.8 ps at FF, shift -59.8 ps at FF on the register port's request fields (E1) | R4, E1 |
-| Hold buffers | under 10% of cell area | 1,767 buffers, 1.77% of standard-cell area (R4); 2,911 buffers, 2.88%, before the detailed route (R14) | R4, R14 |
-| Clock insertion at SS | 350 ps within 10% | signoff's mean arrivals fclk 358.2 ps, uclk 321.4 ps, cfg_clk 332.0 ps; own check fclk 367.5 ps, uclk 327.4 ps, cfg_clk 337.8 ps (R4); tree stage on the placement estimate fclk 368.8 ps, uclk 348.5 ps, cfg_clk 351.1 ps (R14) | R4, R14 |
-| Clock skew per domain | at most 80 ps | own check on the routed database: fclk 70.8 ps, uclk 43.2 ps, cfg_clk 50.0 ps at SS; 52.5, 19.3, 14.0 ps at FF | R4 |
+| fclk setup, func | 1.25 ns | routed and extracted: -140.9 ps at SS with 1,337 endpoints (R4); -81.1 ps after the threshold ECO on R5 (E1); signoff's timing +34.6 ps at SS (R21), +23.5 ps at SS, +161.4 ps at TT and +227.3 ps at FF in the flow's final report (R23; signoff +23.5 ps at SS) | R4, E1, R21, R23 |
+| Setup, shift | 10 ns | routed and extracted: +1,682 ps at SS in the flow's final report, which frees `scan_en` (R23) | R23 |
+| Hold, func and shift at SS, TT and FF | 0 ps | routed and extracted, signoff's timing: worst +1.3 ps over both modes and all corners; the flow's final report, with `scan_en` free in shift: func +18.7, +15.1, +5.4 ps and shift +18.7, +15.1, +1.3 ps at SS, TT, FF (R23); R21 read -15.2 ps on `scan_en` in shift at SS in the flow's report | R21, R23 |
+| Hold buffers | under 10% of cell area | 2,472 buffers, 2.39% of standard-cell area (R23) | R23 |
+| Clock insertion at SS | 350 ps within 10% | own check on the routed database: fclk 349.1 ps, uclk 319.1 ps, cfg_clk 353.3 ps (R23) | R23 |
+| Clock skew per domain | at most 80 ps | own check on the routed database: fclk 56.2, 45.5, 46.5 ps at SS, TT, FF; uclk 44.1, 30.5, 23.8 ps; cfg_clk 55.1, 25.3, 13.5 ps (R23); fclk 81.3 ps at SS on R21, before the tree change | R21, R23 |
 | Scan chains | 16, balanced within 5% | 16 of 541 or 542 flops, chain check and shift simulation pass on the final database (R4); 16 of 608 flops at placement (R8) | R4, R8 |
 | Sustained throughput, `bench_requests_per_kcycle` | at least 600 | 613, and 615 over the 1,000 cycles after 100 cycles of memory back-pressure | bench `test=workload` on commit 5800298 |
 | First snoop, `bench_first_snoop_cycles` | at most 7 | 6 | bench `test=latency` |
@@ -36,13 +36,13 @@ Timing is at SS with 5% OCV and the specification's uncertainties, on the routed
 | Table depth | 32 to 48 | 46 | D1 |
 | Placed cells | about 50,000 | 67,703 after placement and 71,130 after the trees and their repairs, from 61,580 synthesized cells (over plan; the specification's size table gives the reasons) | R8 |
 | Starting utilization, outline | 54%, 1.6:1 long side north | 54.0% at the RTL freeze (P4); 56.3% on today's netlist, because the core stays at the frozen 239.76 x 149.85 um (miss, listed) | P4, R8 |
-| SLVT share | at most 35% of cells | 16.6% (R4); 8.9% before the detailed route (R14) | R4, R14 |
-| Signal routing layers | M1 to M7 | M2 to M7 used, 0 router violations, 894 mm of wire | R4 |
+| SLVT share | at most 35% of cells | 7.65% (R23) | R23 |
+| Signal routing layers | M1 to M7 | M2 to M7 used, 0 router violations after thirteen passes, 773 mm of wire; signoff's routing check finds one M4 end-of-line spacing violation against VDD (R23) | R23 |
 | Constraints | the specification's | `signoff --early`: sdc 25 of 25, exceptions 3 of 3 | P4 |
 | Crossings and structure | listed schemes | `signoff` crossings 9 of 9, structure 7 of 7 on the final netlist | R4 |
-| Static IR drop per rail | 3% | 2.12% VSS, 2.41% VDD on 69.6 mW with the grid of commit 0c70fa6 (R5); 3.64% and 4.02% with the earlier grid (R4) | R4, R5 |
+| Static IR drop per rail | 3% | 3.76% VSS at the west park-queue macro, 3.12% VDD at the east one (R23, miss, pending); 2.12% VSS, 2.41% VDD with the macros at the joints (R5) | R5, R23 |
 | Macro clock arrival | about 20 ps before the registers | 23 to 62 ps before the register mean at SS, 43 ps on average | R4 |
-| Whole signoff | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass; open: slack, electrical, ir (all in `signoff/pending`); ir passes on R5 | R4, R5 |
+| Whole signoff | SIGNOFF PASS | SIGNOFF FAIL on R23's `make signoff`: 25 checks pass; failed: ir and routing (pending), rebuilt, record and the stale slack row (fixed in the commit after the run) | R23 |
 
 ## Using it
 
@@ -96,5 +96,6 @@ The repository builds from its own checkout; `build/` holds every output and can
 - A hold-back of 35% on M2 to M4 over the table band in global routing (run R15, on R14's database) made the router count more M2 to M4 resources, not fewer (GRT-0113 warnings), and was dropped.
 - The functional hold session at FF puts most of its buffers on scan-chain hops: on R9, 5,178 of the 5,372 endpoints under its 25 ps margin were scan inputs, and it put 5,258 buffers in the densest bins (`runs/r9_ninth_run.rst`). The hold stages now give chain hops a margin of 15 ps of their own (chosen, not yet measured against extraction, since no run since has a routed database); R14 added 866 hold buffers after the global route, and 2,911 in all (2.88% of standard-cell area). The timing ECO may swap a hop's launching flop to RVT where its setup allows, since a hop has no other cell to slow.
 - A natural error in a payload row whose messages leave directly from the request is not read, because reading the row on that path would lengthen the uncontended first snoop (6 of 7 cycles). Injected errors on both rows are read back and counted on every path (`test=errors`, review cases W1 and W2 in `doc/design_review.rst`).
-- The timing models (`make views`) are written by the project's own writer from the flat timing, as a late and an early Liberty file for each mode and corner, and compared with the flat timing of the same database by `make check-views`, which `make signoff` runs. On R16's hold-stage database, as a stand-in with the placement estimate, the check passes at every corner in both modes, with the largest difference 0.001 ps. The routed check waits for a routed database and its SPEF. *Integration notes for the home agent slice* (Timing models, Checking the timing models) describes the pair and gives the figures.
+- The timing models (`make views`) are written by the project's own writer from the flat timing, as a late and an early Liberty file for each mode and corner, and compared with the flat timing of the same database by `make check-views`, which `make signoff` runs. On R23's final database and SPEF the check passes at every corner in both modes, every port within 0.5 ps of the flat timing (each model took about 7 minutes to write at five threads). *Integration notes for the home agent slice* (Timing models, Checking the timing models) describes the pair and gives the figures.
+- In R23's `make signoff`, every project check passed: the unit tests, the four-state reset check, the models, the floorplan, scan, layout and clock checks with their failing cases, the model check and its failing case, and the scan checks on the final database. Its mutants run left `txn_table.sv:356` (`retry_fetch_q[22]` stuck at 0) and `dir_init.sv:14` alive; the first is not among the survivors argued above and wants a better test.
 - Every open signoff item stands in `signoff/pending` with its figure or reason. The model check above is the project's own, not a signoff check, so it is listed here and not there.
