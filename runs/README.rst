@@ -414,6 +414,6 @@ The record of each run is in the file that the last column names.
      - +1,682.3
      - +18.7 at SS, +5.4 at FF (extracted)
      - 0
-     - 0 after thirteen passes
+     - 0 after thirteen passes; signoff: one M4 spacing violation; SIGNOFF OPEN (ir, routing)
      -
      - ``r21_twenty_first_run.rst``

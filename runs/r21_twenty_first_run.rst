@@ -240,3 +240,12 @@ The IR drop follows the distance from each corner macro to the nearest bump of t
 A denser M9 alone would not move those bumps, and PDNSim on the placed database, with its own source model, read the same 1.43% and 2.04% with the M9 straps at 25 and at 12.5 um pitch, so it cannot judge a grid change here; no grid change has been run.
 The M4 violation lies near the north edge of the core, and its cause has not been read.
 The bench's mutants left ``txn_table.sv:356`` (``retry_fetch_q[22]`` stuck at 0) alive besides ``dir_init.sv:14``.
+
+After that commit (68f0b5b), ``signoff run --record`` on R23's build wrote ``runs/signoff.csv`` and ended:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 1940 s
+   OPEN  routing      4 of 6 items passed, 2119 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN ha_slice (not signed off): 27 passed; open: routing, ir; not applicable: frozen, antenna, levels, faults, record
