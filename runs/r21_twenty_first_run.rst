@@ -238,7 +238,7 @@ R23's whole ``make signoff`` (the views at three jobs of five threads) passed ev
 The slack check failed only on the pending row of an item that no longer fails, and rebuilt and record on the committed views and figures, which were R4's; the commit after the run takes the views and the pending list from R23, and ``runs/signoff.csv`` is written by a ``signoff run --record`` on the same build.
 The IR drop follows the distance from each corner macro to the nearest bump of the rail: the bumps are modelled 50 um apart for each rail (``scripts/power_sources.tcl``), with VSS columns at x = 31.2 um and on and VDD columns up to x = 218.7 um, about 23 um from the west macro and 17 um from the east one.
 A denser M9 alone would not move those bumps, and PDNSim on the placed database, with its own source model, read the same 1.43% and 2.04% with the M9 straps at 25 and at 12.5 um pitch, so it cannot judge a grid change here; no grid change has been run.
-The M4 violation lies near the north edge of the core, and its cause has not been read.
+The M4 violation lies near the north edge of the core: the VDD shape is the M4 landing of the grid's via stack from the M2 rail to the M5 strap at x 153.85 um (153.792 to 153.912 by 150.367 to 150.413 um, read from R23's final database after the run); why the detailed router passed it was not read.
 The bench's mutants left ``txn_table.sv:356`` (``retry_fetch_q[22]`` stuck at 0) alive besides ``dir_init.sv:14``.
 
 After that commit (68f0b5b), ``signoff run --record`` on R23's build wrote ``runs/signoff.csv`` and ended:

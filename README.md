@@ -8,7 +8,7 @@ It is one flat ASAP7 block at 800 MHz with twelve SRAM macros: eight 256x128 dir
 
 The picture is the routed layout of run R23 (see `runs/`), drawn by `flow/layout_image.py` from its GDS with M2 to M9 in colour and the die and macros outlined: the directory banks in face-to-face pairs along the south edge, the payload and parking macros in columns at the west and east edges above them, and the transaction table and pipeline in the band under the mesh pins on the north edge. `runs/r23_units.png` colours its standard cells by unit.
 
-**The design is not signed off.** Runs R21 and R23 (`runs/r21_twenty_first_run.rst`) are the first since R4 to reach a routed database: their detailed routes ended with no violation after thirteen passes. R23's whole `make signoff` ended in SIGNOFF FAIL with 25 checks passed, among them setup and hold in both modes at every corner (worst setup +23.5 ps at func SS, worst hold +1.3 ps), DRC, LVS, parasitics, electrical, clocks, gate-level simulation, equivalence and rtl. Its failures: rebuilt and record, because the committed views and `runs/signoff.csv` were still R4's (both now come from R23); slack only for the pending row of an item that no longer fails (removed). A `signoff run --record` on the same build, at the commit that took R23's views and pending list, gave SIGNOFF OPEN: 27 checks pass, and what stays open is in `signoff/pending`: one M4 end-of-line spacing violation between VDD and a signal net near the north edge, which the detailed router had reported clean; and the static IR drop. The drop peaks at the park-queue macros in the top corners, 3.76% on VSS in the west and 3.12% on VDD in the east against 3%: with the bumps modelled 50 um apart for each rail, the nearest VSS bump lies about 23 um from the west macro and the nearest VDD bump about 17 um from the east one. No grid change for the corner macros has been run yet. What changed since R20: the hold stages now route the hold buffers' nets in the global route (R18's and R20's detailed routes had stopped on those nets without guides), the tree stage places a buffer cut off by a macro on its driver's side (fclk skew 56.2 ps, R21 81.3 ps), the flow's port budgets count from the reference register as the SDC does (R21 hid a -15.2 ps shift hold on `scan_en`), and the ECO makes its swaps without the global router, which had dropped the wires of seven nets on R21. Every open signoff item stands in `signoff/pending` with its figure.
+**The design is not signed off.** Runs R21 and R23 (`runs/r21_twenty_first_run.rst`) are the first since R4 to reach a routed database: their detailed routes ended with no violation after thirteen passes. R23's whole `make signoff` ended in SIGNOFF FAIL with 25 checks passed, among them setup and hold in both modes at every corner (worst setup +23.5 ps at func SS, worst hold +1.3 ps), DRC, LVS, parasitics, electrical, clocks, gate-level simulation, equivalence and rtl. Its failures: rebuilt and record, because the committed views and `runs/signoff.csv` were still R4's (both now come from R23); slack only for the pending row of an item that no longer fails (removed). A `signoff run --record` on the same build, at the commit that took R23's views and pending list, gave SIGNOFF OPEN: 27 checks pass, and what stays open is in `signoff/pending`: one M4 end-of-line spacing violation between a signal net and the M4 landing of a power-grid via stack from M2 to M5 near the north edge, which the detailed router had reported clean; and the static IR drop. The drop peaks at the park-queue macros in the top corners, 3.76% on VSS in the west and 3.12% on VDD in the east against 3%: with the bumps modelled 50 um apart for each rail, the nearest VSS bump lies about 23 um from the west macro and the nearest VDD bump about 17 um from the east one. No grid change for the corner macros has been run yet. What changed since R20: the hold stages now route the hold buffers' nets in the global route (R18's and R20's detailed routes had stopped on those nets without guides), the tree stage places a buffer cut off by a macro on its driver's side (fclk skew 56.2 ps, R21 81.3 ps), the flow's port budgets count from the reference register as the SDC does (R21 hid a -15.2 ps shift hold on `scan_en`), and the ECO makes its swaps without the global router, which had dropped the wires of seven nets on R21. Every open signoff item stands in `signoff/pending` with its figure.
 
 ## RTL freeze
 
