@@ -192,7 +192,7 @@ What the slice assumes of its neighbours
 Power
 -----
 
-The slice's supply pins are straps on M8 (12.5 um pitch for the two rails) and M9 (25 um pitch), 1.6 um wide, over rails on M1 and M2, straps on M5 and M6, and sparse M7 straps.
+The slice's supply pins are straps on M8 (6.25 um pitch for each rail) and M9 (25 um pitch), 2 um wide, over rails on M1 and M2, straps on M5 and M6, and sparse M7 straps.
 Its static IR-drop analysis feeds each rail at bumps 50 um apart over the slice, landing on those straps.
 The drop must stay within 3% of the supply on each rail at the workload's power, with 2.0 mW for each directory macro and 0.6 mW for each two-port macro (18.4 mW for the twelve macros).
 

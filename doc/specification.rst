@@ -942,8 +942,8 @@ Straps on M5 and M6 run over the core and over the macros, whose supply pins are
 The two-port macros are only 6 um to 8 um wide, so the core's M5 pitch of 5.4 um crossed their stripes with one or two straps of each rail, and their current reached the grid through 11 to 38 vias, against over 300 for a directory macro.
 In run R2 the static drop peaked at these four macros (5.7%), while the worst standard cell saw 2.4%.
 They therefore carry M5 straps of their own at a pitch of 1.08 um, which gives each of them four to five times as many vias to M4 and to M6.
-The block's supply pins are straps on M8 and M9, 1.6 um wide.
-M9 runs at a pitch of 25 um for the two rails, and M8, which carries no signals, at 12.5 um.
+The block's supply pins are straps on M8 and M9, 2 um wide, which is the kit's maximum width on both layers.
+M9 runs at a pitch of 25 um for each rail, and M8, which carries no signals, at 6.25 um.
 Sparse M7 straps (0.544 um at a pitch of 25 um) join M6 to M8.
 The chip feeds the M9 straps at bumps assumed 50 um apart for each rail, which the signoff configuration gives as the power sources.
 
@@ -957,6 +957,22 @@ Each parking macro therefore carries a pair of M7 straps of its own, tied to M6 
 At the core's side edges each payload macro has one rail's nearest core M7 strap 4 um to 15 um away, and a drop study on trial R20's placement (macros at signoff's load, bumps assumed 50 um apart) read 3.52% on VDD at payload macro A and 3.02% on VSS at macro B, against 1.81% and 1.47% with the macros at the joints (run R18), so the payload macros carry the same pair of M7 straps.
 The drop with those straps in place, and the study below, have not yet been repeated on the edge layout.
 In a study with OpenROAD's drop analysis on R3's layout and power, with this grid in place of R3's, the drop was 2.44% on VDD and 2.15% on VSS under signoff's load, and 1.1% and 1.0% with the macros at the figures above. The same study reproduced signoff's figures on R3 within 0.02 points. Signoff has not yet judged this grid.
+
+With the park-queue macros at the corners (run R23, M8 at 12.5 um, both top layers 1.6 um wide) signoff read 3.76% on VSS at the west macro and 3.12% on VDD at the east one.
+The nearest VSS bump lies 23 um east of the west macro and the nearest VDD bump 17 um west of the east one, so each corner's current crosses that far on M8 before it reaches a bump.
+A study on R23's final database, with only the supply grid rebuilt and OpenROAD's drop analysis given signoff's layer resistances, instance power and feed points, reproduced 3.76% and 3.12% with the old grid and read the following.
+
+============================================  =========  =========
+Top straps                                     VDD drop   VSS drop
+============================================  =========  =========
+M8 12.5 um, M8 and M9 1.6 um (R23)             3.12%      3.76%
+M9 4 um wide (over the kit's maximum)          2.85%      3.15%
+M8 6.25 um, 1.6 um wide                        2.97%      2.56%
+M8 6.25 um, M8 and M9 1.8 um wide              2.50%      2.32%
+M8 6.25 um, M8 and M9 2 um wide                2.34%      2.20%
+============================================  =========  =========
+
+The grid takes the last row, because M8 and M9 carry no signals and the straps' vias land on the M7 straps, so the routing is unchanged.
 
 In a hierarchy the drops of the levels add, so the limit is shared between them.
 The slice takes the whole 3%, because its analysis starts at the bumps, which sit on its own M8 and M9 straps, so no chip-level grid lies in series with it.

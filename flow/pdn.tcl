@@ -18,13 +18,16 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Block supply pins as M8 and M9 straps. M8 runs parallel to M6, so sparse
-# M7 straps carry the current between them. M8 carries no signals and runs
-# at half the M9 pitch, which halves its resistance from the bumps and puts a
-# strap of each rail across every park-queue macro.
+# M7 straps carry the current between them. M8 carries no signals, so it
+# runs at a quarter of the M9 pitch and both run at the kit's 2 um maximum
+# width. At half the M9 pitch and 1.6 um, run R23's drop reached 3.76% on VSS
+# at the west park-queue macro and 3.12% on VDD at the east one, 23 um and
+# 17 um from the nearest bump of each rail, most of it across M8.
 set half_pitch [expr {$supply_strap_pitch / 2.0}]
 set quarter_pitch [expr {$supply_strap_pitch / 4.0}]
+set eighth_pitch [expr {$supply_strap_pitch / 8.0}]
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$half_pitch - 0.544}] -pitch $supply_strap_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $supply_strap_width -spacing [expr {$quarter_pitch - $supply_strap_width}] -pitch $half_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width $supply_strap_width -spacing [expr {$eighth_pitch - $supply_strap_width}] -pitch $quarter_pitch -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width $supply_strap_width -spacing [expr {$half_pitch - $supply_strap_width}] -pitch $supply_strap_pitch -offset 4.0
 
 # Connect the layers. The V6 and V8 arrays get a wider cut pitch because the

@@ -52,7 +52,7 @@ set row_min_width 4.0
 
 # Power grid
 set supply_pin_layers {M8 M9}
-set supply_strap_width 1.6
+set supply_strap_width 2.0
 set supply_strap_pitch 25.0
 
 # Placement
