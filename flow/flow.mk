@@ -124,12 +124,19 @@ $(FLOW_DIR)/drt.md5: FORCE $(FLOW_DIR)/6_1_hold.odb flow/detail_route.tcl flow/g
 	$(hash_inputs)
 $(FLOW_DIR)/6_2_route.odb: $(FLOW_DIR)/drt.md5
 	$(call logged,6_2_route,$(OPENROAD) flow/detail_route.tcl)
-route: $(FLOW_DIR)/6_2_route.odb
+
+# Grid via stacks that the router's checker finds against signal wires
+$(FLOW_DIR)/supply.md5: FORCE $(FLOW_DIR)/6_2_route.odb flow/supply_clear.tcl $(FLOW_SETTINGS)
+	$(hash_inputs)
+$(FLOW_DIR)/6_2_supply.odb: $(FLOW_DIR)/supply.md5
+	$(call logged,6_2_supply,STEP=clear $(OPENROAD) flow/supply_clear.tcl)
+	$(call logged,6_2_supply_check,STEP=check $(OPENROAD) flow/supply_clear.tcl)
+route: $(FLOW_DIR)/6_2_supply.odb
 
 # Timing ECO on the routed database: one extraction, then a session for
 # each mode at SS, FF and TT on those parasitics that swaps threshold
 # flavours only, so that no net needs a new route
-$(FLOW_DIR)/eco_input.md5: FORCE $(FLOW_DIR)/6_2_route.odb flow/eco_extract.tcl $(FLOW_SETTINGS)
+$(FLOW_DIR)/eco_input.md5: FORCE $(FLOW_DIR)/6_2_supply.odb flow/eco_extract.tcl $(FLOW_SETTINGS)
 	$(hash_inputs)
 $(FLOW_DIR)/6_3_eco_input.spef: $(FLOW_DIR)/eco_input.md5
 	$(call logged,6_3_eco_extract,$(OPENROAD) flow/eco_extract.tcl)
@@ -142,7 +149,7 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).md5
 	$$(call logged,$(1),MODE=$(3) CORNER=$(4) STAGE=$(1) STAGE_IN=$(2).odb $$(OPENROAD) flow/eco.tcl)
 	$$(call logged,$(1)_apply,STAGE=$(1) STAGE_IN=$(2).odb $$(OPENROAD) flow/eco_apply.tcl)
 endef
-$(eval $(call eco_stage,6_3_eco_func_ss,6_2_route,func,SS))
+$(eval $(call eco_stage,6_3_eco_func_ss,6_2_supply,func,SS))
 $(eval $(call eco_stage,6_3_eco_func_ff,6_3_eco_func_ss,func,FF))
 $(eval $(call eco_stage,6_3_eco_func_tt,6_3_eco_func_ff,func,TT))
 $(eval $(call eco_stage,6_3_eco_shift_ss,6_3_eco_func_tt,shift,SS))

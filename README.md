@@ -86,6 +86,7 @@ The repository builds from its own checkout; `build/` holds every output and can
 - Placement, the trees and every repair scale the platform's wire resistance and capacitance: 1.3 after placement and 1.1 on global-route wires, the factors at which each estimate matched extraction on R5's routed netlist, and 1.2 on clock wires (`flow/wire_rc.tcl`, `runs/r5_closure_classes.rst`).
 - Commit 2e81bbf, after the RTL freeze, makes the reader launch and the event counters shallower with the same behaviour in every cycle; its reason (R2's report lines) and measurements are in its commit message.
 - The timing ECO (`make eco`, `flow/eco.tcl`) is in the chain to the final database. It swaps threshold flavours only and checks that no cell moved and no net changed, because an incremental detailed route on this block stopped on pins without an access point (DRT-1231) on R2, R4 and R5. Hold is therefore repaired before the detailed route, in both modes at every corner (`flow/route_hold.tcl`).
+- Between the detailed route and the ECO, `flow/supply_clear.tcl` runs the router's own checker over the routed database and removes each grid via stack (M2 rail to M5 strap) that a marker puts against a signal wire, then checks the removed stacks' surroundings again in a new session. On R23 the router had ended with no violation, yet a signal wire end on M4 stood too close to such a stack's M4 landing. The step stops on a marker that lies at no stack or that stays; on R23's routed database it removed that one stack, and on the same database with the stack kept its second step failed with the two markers.
 - Hold sessions at FF and TT in the functional mode load SS beside them, so that no hold buffer takes setup there; on R5 the FF session alone cost 55 ps of setup at SS. The kit's FF Liberty of the SIMPLE group differs in its XOR and half-adder arcs from the SS one (STA-1111 warnings), so in those sessions the FF timing of those cells is not exact; signoff and the final reports time each corner alone.
 - Own checks, each seen to fail on a bad input in `tests/cases/` (the synchronizer fault of the scan check now follows repair buffers on a chain's tail): the four-state reset check, the floorplan check, the scan-chain check, the scan shift simulation, the cell check (hold-buffer and SLVT shares, outline), the routing-layer check and the clock check.
 - C5 to C7 of the second plan review are fixed, each with a directed test. The review of those changes and of the timing cuts (D1 to D10 in `doc/design_review.rst`) found the payload reader's throughput lock after memory back-pressure (D1, fixed and tested). D5 (the set hold released when a waiting transaction turns to wait for a victim entry) and D6 (fixed-priority hand-over pick) are fixed, each with a directed test in the victims and collision runs that fails on the RTL before the fix. For D9 the pipeline model passes at three entries and one parking slot (`make model-pipeline-three`, 1,131 s, outside `make model`). These two RTL changes have passed the twelve bench runs, the unit tests, coverage and the mutants, but not yet a gate-level simulation or a routed flow run.
