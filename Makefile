@@ -6,6 +6,7 @@ export TMPDIR := /tmp
 
 CONFIG := signoff/ha_slice.toml
 JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 include flow/flow.mk
 include scripts/scan.mk
@@ -61,5 +62,5 @@ signoff: gds layout-image unit-image final-timing views
 	  $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	$(MAKE) check-scan scan-shift SCAN_ODB=$(FLOW_DIR)/6_final.odb || { echo "signoff: final scan checks failed"; status=1; }; \
-	signoff run $(CONFIG) -j $(JOBS) || { echo "signoff: the signoff run failed"; status=1; }; \
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_FLAGS) || { echo "signoff: the signoff run failed"; status=1; }; \
 	exit $$status
