@@ -27,10 +27,13 @@ foreach line $lines {
   if {$line eq ""} {
     continue
   }
-  if {[llength $line] != 2} {
+  # Split on blanks, because a Tcl list would drop the escapes in names
+  # such as u_cmd_fifo.read_gray_q\[1\]
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] != 2} {
     error "eco: unreadable line in $stage.swaps: $line"
   }
-  lassign $line name master_name
+  lassign $fields name master_name
   set inst [$block findInst $name]
   set master [$db findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {
