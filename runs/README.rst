@@ -417,3 +417,14 @@ The record of each run is in the file that the last column names.
      - 0 after thirteen passes; signoff: one M4 spacing violation; SIGNOFF OPEN (ir, routing)
      -
      - ``r21_twenty_first_run.rst``
+   * - M4
+     - 31ca9d8
+     - mutants only
+     -
+     -
+     -
+     -
+     - not routed
+     - not routed
+     -
+     - ``m4_retry_fetch_flag.rst``
