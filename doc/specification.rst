@@ -357,7 +357,8 @@ The table marks a job taken only in stage 1, so the completion and memory kinds 
 Each of these two kinds can then launch in consecutive cycles without taking one job twice, and its unit accepts the launch while the message in stage 1 leaves one of its two holding registers free.
 The snoop kind waits while its own job is in stage 1 or stage 2, because the engine holds one job.
 A retry can lose its readiness when the last free entry is taken, so the retry kind picks in the cycle itself and reads its row in the next cycle, in which no other kind launches.
-The retry kind is not ready while its pick reads its row or is in stage 1, and stage 1 marks the retry taken, so a waiting transaction is fetched once for each retry.
+The retry kind is not ready while its pick reads its row, while it is in stage 1, or while the retry register is full, and stage 1 marks the retry taken, so a waiting transaction is fetched once for each retry.
+The register-full condition alone already excludes a second fetch, because an entry's taken mark is set and cleared at the same edges as the register holds it, so the mutation tests cannot catch a fault in that mark (run M4).
 The hand-over has an address read port of its own, so the reader never waits for it.
 Payload row errors are counted, and logged, in the cycle after stage 1.
 Both rows are checked for every completion, memory and snoop job, whether or not its message uses row B, and row A alone for a retry, because a transaction that is retried writes no row B.
