@@ -15,7 +15,7 @@ Outline and pins
 
 The die is 244.08 um (north and south) by 154.17 um, 37,630 um2, with the core of 239.76 x 149.85 um inset 2.16 um on every side.
 Place each copy with its north edge toward its mesh stop and its south edge toward its memory controller.
-The pin positions below are measured on run R8's database by ``scripts/pin_summary.tcl``, in um along the edge from the die's lower left corner.
+The pin positions below are measured on run R24's final database by ``scripts/pin_summary.tcl``, in um along the edge from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ The pin positions below are measured on run R8's database by ``scripts/pin_summa
      - north
      - ``fclk``
      - 207
-     - 6.25 to 197.20
+     - 12.20 to 195.08
    * - ``fclk``, ``rst_fclk_n``
      - north
      -
@@ -50,22 +50,22 @@ The pin positions below are measured on run R8's database by ``scripts/pin_summa
      - west
      - ``cfg_clk``
      - 84
-     - 84.30 to 105.23
+     - 71.82 to 86.03
    * - ``cfg_clk``, ``rst_cfg_n``
      - west
      -
      - 2
-     - 92.56 and 92.27
+     - 79.02 and 78.83
    * - Scan chains (``scan_in``, ``scan_out``)
      - west
      - ``scan_clk``
      - 32
-     - 17.87 to 150.16
+     - 15.95 to 86.12
    * - ``scan_clk``, ``scan_mode``, ``scan_en``
      - west
      -
      - 3
-     - 92.65, 92.36 and 111.95
+     - 79.12, 79.21 and 43.12
 
 Each mesh input goes into a flop next to its pin, and each mesh and ``mc_`` output comes from a flop.
 Signal routing inside the slice stays on M1 to M7.
@@ -102,7 +102,34 @@ Clocks
 The port budgets assume that the neighbours' flops are clocked at the same moment as the slice's registers.
 Drive each clock port so that the mean arrival at the slice's registers, 350 ps after the port, matches the arrival at the flops of the mesh stop, the memory controller or the register network on the other side.
 Each tree's skew is at most 80 ps at every corner.
-These insertion and skew figures are planned, and the clock-tree run will measure them.
+On run R24's final database, with extracted parasitics, the trees give the following (the project's clock check, one corner at a time; the macros have a typical view only, so their clock pins are timed at typical delay at every corner).
+Skew is the spread of the registers' arrivals in one domain, and the macro offset is the mean arrival at the 16 macro clock pins against the fclk register mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - fclk mean (skew)
+     - uclk mean (skew)
+     - cfg_clk mean (skew)
+     - Macro clock offset
+   * - SS
+     - 348.0 ps (56.5 ps)
+     - 320.9 ps (44.9 ps)
+     - 351.7 ps (54.5 ps)
+     - -39.7 ps
+   * - TT
+     - 253.9 ps (45.9 ps)
+     - 241.1 ps (31.3 ps)
+     - 257.2 ps (24.7 ps)
+     - -29.2 ps
+   * - FF
+     - 202.8 ps (46.5 ps)
+     - 196.5 ps (24.6 ps)
+     - 203.1 ps (12.9 ps)
+     - -23.6 ps
+
+The macro offsets rest on the kit's typical-only SRAM models, so they are estimates.
 
 ``uclk`` must reach the slice as the memory controller's divided clock, not as the DDR clock, because the slice holds no divider.
 ``scan_clk`` drives all three trees in scan shift, through a multiplexer at each tree's root.
@@ -200,7 +227,43 @@ The slice takes the whole 3%, because no chip-level grid lies between those bump
 If you feed the slice through a grid of your own, or space the bumps more widely, your drop adds to the slice's.
 Give the slice team the drop at its pins, and the slice's limit is then tightened by that amount in its sign-off configuration, so that the two levels together stay within 3%.
 
-The standard-cell power and the drop figure are planned, from the workload run on the final netlist.
+On run R24's final database, signoff's static drop at the workload's power is 2.34% on VDD, at the east park-queue macro, and 2.19% on VSS, at the west one.
+The drop was analysed with a bump of each rail every 50 um, VDD bumps on the M9 straps at x 18.66, 68.66, 118.66, 168.66 and 218.66 um and VSS bumps at x 31.16, 81.16, 131.16, 181.16 and 231.16 um, in rows at y 25, 75 and 125 um, each fed at three points 6 um apart along its strap.
+Place the chip's bumps of each rail over these straps at that pitch or closer.
+The workload's power and the macro loads are estimates, because the macros' power comes from the kit's typical-only models.
+
+Timing closure
+--------------
+
+On run R24's final database, the flow's final report of each mode and corner, one session each with extracted parasitics and ``scan_en`` free in shift, gives these worst slacks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Setup at TT
+     - Setup at FF
+     - Hold at SS
+     - Hold at TT
+     - Hold at FF
+   * - ``func``
+     - +23.97 ps
+     - +161.96 ps
+     - +228.05 ps
+     - +16.64 ps
+     - +13.03 ps
+     - +6.66 ps
+   * - ``shift``
+     - +1,678.75 ps
+     - +2,509.23 ps
+     - +2,909.99 ps
+     - +16.64 ps
+     - +13.03 ps
+     - +2.96 ps
+
+The hold repair before the detailed route added 2,472 buffers, 252.3 um2 or 2.39% of the standard-cell area (the project's cell check on R24's final database).
+Check hold at the chip level with the early models below, or flat with the slice's netlist and parasitics.
 
 Views handed over
 -----------------
