@@ -133,7 +133,129 @@ The macro offsets rest on the kit's typical-only SRAM models, so they are estima
 
 ``uclk`` must reach the slice as the memory controller's divided clock, not as the DDR clock, because the slice holds no divider.
 ``scan_clk`` drives all three trees in scan shift, through a multiplexer at each tree's root.
-In functional operation the slice ignores ``scan_in``, but its scan flops still time it against ``fclk``: hold it, or let it change no later than 200 ps after an ``fclk`` edge.
+In functional operation the slice ignores ``scan_in``, but its scan flops still time it against ``fclk``, so hold it or let it change only in the window given under Port budgets.
+
+Port budgets
+------------
+
+Each port is timed against the clock of its interface, with the time that the neighbour takes outside the slice given as an input or output delay.
+These delays do not count from the edge at the clock pin.
+The constraints name one register of each domain as the reference (``-reference_pin``), the one whose clock arrives nearest the domain's mean at every corner, and the timer adds that register's clock arrival to every delay of the domain.
+The budgets therefore follow the slice's clock insertion at each corner.
+On run R24 the ``fclk`` delays count from close to the register mean in the table above, 348.0 ps at SS and 202.8 ps at FF.
+Before the trees are built the constraints leave the reference out, and the delays count from the ideal edge.
+
+The neighbour's figures are taken at the slice's pins, from or to the edge at the neighbour's own flops, and include the chip-level wire.
+They hold while those flops are clocked together with the slice's register mean, as asked under Clocks.
+If the neighbour's flops are clocked later than that mean, the difference comes off its launch budget into the slice and off the hold margin at its own inputs, and eases the other two figures by the same amount.
+An earlier clock does the reverse.
+
+The slice's own part is the period less the delay outside and the setup uncertainty (38 ps on ``fclk``, 43 ps on ``uclk``, ``cfg_clk`` and ``scan_clk``).
+Hold is checked with 8 ps of uncertainty in every domain.
+
+.. list-table:: Functional mode (``func``)
+   :header-rows: 1
+   :widths: 18 9 11 11 19 32
+
+   * - Interface
+     - Clock
+     - Input delay, max / min
+     - Output delay, max / min
+     - Slice's part
+     - Neighbour's part
+   * - Mesh channels (``mesh_``)
+     - ``fclk``
+     - 812 / 60 ps
+     - 812 / -20 ps
+     - 400 ps each way. Outputs change no earlier than 28 ps after the edge.
+     - The mesh stop's outputs reach the slice's pins between 60 ps and 812 ps after its edge. From each slice output it has 812 ps to its flop's setup, and may need up to 20 ps of hold at the pin.
+   * - Memory command port (``mc_``)
+     - ``uclk``
+     - 570 / 0 ps
+     - 570 / 0 ps
+     - 815.6 ps each way. Outputs change no earlier than 8 ps after the edge.
+     - The controller's outputs reach the slice's pins no later than 570 ps after its edge and may change at the edge. From each slice output it has 570 ps to its flop's setup, and its wire from the pin must cover its flop's hold time.
+   * - Register port (``cfg_``)
+     - ``cfg_clk``
+     - 5,000 / 0 ps
+     - 5,000 / 0 ps
+     - 4,957 ps each way. Outputs change no earlier than 8 ps after the edge.
+     - As for the memory controller, with 5,000 ps, half the period.
+   * - ``scan_in``
+     - ``fclk``
+     - 200 / 60 ps
+     -
+     - 1,012 ps
+     - The test controller holds each ``scan_in``, or changes it between 60 ps and 200 ps after the ``fclk`` edge.
+   * - ``scan_out``
+     - ``fclk``
+     -
+     - 812 / -20 ps
+     - 400 ps. Outputs change no earlier than 28 ps after the edge.
+     - As for a mesh output. Each ``scan_out`` follows the last flop of its chain, an ``fclk`` flop, and toggles with it.
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``
+     -
+     - untimed
+     -
+     - ``scan_mode`` and ``scan_en`` are held at 0 by the constraints.
+     - Hold ``scan_mode`` and ``scan_en`` at 0.
+   * - Resets (``rst_fclk_n``, ``rst_uclk_n``, ``rst_cfg_n``)
+     -
+     - none
+     -
+     - 1,250 ps from the pin to its synchronizer, without a hold check.
+     - Assert and release at any time, for at least the minimum lengths under Resets.
+
+.. list-table:: Scan shift mode (``shift``)
+   :header-rows: 1
+   :widths: 18 9 11 11 19 32
+
+   * - Interface
+     - Clock
+     - Input delay, max / min
+     - Output delay, max / min
+     - Slice's part
+     - Neighbour's part
+   * - Every other input, ``scan_in`` and the functional inputs included
+     - ``scan_clk``
+     - 5,000 / 0 ps
+     -
+     - 4,957 ps
+     - The tester changes each input between the ``scan_clk`` edge and 5,000 ps after it.
+   * - Every output, ``scan_out`` and the functional outputs included
+     - ``scan_clk``
+     -
+     - 5,000 / 0 ps
+     - 4,957 ps. Outputs change no earlier than 8 ps after the edge.
+     - The tester samples each output in the second half of the cycle, up to the next edge.
+   * - ``scan_en``
+     - ``scan_clk``
+     - 5,000 / 0 ps
+     -
+     - 4,957 ps
+     - As for the other inputs. The shift constraints hold it at 1, and the final timing and the timing models free it, so that its change between shift and capture is timed.
+   * - ``scan_mode``
+     -
+     - held at 1
+     -
+     -
+     - Hold at 1 through shift and capture.
+   * - Resets
+     -
+     - held at 1
+     -
+     -
+     - Hold released (high) through shift and capture.
+   * - ``fclk``, ``uclk``, ``cfg_clk``
+     -
+     - untimed
+     -
+     -
+     - Not selected at the root multiplexers.
+
+In shift the three trees run from ``scan_clk``, so its reference register is the one nearest the mean of all three.
+The mesh figures are derived in *Specification of the home agent slice*, section Mesh ports, and the memory and register port figures in its section Memory controller and register ports.
+The minimum delays of 0 ps on the ``mc_`` and ``cfg_`` ports, and the ``scan_in`` window, are the constraints' own and are not derived there.
 
 Resets
 ------
@@ -212,9 +334,98 @@ What the slice assumes of its neighbours
    * - Management network
      - It uses half of each ``cfg_clk`` cycle on each side. It holds ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` steady while ``cfg_req`` is high, keeps ``cfg_req`` high until ``cfg_ack`` rises, and raises it again only after ``cfg_ack`` has fallen. It treats ``cfg_irq`` as a level.
    * - Tester
-     - It drives ``scan_clk`` at up to 100 MHz, and sets ``scan_mode`` and ``scan_en`` to 1 only in scan shift.
+     - It drives ``scan_clk`` at up to 100 MHz and runs the chains as described under Scan test.
    * - Caching agents
      - They follow the agent rules in *Interface of the home agent slice*, section Agent rules.
+
+Scan test
+---------
+
+The slice's flops are mux-D scan flops (SDFH) on 16 chains, from ``scan_in[n]`` to ``scan_out[n]`` on the west edge.
+The chains are stitched by location after placement.
+Each takes one band of the core and runs through the band's ``cfg_clk`` flops, then its ``uclk`` flops, then its ``fclk`` flops, so every chain ends on an ``fclk`` flop (*Specification of the home agent slice*, section Scan).
+On run R24's final database 21 flops stay off the chains: the 10 flops of the five reset synchronizers, and the first stages of the 11 crossing synchronizer bits, which are kept plain so that they feed only their second stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 26 30
+
+   * - Phase
+     - ``scan_mode``
+     - ``scan_en``
+     - Clock
+     - Resets
+   * - Functional
+     - 0
+     - 0
+     - ``fclk``, ``uclk``, ``cfg_clk``
+     - as under Resets
+   * - Shift
+     - 1
+     - 1
+     - ``scan_clk``, up to 100 MHz
+     - held high
+   * - Capture
+     - 1
+     - 0
+     - ``scan_clk``, up to 100 MHz
+     - held high
+
+``scan_mode`` selects ``scan_clk`` at the root multiplexer of each of the three trees and bypasses the reset synchronizers.
+``scan_en`` switches every scan flop to its scan input, opens every clock gate and disables every macro.
+In capture the flops take their functional inputs on ``scan_clk``.
+The kit's scan flop keeps its checks on both inputs whatever ``scan_en`` is, so the shift constraints time capture at 100 MHz too (*Specification of the home agent slice*, section Modes).
+Drive and sample the ports within the shift budgets under Port budgets.
+
+The chain check (``make check-scan SCAN_ODB=build/flow/6_final.odb``) traces every chain from its ``scan_in`` through each flop and latch to its ``scan_out``.
+On run R24's final database it passed and found the chains below, 9,774 scan flops in all, every one on a chain and every SE pin on ``scan_en``.
+The chains are balanced within 1 flop, against a limit of 5%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 30 18 24
+
+   * - Chains
+     - Flops each
+     - Trees, in chain order
+     - Lockup latches
+     - ``scan_out`` against ``scan_in``
+   * - 0, 8
+     - 610
+     - ``fclk``
+     - none
+     - not inverted
+   * - 1, 9 to 15
+     - 611
+     - ``fclk``
+     - none
+     - inverted
+   * - 2
+     - 611
+     - ``cfg_clk``, ``fclk``
+     - 1
+     - inverted
+   * - 3 to 5
+     - 611
+     - ``cfg_clk``, ``uclk``, ``fclk``
+     - 2 each
+     - inverted
+   * - 6, 7
+     - 611
+     - ``uclk``, ``fclk``
+     - 1 each
+     - inverted
+
+A lockup latch (DLLx1) stands wherever a chain passes from one tree to the next, nine on run R24.
+It is clocked by the tree that the chain leaves and is open while that clock is low, so it holds the bit through the next tree's edge whatever the skew between the trees.
+In shift that skew is the difference in the route from the ``scan_clk`` pin to each root multiplexer.
+The latch passes its bit within the same cycle, so loading a chain takes as many ``scan_clk`` cycles as it has flops, 611 on run R24 (6.11 us at 100 MHz).
+
+SDFH has only an inverted output, so the bit inverts at every flop, and the chain check found no other inversion on any chain.
+Counted from 1 at ``scan_in``, flop k holds the bit that entered at ``scan_in`` inverted k - 1 times, and ``scan_out`` gives it inverted once for every flop of the chain.
+The 611-flop chains therefore invert from end to end, and the two 610-flop chains do not.
+
+The shift simulation (``make scan-shift``) has not been run on run R24's final database, so these chains are traced but not shown to shift on its netlist.
 
 Power
 -----
@@ -358,7 +569,7 @@ Ports without a timed path get a pin without an arc, and the writer lists them b
      - ``scan_clk``, ``scan_mode`` and ``scan_en`` (held by the constraints), ``mc_cmd_data[1]`` and ``mc_cmd_data[24]`` (constant)
    * - ``func``
      - exception
-     - ``rst_fclk_n``, ``rst_uclk_n``, ``rst_cfg_n`` (bounded like crossings), ``scan_in[2]`` to ``scan_in[7]`` (first register on ``cfg_clk``, under the ``fclk`` crossing bound)
+     - ``rst_fclk_n``, ``rst_uclk_n``, ``rst_cfg_n`` (bounded like crossings), ``scan_in[2]`` to ``scan_in[7]`` (first register on ``cfg_clk`` or ``uclk``, under an ``fclk`` crossing bound)
    * - ``shift``
      - clock pin
      - ``scan_clk``
