@@ -428,3 +428,14 @@ The record of each run is in the file that the last column names.
      - not routed
      -
      - ``m4_retry_fetch_flag.rst``
+   * - R24
+     - 5808462, from the route 0fcd6f1, from the ECO 9e2056c
+     - M8 at 6.25 um and 2 um top straps, grid via stacks against signal wires removed; GDS, views, signoff
+     - +24.0 routed and extracted (-3.0 and +28.7 on global-route wires before and after repair)
+     - 0
+     - +1,678.8
+     - +16.6 at SS, +6.7 at FF (extracted)
+     - 0
+     - 0 after eight passes; signoff routing clean, IR drop 2.34% VDD and 2.19% VSS; SIGNOFF PASS
+     -
+     - ``r24_twenty_fourth_run.rst``
