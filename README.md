@@ -4,11 +4,11 @@
 It keeps a sparse directory of which of up to 128 caching agents hold each line, orders the requests to each line, and sends snoops, memory commands and completions.
 It is one flat ASAP7 block at 800 MHz with twelve SRAM macros: eight 256x128 directory macros in two banks, two 64x64 payload macros and two 32x46 parking macros.
 
-![Routed slice, run R23](runs/layout.png)
+![Routed slice, run R24](runs/layout.png)
 
-The picture is the routed layout of run R23 (see `runs/`), drawn by `flow/layout_image.py` from its GDS with M2 to M9 in colour and the die and macros outlined: the directory banks in face-to-face pairs along the south edge, the payload and parking macros in columns at the west and east edges above them, and the transaction table and pipeline in the band under the mesh pins on the north edge. `runs/r23_units.png` colours its standard cells by unit.
+The picture is the routed layout of run R24 (see `runs/`), drawn by `flow/layout_image.py` from its GDS with M2 to M9 in colour and the die and macros outlined: the directory banks in face-to-face pairs along the south edge, the payload and parking macros in columns at the west and east edges above them, and the transaction table and pipeline in the band under the mesh pins on the north edge. `runs/r24_units.png` colours its standard cells by unit.
 
-**The design is not signed off.** Runs R21 and R23 (`runs/r21_twenty_first_run.rst`) are the first since R4 to reach a routed database: their detailed routes ended with no violation after thirteen passes. R23's whole `make signoff` ended in SIGNOFF FAIL with 25 checks passed, among them setup and hold in both modes at every corner (worst setup +23.5 ps at func SS, worst hold +1.3 ps), DRC, LVS, parasitics, electrical, clocks, gate-level simulation, equivalence and rtl. Its failures: rebuilt and record, because the committed views and `runs/signoff.csv` were still R4's (both now come from R23); slack only for the pending row of an item that no longer fails (removed). A `signoff run --record` on the same build, at the commit that took R23's views and pending list, gave SIGNOFF OPEN: 27 checks pass, and what stays open is in `signoff/pending`: one M4 end-of-line spacing violation between a signal net and the M4 landing of a power-grid via stack from M2 to M5 near the north edge, which the detailed router had reported clean; and the static IR drop. The drop peaks at the park-queue macros in the top corners, 3.76% on VSS in the west and 3.12% on VDD in the east against 3%: with the bumps modelled 50 um apart for each rail, the nearest VSS bump lies about 23 um from the west macro and the nearest VDD bump about 17 um from the east one. No grid change for the corner macros has been run yet. What changed since R20: the hold stages now route the hold buffers' nets in the global route (R18's and R20's detailed routes had stopped on those nets without guides), the tree stage places a buffer cut off by a macro on its driver's side (fclk skew 56.2 ps, R21 81.3 ps), the flow's port budgets count from the reference register as the SDC does (R21 hid a -15.2 ps shift hold on `scan_en`), and the ECO makes its swaps without the global router, which had dropped the wires of seven nets on R21. Every open signoff item stands in `signoff/pending` with its figure.
+**The design is signed off: SIGNOFF PASS on run R24.** `make signoff` at commit 85d1993 on R24's build, with `--record`, ran every project check and then the signoff run, which passed 29 checks: setup +23.974 ps at func SS, hold +2.959 ps at shift FF over both modes and all corners, static IR drop 2.34% on VDD and 2.19% on VSS, no routing marker, clean DRC and LVS, and the bench, coverage, mutants, gate-level simulation, equivalence and rtl checks (`runs/r24_twenty_fourth_run.rst`). R24 closes the two items that R23 left open. The top supply straps now run on M8 at 6.25 um for each rail, both M8 and M9 at the kit's 2 um maximum width, which took the drop at the corner park-queue macros from 3.76% and 3.12% to 2.19% and 2.34%. A new stage after the detailed route runs the router's checker and removes any grid via stack that stands against a signal wire, as one did on R23 (none did on R24). R24 ran from an empty build at commit 5808462; the stage after the route (0fcd6f1) and a fix to the ECO's reading of bracketed names (9e2056c) came in while it ran, after their stages' inputs had been built, so that make at 85d1993 reran nothing. A whole `make signoff` from an empty build at one commit has not been run since. The pending list is empty.
 
 ## RTL freeze
 
@@ -22,27 +22,27 @@ Timing is at SS with 5% OCV and the specification's uncertainties, on the routed
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| fclk setup, func | 1.25 ns | routed and extracted: -140.9 ps at SS with 1,337 endpoints (R4); -81.1 ps after the threshold ECO on R5 (E1); signoff's timing +34.6 ps at SS (R21), +23.5 ps at SS, +161.4 ps at TT and +227.3 ps at FF in the flow's final report (R23; signoff +23.5 ps at SS) | R4, E1, R21, R23 |
-| Setup, shift | 10 ns | routed and extracted: +1,682 ps at SS in the flow's final report, which frees `scan_en` (R23) | R23 |
-| Hold, func and shift at SS, TT and FF | 0 ps | routed and extracted, signoff's timing: worst +1.3 ps over both modes and all corners; the flow's final report, with `scan_en` free in shift: func +18.7, +15.1, +5.4 ps and shift +18.7, +15.1, +1.3 ps at SS, TT, FF (R23); R21 read -15.2 ps on `scan_en` in shift at SS in the flow's report | R21, R23 |
-| Hold buffers | under 10% of cell area | 2,472 buffers, 2.39% of standard-cell area (R23) | R23 |
-| Clock insertion at SS | 350 ps within 10% | own check on the routed database: fclk 349.1 ps, uclk 319.1 ps, cfg_clk 353.3 ps (R23) | R23 |
-| Clock skew per domain | at most 80 ps | own check on the routed database: fclk 56.2, 45.5, 46.5 ps at SS, TT, FF; uclk 44.1, 30.5, 23.8 ps; cfg_clk 55.1, 25.3, 13.5 ps (R23); fclk 81.3 ps at SS on R21, before the tree change | R21, R23 |
-| Scan chains | 16, balanced within 5% | 16 of 541 or 542 flops, chain check and shift simulation pass on the final database (R4); 16 of 608 flops at placement (R8) | R4, R8 |
-| Sustained throughput, `bench_requests_per_kcycle` | at least 600 | 613, and 615 over the 1,000 cycles after 100 cycles of memory back-pressure | bench `test=workload` on commit 5800298 |
-| First snoop, `bench_first_snoop_cycles` | at most 7 | 6 | bench `test=latency` |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20); the two survivors are equivalent at the ports (below) | M4, signoff mutants on the RTL of commit 31ca9d8 |
-| Coverage | 90% of lines and branches | 98.3% of lines, 98.0% of branches | signoff coverage in CI on the RTL of commit 6a53b1e |
+| fclk setup, func | 1.25 ns | signoff: +23.974 ps at SS, +161.959 ps at TT, +228.046 ps at FF over 42,340 timed endpoints (R4 had -140.9 ps at SS with 1,337 failing endpoints) | R24 |
+| Setup, shift | 10 ns | signoff: +4,213 ps at SS; the flow's final report, which frees `scan_en`, +1,678.75 ps at SS | R24 |
+| Hold, func and shift at SS, TT and FF | 0 ps | signoff: func +16.638, +13.033, +6.663 ps and shift +16.638, +13.033, +2.959 ps at SS, TT, FF | R24 |
+| Hold buffers | under 10% of cell area | 2,472 buffers, 2.39% of standard-cell area (cell check on the final database) | R24 |
+| Clock insertion at SS | 350 ps within 10% | own check on the final database: fclk 348.0 ps, uclk 320.9 ps, cfg_clk 351.7 ps | R24 |
+| Clock skew per domain | at most 80 ps | own check on the final database: fclk 56.5, 45.9, 46.5 ps at SS, TT, FF; uclk 44.9, 31.3, 24.6 ps; cfg_clk 54.5, 24.7, 12.9 ps | R24 |
+| Scan chains | 16, balanced within 5% | 16 chains of 610 or 611 flops (9,774), 9 lockup latches; chain check and shift simulation pass on the final database | R24 |
+| Sustained throughput, `bench_requests_per_kcycle` | at least 600 | 613, and 615 over the 1,000 cycles after 100 cycles of memory back-pressure (signoff bench) | R24 |
+| First snoop, `bench_first_snoop_cycles` | at most 7 | 6 (signoff bench) | R24 |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20); the two survivors are equivalent at the ports (below) | R24, M4 |
+| Coverage | 90% of lines and branches | 98.3% of lines, 98.0% of branches | R24 |
 | Table depth | 32 to 48 | 46 | D1 |
-| Placed cells | about 50,000 | 67,703 after placement and 71,130 after the trees and their repairs, from 61,580 synthesized cells (over plan; the specification's size table gives the reasons) | R8 |
-| Starting utilization, outline | 54%, 1.6:1 long side north | 54.0% at the RTL freeze (P4); 56.3% on today's netlist, because the core stays at the frozen 239.76 x 149.85 um (miss, listed) | P4, R8 |
-| SLVT share | at most 35% of cells | 7.65% (R23) | R23 |
-| Signal routing layers | M1 to M7 | M2 to M7 used, 0 router violations after thirteen passes, 773 mm of wire; signoff's routing check finds one M4 end-of-line spacing violation against VDD (R23) | R23 |
-| Constraints | the specification's | `signoff --early`: sdc 25 of 25, exceptions 3 of 3 | P4 |
-| Crossings and structure | listed schemes | `signoff` crossings 9 of 9, structure 7 of 7 on the final netlist | R4 |
-| Static IR drop per rail | 3% | 3.76% VSS at the west park-queue macro, 3.12% VDD at the east one (R23, miss, pending); 2.12% VSS, 2.41% VDD with the macros at the joints (R5) | R5, R23 |
-| Macro clock arrival | about 20 ps before the registers | 23 to 62 ps before the register mean at SS, 43 ps on average | R4 |
-| Whole signoff | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; open: ir and routing, both in `signoff/pending` (`signoff run --record` on R23's build at commit 68f0b5b, which wrote `runs/signoff.csv`); R23's `make signoff` at 339e108 had ended in SIGNOFF FAIL on the then-committed R4 views and figures and a stale pending row | R23 |
+| Placed cells | about 50,000 | 77,097 standard cells in the final database, from 72,699 synthesized (over plan; the specification's size table gives the reasons) | R24 |
+| Starting utilization, outline | 54%, 1.6:1 long side north | 54.0% at the RTL freeze (P4); 57.3% at the floorplan on today's netlist, because the core stays at the frozen 239.76 x 149.85 um (miss, listed); 63.0% of the core in the final database | P4, R24 |
+| SLVT share | at most 35% of cells | 7.65% | R24 |
+| Signal routing layers | M1 to M7 | M2 to M7 used, 0 router violations after eight passes, 773 mm of wire; signoff routing: 0 violations, 0 opens, 0 shorts | R24 |
+| Constraints | the specification's | signoff sdc 25 of 25, exceptions 3 of 3, constrained 19 of 19 | R24 |
+| Crossings and structure | listed schemes | signoff crossings 9 of 9, structure 7 of 7 on the final netlist | R24 |
+| Static IR drop per rail | 3% | 2.34% VDD at the east park-queue macro, 2.19% VSS at the west one (R23: 3.76% VSS, 3.12% VDD) | R24 |
+| Macro clock arrival | about 20 ps before the registers | 21.8 to 63.9 ps before the fclk register mean at SS, 39.7 ps on average (typical macro views, an estimate) | R24 |
+| Whole signoff | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed: `make signoff` at commit 85d1993 on R24's build, with `--record`, which wrote `runs/signoff.csv` | R24 |
 
 ## Using it
 
@@ -64,7 +64,7 @@ The repository builds from its own checkout; `build/` holds every output and can
 | `make unit-image unit-counts` | the standard cells coloured by unit, and the cell counts by unit and by the flow step that added them (`UNIT_ODB` picks the database) |
 | `make cell-count` | flops and cells by unit from a hierarchical synthesis, as in the specification's size table |
 
-`.ci/run` runs `make ci`. From a clean clone of commit 68f0b5b, with an empty HOME and an empty `build/`, it passed in 1,287 s (21.5 minutes), over the aim of 20 minutes, with a whole `signoff run -j 8` running beside it; on f7ee738, beside a detailed route at six threads, it took 1,134 s. The time on an idle machine was not measured. Of the 1,287 s, the mutants took 997 s, coverage 376 s and the bench 362 s, run side by side by `signoff run -j 6`.
+`.ci/run` runs `make ci`. From a clean clone of commit 63bd6f4, with an empty HOME and an empty `build/`, it passed in 1,273 s (21.2 minutes), over the aim of 20 minutes, with a whole `signoff run -j 8` running beside it; on 68f0b5b, beside a signoff run too, it took 1,287 s. The time on an idle machine was not measured. In the run on 63bd6f4 the mutants took 972 s, coverage 414 s and the bench 380 s, run side by side by `signoff run -j 6`.
 
 ## Documents
 
@@ -98,5 +98,5 @@ The repository builds from its own checkout; `build/` holds every output and can
 - The functional hold session at FF puts most of its buffers on scan-chain hops: on R9, 5,178 of the 5,372 endpoints under its 25 ps margin were scan inputs, and it put 5,258 buffers in the densest bins (`runs/r9_ninth_run.rst`). The hold stages now give chain hops a margin of 15 ps of their own (chosen, not yet measured against extraction, since no run since has a routed database); R14 added 866 hold buffers after the global route, and 2,911 in all (2.88% of standard-cell area). The timing ECO may swap a hop's launching flop to RVT where its setup allows, since a hop has no other cell to slow.
 - A natural error in a payload row whose messages leave directly from the request is not read, because reading the row on that path would lengthen the uncontended first snoop (6 of 7 cycles). Injected errors on both rows are read back and counted on every path (`test=errors`, review cases W1 and W2 in `doc/design_review.rst`).
 - The timing models (`make views`) are written by the project's own writer from the flat timing, as a late and an early Liberty file for each mode and corner, and compared with the flat timing of the same database by `make check-views`, which `make signoff` runs. On R23's final database and SPEF the check passes at every corner in both modes, every port within 0.5 ps of the flat timing (each model took about 7 minutes to write at five threads). *Integration notes for the home agent slice* (Timing models, Checking the timing models) describes the pair and gives the figures.
-- In R23's `make signoff`, every project check passed: the unit tests, the four-state reset check, the models, the floorplan, scan, layout and clock checks with their failing cases, the model check and its failing case, and the scan checks on the final database. Its mutants run left `txn_table.sv:356` (`retry_fetch_q[22]` stuck at 0) and `dir_init.sv:14` alive, the two survivors above.
-- Every open signoff item stands in `signoff/pending` with its figure or reason. The model check above is the project's own, not a signoff check, so it is listed here and not there.
+- In R24's `make signoff`, every project check passed: the unit tests, the four-state reset check, the models, the floorplan, scan, layout and clock checks with their failing cases, the model check and its failing case, the timing models against flat timing, and the scan checks on the final database. Its mutant run left `txn_table.sv:356` and `dir_init.sv:14` alive, the two survivors above.
+- There is no pending list (`signoff/pending`), because nothing fails in R24's signoff run. The model check above is the project's own, not a signoff check, so it is listed here.
