@@ -378,13 +378,13 @@ The 121 west pins fit below the column, and the 16 chains still start and end th
    * - E1
      - The payload macros have no M7 straps of their own, and at the edges one rail's nearest core M7 strap lies 4 to 15 um away. OpenROAD's drop analysis on R20's placement, with the macros at signoff's load and bumps assumed 50 um apart, read 3.52% on VDD at macro A and 3.02% on VSS at macro B, against 1.81% and 1.47% on R18.
      - serious
-     - The payload macros carry the replay macros' pair of M7 straps, tied to M6 and M8 (commit after 53121eb). The drop with the straps has not yet been measured.
-     - signoff's ir check on the next run
+     - The payload macros carry the replay macros' pair of M7 straps, tied to M6 and M8 (commit after 53121eb). With them, R23 read 3.76% and 3.12%, peaking at the park-queue macros in the top corners, and the top straps of G1 took that to 2.19% and 2.34%.
+     - signoff's ir check on runs R23 and R24
    * - E2
      - The power grid section still rests on the drop study of R3's layout, with the macros at the joints.
      - moderate
-     - The section states the edge figures and that the study has not been repeated on the edge layout.
-     - the next run's ir check
+     - The section gives the edge figures of R23 and R24 and the study on R23's final database.
+     - signoff's ir check on run R24
    * - E3
      - The change rests on R20's first global route only, and R17 also routed globally without overflow and then stalled in the detailed route. The change also drops the row cut under the payload macros.
      - moderate
@@ -405,3 +405,51 @@ The 121 west pins fit below the column, and the 16 chains still start and end th
      - minor
      - ``flow/pins.tcl`` takes it from the placed directory macros.
      - the floorplan check
+
+The change of the top supply straps (M8 at 6.25 um for each rail, M8 and M9 2 um wide, commit 5808462) was reviewed in the same way, by a reviewer given the requirements and the changed specification, who drew the straps and the kit's via arrays in small layouts and ran the kit's DRC deck on them.
+The strap widths, the 1.125 um gap between M8 straps of the two rails against the 1 um wide-metal rule, the cut counts for wide wires (175 V7 and 420 V8 cuts at a crossing) and the reach of both rails' M8 straps over every corner macro passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G1
+     - The kit's deck flags every V7 of the M7-to-M8 arrays on the horizontal 2 um M8 straps (V7.M8.AUX.2) and the V6 arrays centred in the 0.544 um M7 straps (V6.M7.AUX.2), which the reviewer took for classes beyond a stock block's.
+     - serious as reported
+     - No change. On R24's GDS the deck reports 16,722 V7.M8.AUX.2 and 3,151 V6.M7.AUX.2 markers, and signoff's drc check counts both classes among a stock block's (63,226 such markers in all) and passed. R23's grid, with 1.6 um M8 straps at 12.5 um, had the same classes (7,270 and 3,123 markers).
+     - signoff drc on run R24
+   * - G2
+     - The slice takes the whole 3%, so nothing is left for the bump landing (V9 and the pad) or for a chip-level grid. Copies placed 244.08 um apart stand at another phase of the bump array in all but one copy, and those need a chip-level grid in series.
+     - serious
+     - Open. The specification and the integration notes state the bump positions that the analysis assumes and that a copy at another phase needs a grid of the chip's, whose drop comes out of the 3%. The slice's limit stays at the locked 3%; R24's 2.34% leaves 0.66 points, and a tighter share in the slice's signoff configuration has not been run.
+     - README, open items
+   * - G3
+     - The section gave no bump offset, and said that the bumps sit on M8 and M9 straps, although a bump can land only on M9 and only every second M9 strap of a rail carries one. The corner drop follows the distance to the nearest bump, so another offset gives other figures.
+     - moderate
+     - The specification and the integration notes give the bump columns and rows that signoff's power sources use, and name M9 alone. The drop at other bump offsets has not been analysed.
+     - signoff ir on run R24, at those sources
+   * - G4
+     - The heavier macro load is 54.44 mW, not 54.5 mW, and the 2.34% and 2.20% of the study were not marked as a study.
+     - minor
+     - Corrected to 54.4 mW. The table is introduced as the study on R23's database, and signoff's figure on R24 (2.34%, 2.19%) now follows it.
+     -
+   * - G5
+     - The VDD-to-VSS offset of the M8 straps was not stated, and only 3.0 to 3.25 um meets both the spacing rule and the pitch.
+     - minor
+     - The section gives 3.125 um for M8 and 12.5 um for M9.
+     -
+   * - G6
+     - A wide M9 wire needs at least two V9 cuts from above, which matters at each bump landing.
+     - minor
+     - The integration notes ask for at least two V9 cuts at each landing.
+     -
+   * - G7
+     - The section still said that the drop with the macro straps had not been repeated on the edge layout, and called R3's study grid "this grid".
+     - minor
+     - Removed, and R3's study grid is named.
+     -

@@ -944,20 +944,19 @@ The two-port macros are only 6 um to 8 um wide, so the core's M5 pitch of 5.4 um
 In run R2 the static drop peaked at these four macros (5.7%), while the worst standard cell saw 2.4%.
 They therefore carry M5 straps of their own at a pitch of 1.08 um, which gives each of them four to five times as many vias to M4 and to M6.
 The block's supply pins are straps on M8 and M9, 2 um wide, which is the kit's maximum width on both layers.
-M9 runs at a pitch of 25 um for each rail, and M8, which carries no signals, at 6.25 um.
+M9 runs at a pitch of 25 um for each rail, and M8, which carries no signals, at 6.25 um, with the VSS straps 12.5 um (M9) and 3.125 um (M8) from the VDD straps.
 Sparse M7 straps (0.544 um at a pitch of 25 um) join M6 to M8.
-The chip feeds the M9 straps at bumps assumed 50 um apart for each rail, which the signoff configuration gives as the power sources.
+The chip feeds every second M9 strap of each rail at bumps assumed 50 um apart, VDD bumps at x 18.66 um plus multiples of 50 um from the die's lower left corner and VSS bumps 12.5 um east of them, in rows at y 25, 75 and 125 um, which the signoff configuration gives as the power sources.
 
 The static drop must stay within 3% of the supply on each rail at the workload's power, counting 2.0 mW for each directory macro and 0.6 mW for each two-port macro, 18.4 mW for the twelve.
 The standard-cell power comes from the workload run on the final netlist, and signoff's IR-drop check gives the drop.
 Note that signoff adds those macro figures to the power that the kit's Liberty already gives each macro (2.29 mW for a directory macro and 4.43 mW for a two-port macro, whose two clock pins each draw 2.15 mW at 800 MHz).
-Its analysis therefore loads the macros with 4.3 mW and 5.0 mW, 54.5 mW for the twelve, against the 18.4 mW above, and the grid is sized to meet 3% under that heavier load.
+Its analysis therefore loads the macros with 4.3 mW and 5.0 mW, 54.4 mW for the twelve, against the 18.4 mW above, and the grid is sized to meet 3% under that heavier load.
 
 In run R3, with the M8 straps at 25 um, the drop still peaked at the parking macros (4.05% on VDD, 3.69% on VSS), where their 5 mW crossed 7 um to 13 um of M6 from the nearest core M7 strap.
 Each parking macro therefore carries a pair of M7 straps of its own, tied to M6 below and to the M8 straps above, at the cost of about 23 M7 tracks over 11 um to 15 um per macro.
 At the core's side edges each payload macro has one rail's nearest core M7 strap 4 um to 15 um away, and a drop study on trial R20's placement (macros at signoff's load, bumps assumed 50 um apart) read 3.52% on VDD at payload macro A and 3.02% on VSS at macro B, against 1.81% and 1.47% with the macros at the joints (run R18), so the payload macros carry the same pair of M7 straps.
-The drop with those straps in place, and the study below, have not yet been repeated on the edge layout.
-In a study with OpenROAD's drop analysis on R3's layout and power, with this grid in place of R3's, the drop was 2.44% on VDD and 2.15% on VSS under signoff's load, and 1.1% and 1.0% with the macros at the figures above. The same study reproduced signoff's figures on R3 within 0.02 points. Signoff has not yet judged this grid.
+In a study with OpenROAD's drop analysis on R3's layout and power, with the macro straps above in place of R3's grid (M8 at 12.5 um, 1.6 um wide), the drop was 2.44% on VDD and 2.15% on VSS under signoff's load, and 1.1% and 1.0% with the macros at the figures above. The same study reproduced signoff's figures on R3 within 0.02 points.
 
 With the park-queue macros at the corners (run R23, M8 at 12.5 um, both top layers 1.6 um wide) signoff read 3.76% on VSS at the west macro and 3.12% on VDD at the east one.
 The nearest VSS bump lies 23 um east of the west macro and the nearest VDD bump 17 um west of the east one, so each corner's current crosses that far on M8 before it reaches a bump.
@@ -974,9 +973,12 @@ M8 6.25 um, M8 and M9 2 um wide                2.34%      2.20%
 ============================================  =========  =========
 
 The grid takes the last row, because M8 and M9 carry no signals and the straps' vias land on the M7 straps, so the routing is unchanged.
+Signoff's drop check on run R24, with this grid, read 2.34% on VDD at the east park-queue macro and 2.19% on VSS at the west one, with 72.7 mW of power at the workload.
 
 In a hierarchy the drops of the levels add, so the limit is shared between them.
-The slice takes the whole 3%, because its analysis starts at the bumps, which sit on its own M8 and M9 straps, so no chip-level grid lies in series with it.
+The slice takes the whole 3%, because its analysis starts at the bumps, which sit on its own M9 straps, so no chip-level grid lies in series with it.
+That holds only for a copy placed so that the chip's bumps land on its straps at the positions above. A copy at another phase of the bump array (copies 244.08 um apart shift by 19.08 um against the 25 um strap pitch) needs a chip-level grid in series, and the bump landing itself (V9 and the pad) is the chip's.
+No share of the 3% is yet set aside for them, so the slice's limit stays at 3% until the chip gives its drop; R24's 2.34% leaves 0.66 points.
 If the chip instead feeds the slice through a grid of its own, that grid's drop adds to the slice's, and the slice's share must be tightened by the same amount (see *Integration notes for the home agent slice*).
 
 Clock trees
