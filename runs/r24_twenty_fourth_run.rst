@@ -158,3 +158,10 @@ Its stages through the detailed route ran at 5808462, the new stage after the ro
 Each later commit left the inputs of the stages that had already run unchanged, and make, which reruns a stage when the content of its inputs changes, reran none of them at 85d1993.
 R23 and R24 show that the flow repeats at eight threads: from the same inputs they gave the same placement and the same repairs.
 A whole ``make signoff`` from an empty build at one commit has not been run since these changes.
+
+``signoff run signoff/ha_slice.toml --release`` at commit 740d958, on the same build, which adds the record check against the committed ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS ha_slice: 30 passed; not applicable: frozen, antenna, levels, faults

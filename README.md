@@ -10,6 +10,18 @@ The picture shows run R24's final database, drawn by `make unit-image` (`flow/un
 
 **The design is signed off: SIGNOFF PASS on run R24.** `make signoff` at commit 85d1993 on R24's build, with `--record`, ran every project check and then the signoff run, which passed 29 checks: setup +23.974 ps at func SS, hold +2.959 ps at shift FF over both modes and all corners, static IR drop 2.34% on VDD and 2.19% on VSS, no routing marker, clean DRC and LVS, and the bench, coverage, mutants, gate-level simulation, equivalence and rtl checks (`runs/r24_twenty_fourth_run.rst`). R24 closes the two items that R23 left open. The top supply straps now run on M8 at 6.25 um for each rail, both M8 and M9 at the kit's 2 um maximum width, which took the drop at the corner park-queue macros from 3.76% and 3.12% to 2.19% and 2.34%. A new stage after the detailed route runs the router's checker and removes any grid via stack that stands against a signal wire, as one did on R23 (none did on R24). R24 ran from an empty build at commit 5808462; the stage after the route (0fcd6f1) and a fix to the ECO's reading of bracketed names (9e2056c) came in while it ran, after their stages' inputs had been built, so that make at 85d1993 reran nothing. A whole `make signoff` from an empty build at one commit has not been run since. The pending list is empty.
 
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. It contains the RTL, the testbench, the constraints, the flow to GDS and the hand-off views (`views/`: the LEF abstract and a late and an early timing model for `func` and `shift` at SS, TT and FF), with the specification, the interface and the integration notes. Its design is run R24's: `make signoff` at commit 85d1993 on R24's build gave SIGNOFF PASS, and `signoff run --release` at commit 740d958 on the same build gave SIGNOFF PASS with the release bars, 30 checks passed (the record check among them, against `runs/signoff.csv`). The commits after 85d1993 change only documents, records and run figures, so no stage's inputs differ.
+
+What stays open in 1.0:
+
+- No whole `make signoff` from an empty build at one commit has been run since the changes of R24 (R24's stages ran at three commits, each leaving the earlier stages' inputs unchanged).
+- The IR-drop limit is not yet shared with the chip: the slice uses 2.34% of the 3%, and a copy that the chip's bumps do not reach at the assumed positions needs a chip-level grid (review case G2).
+- The starting utilization is 57.3% against 54%, because the core stays at the frozen outline (listed below).
+- Review cases F1 and F3 (the command queue's place and the EC wire) stay open, and a natural error in a payload row on the direct message path is not read (below).
+- Two mutants survive, both equivalent at the ports (below).
+
 ## RTL freeze
 
 The RTL is frozen at commit 63ff4fd.
