@@ -109,6 +109,6 @@ The repository builds from its own checkout; `build/` holds every output and can
 - A hold-back of 35% on M2 to M4 over the table band in global routing (run R15, on R14's database) made the router count more M2 to M4 resources, not fewer (GRT-0113 warnings), and was dropped.
 - The functional hold session at FF puts most of its buffers on scan-chain hops: on R9, 5,178 of the 5,372 endpoints under its 25 ps margin were scan inputs, and it put 5,258 buffers in the densest bins (`runs/r9_ninth_run.rst`). The hold stages now give chain hops a margin of 15 ps of their own (chosen, not yet measured against extraction, since no run since has a routed database); R14 added 866 hold buffers after the global route, and 2,911 in all (2.88% of standard-cell area). The timing ECO may swap a hop's launching flop to RVT where its setup allows, since a hop has no other cell to slow.
 - A natural error in a payload row whose messages leave directly from the request is not read, because reading the row on that path would lengthen the uncontended first snoop (6 of 7 cycles). Injected errors on both rows are read back and counted on every path (`test=errors`, review cases W1 and W2 in `doc/design_review.rst`).
-- The timing models (`make views`) are written by the project's own writer from the flat timing, as a late and an early Liberty file for each mode and corner, and compared with the flat timing of the same database by `make check-views`, which `make signoff` runs. On R23's final database and SPEF the check passes at every corner in both modes, every port within 0.5 ps of the flat timing (each model took about 7 minutes to write at five threads). *Integration notes for the home agent slice* (Timing models, Checking the timing models) describes the pair and gives the figures.
+- The timing models (`make views`) are written by the project's own writer from the flat timing, as a late and an early Liberty file for each mode and corner, and compared with the flat timing of the same database by `make check-views`, which `make signoff` runs. On R24's final database and SPEF the check passes at every corner in both modes, every port within 0.5 ps of the flat timing (each model took 8 to 9 minutes to write at four threads, three side by side). *Integration notes for the home agent slice* (Timing models, Checking the timing models) describes the pair and gives the figures.
 - In R24's `make signoff`, every project check passed: the unit tests, the four-state reset check, the models, the floorplan, scan, layout and clock checks with their failing cases, the model check and its failing case, the timing models against flat timing, and the scan checks on the final database. Its mutant run left `txn_table.sv:356` and `dir_init.sv:14` alive, the two survivors above.
 - There is no pending list (`signoff/pending`), because nothing fails in R24's signoff run. The model check above is the project's own, not a signoff check, so it is listed here.
