@@ -678,7 +678,21 @@ On run R16's hold-stage database, on the placement estimate, the check gives:
      - below 0.001 ps
 
 ``make check-views-test`` passed on the ``func`` SS pair, and failed the copy with the raised arc on ``mesh_req_data[0]`` alone (+10.0 ps), as it must.
-These are stand-in results on estimated parasitics, and the check must be run again on the routed database with its SPEF.
+These are stand-in results on estimated parasitics.
+
+On run R24's final database with its SPEF, in ``make signoff``, the check passed at every corner in both modes, 27 ports in ``func`` and 6 in ``shift``, with no difference above the 0.1 ps that its printout shows.
+A few of its lines in ``func`` at SS, in ps:
+
+.. code-block:: text
+
+   check: PASS mesh_req_data[0]   input  fclk/rise    setup flat -12.8, model -12.8 (+0.0); hold flat 154.4, model 154.4 (+0.0)
+   check: PASS mesh_snp_valid     output fclk/rise    late flat 547.6, model 547.6 (+0.0); early flat 456.2, model 456.2 (+0.0)
+   check: PASS mc_cmd_data[0]     output uclk/rise    late flat 548.6, model 548.6 (+0.0); early flat 468.5, model 468.5 (+0.0)
+   check: PASS cfg_wdata[0]       input  cfg_clk/rise setup flat -122.4, model -122.4 (+0.0); hold flat 229.6, model 229.6 (+0.0)
+   check: PASS cfg_rdata[31]      output cfg_clk/rise late flat 522.8, model 522.8 (+0.0); early flat 445.3, model 445.3 (+0.0)
+   check: PASS scan_in[0]         input  fclk/rise    setup flat 10.7, model 10.7 (+0.0); hold flat 131.1, model 131.1 (+0.0)
+
+Note that an input's setup figure is its arc's setup time at the port, so a negative figure means that the data may arrive after the clock edge at the port.
 
 OpenSTA's own model writer (``write_timing_model``), used before, failed this check at every corner in both modes.
 It left the 5% OCV out of the input arcs (22 to 43 ps of setup margin at SS), kept one clock-to-output figure for late and early (early arrival up to 29 ps late at SS), and left out the output wire (late arrival up to 17 ps early).
