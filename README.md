@@ -8,7 +8,7 @@ It is one flat ASAP7 block at 800 MHz with twelve SRAM macros: eight 256x128 dir
 
 The picture shows run R24's final database, drawn by `make unit-image` (`flow/unit_dump.tcl`, `flow/unit_image.py`), with the die, the twelve macros outlined and named and the standard cells coloured by unit. Requests enter from the mesh pins on the north edge into the mesh input (west) and the transaction table under them, the directory pipeline runs down between the eight directory macros (labelled DIR bank.macro) along the south edge, the payload and parking macros stand in columns at the west and east edges, and memory commands leave at the south edge. `runs/layout.png` is the routed layout of the same run, drawn by `flow/layout_image.py` from its GDS with M2 to M9 in colour.
 
-**The design is signed off: SIGNOFF PASS on run R24.** `make signoff` at commit 85d1993 on R24's build, with `--record`, ran every project check and then the signoff run, which passed 29 checks: setup +23.974 ps at func SS, hold +2.959 ps at shift FF over both modes and all corners, static IR drop 2.34% on VDD and 2.19% on VSS, no routing marker, clean DRC and LVS, and the bench, coverage, mutants, gate-level simulation, equivalence and rtl checks (`runs/r24_twenty_fourth_run.rst`). R24 closes the two items that R23 left open. The top supply straps now run on M8 at 6.25 um for each rail, both M8 and M9 at the kit's 2 um maximum width, which took the drop at the corner park-queue macros from 3.76% and 3.12% to 2.19% and 2.34%. A new stage after the detailed route runs the router's checker and removes any grid via stack that stands against a signal wire, as one did on R23 (none did on R24). R24 ran from an empty build at commit 5808462; the stage after the route (0fcd6f1) and a fix to the ECO's reading of bracketed names (9e2056c) came in while it ran, after their stages' inputs had been built, so that make at 85d1993 reran nothing. A whole `make signoff` from an empty build at one commit has not been run since. The pending list is empty.
+**The design is signed off: SIGNOFF PASS on run R24.** `make signoff` at commit 85d1993 on R24's build, with `--record`, ran every project check and then the signoff run, which passed 29 checks: setup +23.974 ps at func SS, hold +2.959 ps at shift FF over both modes and all corners, static IR drop 2.34% on VDD and 2.19% on VSS, no routing marker, clean DRC and LVS, and the bench, coverage, mutants, gate-level simulation, equivalence and rtl checks (`runs/r24_twenty_fourth_run.rst`). R24 closes the two items that R23 left open. The top supply straps now run on M8 at 6.25 um for each rail, both M8 and M9 at the kit's 2 um maximum width, which took the drop at the corner park-queue macros from 3.76% and 3.12% to 2.19% and 2.34%. A new stage after the detailed route runs the router's checker and removes any grid via stack that stands against a signal wire, as one did on R23 (none did on R24). R24 ran from an empty build at commit 5808462; the stage after the route (0fcd6f1) and a fix to the ECO's reading of bracketed names (9e2056c) came in while it ran, after their stages' inputs had been built, so that make at 85d1993 reran nothing. A whole `make signoff` from an empty build at one commit has not been run since. There is no pending list, because nothing fails.
 
 ## Release 1.0
 
