@@ -76,9 +76,10 @@ set cfg_clk_stages [synchronizer_stages cfg_clk]
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks fclk] -to $uclk_stages
 set_false_path -hold -from [get_clocks fclk] -to $uclk_stages
 
-# Command FIFO words are written a full fclk cycle before the write pointer
-# that covers them, and read only after that pointer is synchronized, so
-# one fclk period keeps a word ahead of its pointer.
+# A command FIFO word is written at the same fclk edge as the write pointer
+# step that covers it. The uclk side reads the word only after that pointer
+# has passed its two-flop synchronizer, at least two uclk edges later, so
+# a word bounded like the pointer to one fclk period has settled by then.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks uclk]
 set_false_path -hold -from [get_clocks fclk] -to [get_clocks uclk]
 
@@ -102,8 +103,9 @@ set_false_path -hold -from [get_clocks fclk] -to $cfg_clk_stages
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks fclk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks fclk] -to [get_clocks cfg_clk]
 
-# Asynchronous resets enter their reset synchronizers, which assert at once
-# and release on the second edge. Bound the release like a crossing.
+# Each reset pin enters a two-flop synchronizer on each clock that it
+# reaches, and, where a level copy is used, a synchronizer that asserts at
+# once and releases on the second edge. Bound both like a crossing.
 set resets [get_ports {rst_fclk_n rst_uclk_n rst_cfg_n}]
 set_max_delay 1250 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

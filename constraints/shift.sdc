@@ -5,9 +5,11 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 43 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
-# Select the scan clock at every root and shift
+# Select the scan clock at every root. scan_en stays free and is timed as a
+# tester input like the others: OpenSTA passes no clock edge through a clock
+# gate whose SE is held at 1, so holding it would leave every flop behind a
+# clock gate untimed in this mode.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # The tester holds the three resets released through every shift, so their
 # synchronizers see no release edge in this mode

@@ -36,12 +36,6 @@ foreach query $unmatched {
   incr failures
 }
 
-# OpenSTA passes no edge through a clock gate whose SE is held at 1, so the
-# gated registers would read as unclocked in shift. Free scan_en here.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 # Every endpoint is constrained and every register clocked
 set setup_report $report_dir/check_setup_$mode.txt
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $setup_report

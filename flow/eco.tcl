@@ -33,10 +33,6 @@ if {[llength $corners] > 1} {
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no edge through a clock gate whose SE is held at 1
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 if {[llength $corners] == 1} {
   move_port_delays
 }
@@ -179,6 +175,7 @@ proc hold_swaps {setup_floor} {
   }
   return $swaps
 }
+# Time the scan inputs in func mode too
 unset_case_analysis [get_ports scan_en]
 set swaps [hold_swaps 40.0]
 report_slacks "after the hold swaps"

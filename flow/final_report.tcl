@@ -15,11 +15,6 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no edge through a clock gate whose SE is held at 1
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 set report $report_dir/final_${mode}_$report_corner.txt
 puts "report: $mode mode, corner $report_corner, extracted parasitics"
 report_worst_slack -max > $report

@@ -14,11 +14,6 @@ read_sdc constraints/$mode.sdc
 source flow/wire_rc.tcl
 set_estimate_rc $rc_scale_placement
 
-# OpenSTA passes no edge through a clock gate whose SE is held at 1, so the
-# gated registers would go untimed in shift. Free scan_en for this report.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
 estimate_parasitics -placement
 
 # Summary by path group

@@ -33,8 +33,8 @@ if {[llength $corners] == 1} {
   move_port_delays
 }
 
-# OpenSTA passes no edge through a clock gate whose SE is held at 1, and the
-# scan inputs are timed only with scan_en free, so free it in both modes
+# The func constraints hold scan_en at 0, so free it to time the scan
+# inputs there too. The shift constraints leave it free.
 unset_case_analysis [get_ports scan_en]
 foreach pattern $dont_use {
   set_dont_use [get_lib_cells $pattern]

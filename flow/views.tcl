@@ -49,12 +49,6 @@ if {$placement_estimate} {
 }
 read_parasitics
 
-# Free scan_en in shift, because a clock gate whose SE is held at 1 passes
-# no clock edge in OpenSTA and the registers behind it would have no arc
-if {$view_mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 source flow/write_model.tcl
 
 # The abstract needs no timing, so the slow session writes it

@@ -6,6 +6,7 @@ module cfg_port (
   input  logic        fclk,
   input  logic        fclk_reset,
   input  logic        fclk_cfg_reset,
+  input  logic        cfg_fclk_reset_now,
 
   input  logic        cfg_req,
   input  logic        cfg_write,
@@ -39,6 +40,8 @@ module cfg_port (
   logic [15:0] address_q;
   logic [31:0] write_data_q;
   logic        start;
+  logic        fclk_in_reset_q;
+  logic        void_q;
   logic        ack_cfg;
   logic        ack_start;
 
@@ -64,12 +67,22 @@ module cfg_port (
     end
   end
 
-  // Hold the request fields for the crossing
+  // The fclk reset's level copy on cfg_clk asserts when rst_fclk_n falls
+  // and releases at the second cfg_clk edge after it rises. Registered once
+  // here, it marks every request taken from the first cfg_clk edge after the
+  // assertion to the third edge after the release.
+  always_ff @(posedge cfg_clk) begin
+    fclk_in_reset_q <= cfg_fclk_reset_now;
+  end
+
+  // Hold the request fields for the crossing. A request marked void started
+  // during an fclk reset, and the fclk half completes it without effect.
   always_ff @(posedge cfg_clk) begin
     if (start) begin
       write_q <= cfg_write;
       address_q <= cfg_addr;
       write_data_q <= cfg_wdata;
+      void_q <= fclk_in_reset_q;
     end
   end
 
@@ -121,10 +134,15 @@ module cfg_port (
     .data_out (request_fclk)
   );
 
+  // Both resets here are registered copies, so the kept acknowledge and
+  // read data decide at the same edge as the state and the register block.
+  // A request that the fclk half has seen by the time it leaves reset is
+  // abandoned in RESTART. A later one is abandoned if it is marked void.
   assign running = !fclk_reset && !fclk_cfg_reset;
-  assign accept = running && state_q == IDLE && request_fclk;
+  assign accept = running && state_q == IDLE && request_fclk && !void_q;
   assign finish = running && state_q == BUSY && access_done;
-  assign abandon = running && state_q == RESTART && request_fclk && !ack_q;
+  assign abandon = running && request_fclk
+                   && ((state_q == RESTART && !ack_q) || (state_q == IDLE && void_q));
 
   always_ff @(posedge fclk) begin
     if (fclk_cfg_reset) begin
@@ -135,7 +153,7 @@ module cfg_port (
       case (state_q)
         IDLE: begin
           if (request_fclk) begin
-            state_q <= BUSY;
+            state_q <= void_q ? ACK : BUSY;
           end
         end
         BUSY: begin

@@ -8,6 +8,8 @@ module cmd_fifo (
   input  logic        fclk_reset,
   input  logic        uclk_reset,
   input  logic        uclk_fifo_reset,
+  input  logic        uclk_reset_now,
+  input  logic        uclk_fifo_reset_now,
   input  logic        push,
   input  logic [63:0] push_data,
   output logic        full,
@@ -90,7 +92,9 @@ module cmd_fifo (
 
   assign empty = read_gray_q == write_gray_uclk;
   assign word_taken = mc_cmd_valid && mc_cmd_ready;
-  assign load = (!holding_q || word_taken) && !empty && !uclk_reset;
+  // The kept state below loads only under the registered reset copies, so
+  // the pointers, the output word and holding_q all see a reset at one edge
+  assign load = (!holding_q || word_taken) && !empty && !uclk_reset && !uclk_fifo_reset;
   assign holding_next = load || (holding_q && !word_taken);
   assign read_binary_next = read_binary_q + 4'd1;
 
@@ -122,8 +126,12 @@ module cmd_fifo (
     end
   end
 
+  // mc_cmd_valid also clears on the level copies, at the first uclk edge
+  // after either reset pin falls. A valid that stays up at that edge still
+  // presents a whole word, since the word and holding_q load only under the
+  // registered copies, and word_taken follows the output that the port sees.
   always_ff @(posedge uclk) begin
-    if (uclk_fifo_reset || uclk_reset) begin
+    if (uclk_fifo_reset || uclk_reset || uclk_fifo_reset_now || uclk_reset_now) begin
       mc_cmd_valid <= 1'b0;
     end else begin
       mc_cmd_valid <= holding_next;

@@ -77,19 +77,27 @@ module ha_slice
     .clk_out  (cfg_clk_root)
   );
 
-  // Reset synchronizers
+  // Reset synchronizers. Every flop takes the registered copy of its reset,
+  // so a reset that asserts at any moment reaches all of them at one edge.
+  // Only mc_cmd_valid also takes the level copies, which clear it at the
+  // first uclk edge, and the register port registers the cfg_clk level copy
+  // of the fclk reset once to mark requests taken during that reset.
   logic fclk_reset;
   logic uclk_reset;
+  logic uclk_reset_now;
   logic cfg_reset;
   logic uclk_fifo_reset;
+  logic uclk_fifo_reset_now;
   logic fclk_cfg_reset;
+  logic cfg_fclk_reset_now;
 
   reset_sync u_fclk_reset (
     .clk          (fclk_root),
     .reset_in_n   (rst_fclk_n),
     .scan_mode    (scan_mode),
     .scan_reset_n (rst_fclk_n),
-    .reset        (fclk_reset)
+    .reset        (fclk_reset),
+    .reset_now    ()
   );
 
   reset_sync u_uclk_reset (
@@ -97,7 +105,8 @@ module ha_slice
     .reset_in_n   (rst_uclk_n),
     .scan_mode    (scan_mode),
     .scan_reset_n (rst_uclk_n),
-    .reset        (uclk_reset)
+    .reset        (uclk_reset),
+    .reset_now    (uclk_reset_now)
   );
 
   reset_sync u_cfg_reset (
@@ -105,7 +114,8 @@ module ha_slice
     .reset_in_n   (rst_cfg_n),
     .scan_mode    (scan_mode),
     .scan_reset_n (rst_cfg_n),
-    .reset        (cfg_reset)
+    .reset        (cfg_reset),
+    .reset_now    ()
   );
 
   reset_sync u_fifo_reset (
@@ -113,7 +123,8 @@ module ha_slice
     .reset_in_n   (rst_fclk_n),
     .scan_mode    (scan_mode),
     .scan_reset_n (rst_fclk_n),
-    .reset        (uclk_fifo_reset)
+    .reset        (uclk_fifo_reset),
+    .reset_now    (uclk_fifo_reset_now)
   );
 
   reset_sync u_port_reset (
@@ -121,7 +132,17 @@ module ha_slice
     .reset_in_n   (rst_cfg_n),
     .scan_mode    (scan_mode),
     .scan_reset_n (rst_cfg_n),
-    .reset        (fclk_cfg_reset)
+    .reset        (fclk_cfg_reset),
+    .reset_now    ()
+  );
+
+  reset_sync u_port_fclk_reset (
+    .clk          (cfg_clk_root),
+    .reset_in_n   (rst_fclk_n),
+    .scan_mode    (scan_mode),
+    .scan_reset_n (rst_fclk_n),
+    .reset        (),
+    .reset_now    (cfg_fclk_reset_now)
   );
 
   // Mesh inputs
@@ -222,6 +243,7 @@ module ha_slice
     .fclk              (fclk_root),
     .fclk_reset        (fclk_reset),
     .fclk_cfg_reset    (fclk_cfg_reset),
+    .cfg_fclk_reset_now (cfg_fclk_reset_now),
     .cfg_req           (cfg_req),
     .cfg_write         (cfg_write),
     .cfg_addr          (cfg_addr),
@@ -770,6 +792,8 @@ module ha_slice
     .fclk_reset      (fclk_reset),
     .uclk_reset      (uclk_reset),
     .uclk_fifo_reset (uclk_fifo_reset),
+    .uclk_reset_now  (uclk_reset_now),
+    .uclk_fifo_reset_now (uclk_fifo_reset_now),
     .push            (fifo_push),
     .push_data       (fifo_push_data),
     .full            (fifo_full),

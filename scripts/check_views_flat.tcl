@@ -68,14 +68,6 @@ if {$placement_estimate} {
   puts "check: parasitics from $spef"
 }
 
-# Free scan_en in shift as the final timing does, because OpenSTA passes no
-# edge through a clock gate whose SE is held at 1. The views are written
-# with it held, so a port whose register sits behind a clock gate shows up
-# here as missing from the model.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-}
-
 # Measure the ports
 set records [clock_records]
 foreach port $ports($mode) {
