@@ -203,7 +203,7 @@ Hold is checked with 8 ps of uncertainty in every domain.
      -
      - none
      -
-     - 1,250 ps from the pin to its synchronizer, without a hold check.
+     - 1,250 ps from the pin to its synchronizers, without a hold check.
      - Assert and release at any time, for at least the minimum lengths under Resets.
 
 .. list-table:: Scan shift mode (``shift``)
@@ -273,7 +273,7 @@ Each must be held for its minimum length, counted in cycles of clocks that are r
      - Clocks that must run during it
    * - ``rst_fclk_n``
      - 16 ``fclk`` cycles (20 ns)
-     - ``fclk`` and ``uclk``
+     - ``fclk``, ``uclk`` and ``cfg_clk``
    * - ``rst_uclk_n``
      - 8 ``uclk`` cycles (11.4 ns)
      - ``uclk``
@@ -375,6 +375,7 @@ On run R24's final database 21 flops stay off the chains: the 10 flops of the fi
 ``scan_en`` switches every scan flop to its scan input, opens every clock gate and disables every macro.
 In capture the flops take their functional inputs on ``scan_clk``.
 The kit's scan flop keeps its checks on both inputs whatever ``scan_en`` is, so the shift constraints time capture at 100 MHz too (*Specification of the home agent slice*, section Modes).
+The shift constraints hold ``scan_mode`` at 1 and the resets released, and time ``scan_en`` as a tester input, so the flops behind the clock gates are timed in shift like every other flop.
 Drive and sample the ports within the shift budgets under Port budgets.
 
 The chain check (``make check-scan SCAN_ODB=build/flow/6_final.odb``) traces every chain from its ``scan_in`` through each flop and latch to its ``scan_out``.
@@ -509,7 +510,7 @@ The timing through the macros rests on the kit's single typical view of each mac
 Timing models
 ~~~~~~~~~~~~~
 
-``flow/views.tcl`` loads the database with only its own corner, reads the mode's constraints without the port drivers, propagates the clocks, reads the parasitics and, in shift, frees ``scan_en``.
+``flow/views.tcl`` loads the database with only its own corner, reads the mode's constraints without the port drivers, propagates the clocks, and reads the parasitics.
 ``flow/write_model.tcl`` then measures each port on the flat block in that session and writes the pair of models.
 Read both files of a mode and corner, the late one for setup and the early one for hold:
 
@@ -623,7 +624,6 @@ On the stand-in below, the largest difference between the two sides was 0.001 ps
 The tolerance of 0.5 ps lies far above that rounding and far below the smallest margin in the constraints, the 8 ps of hold uncertainty.
 
 A missing file of either model, a line of the flat figures that does not parse, a port that the model lacks, a port that is untimed on either side and a path that ends at a timing exception all fail the check.
-In shift the flat timing frees ``scan_en`` as the final timing and the writer do.
 ``make check-views-test`` shows that the comparison passes a model against its own figures and fails a copy whose setup arc of ``mesh_req_data[0]`` is raised by 10 ps.
 
 For models written from a database that has no SPEF yet, ``VIEW_ODB`` names the database and ``VIEW_PLACEMENT_ESTIMATE=1`` times it on the placement estimate instead.

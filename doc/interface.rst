@@ -49,7 +49,7 @@ Every mesh input is captured by a flip-flop without logic in front of it, and ev
      - in
      - 1 each
      - 
-     - resets, active low, asserted asynchronously, released synchronously inside
+     - resets, active low, asynchronous, synchronized inside
    * - ``mesh_req_valid``, ``mesh_req_data``
      - in
      - 1, 72
@@ -713,7 +713,8 @@ A payload or parking row with an uncorrectable error is used as read, and logged
 Resets
 ------
 
-Each reset is asserted asynchronously and released inside through its own synchronizer.
+You may assert and release each reset at any time.
+Inside, each clock's logic enters reset within three cycles of that clock after the pin falls and leaves it at the second edge after the pin rises, through a synchronizer of its own.
 In scan mode the synchronizers are bypassed.
 No port accepts a transfer while the logic behind it is in reset or initializing.
 
@@ -725,7 +726,7 @@ No port accepts a transfer while the logic behind it is in reset or initializing
      - Effect
    * - ``rst_fclk_n``
      - 16 ``fclk`` cycles (20 ns)
-     - Clears the transaction table, the parking queue, the pipeline, the request buffer, the credit counters and every register. Empties the memory command queue, whose ``uclk`` side is reset through a synchronized copy, so ``mc_cmd_valid`` falls at the first rising edge of ``uclk`` after ``rst_fclk_n`` asserts, and no command left in the queue is sent again. After release the slice initializes the directory to Invalid in 256 cycles. Responses are discarded and counted in ``DISCARD_COUNT`` until the enable bit is first set. A register access that had not been acknowledged when the reset asserted, or that starts while it is asserted, is completed after the release without effect, with read data 0, and sets ``ACCESS_ABANDONED``. An acknowledge already given is kept until the master drops ``cfg_req``. An access that starts within four ``fclk`` cycles after the release may be performed or abandoned, and ``ACCESS_ABANDONED`` tells which. Later accesses are performed normally.
+     - Clears the transaction table, the parking queue, the pipeline, the request buffer, the credit counters and every register. Empties the memory command queue, whose ``uclk`` side is reset through a synchronized copy, so ``mc_cmd_valid`` falls at the first rising edge of ``uclk`` after ``rst_fclk_n`` asserts, and no command left in the queue is sent again. After release the slice initializes the directory to Invalid in 256 cycles. Responses are discarded and counted in ``DISCARD_COUNT`` until the enable bit is first set. A register access that had not been acknowledged when the reset asserted, or that starts while it is asserted, is completed after the release without effect, with read data 0, and sets ``ACCESS_ABANDONED``. An acknowledge already given is kept until the master drops ``cfg_req``. An access that starts within four ``cfg_clk`` cycles after the release may be performed or abandoned, and ``ACCESS_ABANDONED`` tells which. Later accesses are performed normally. An access that the slice completes within three ``fclk`` cycles after ``rst_fclk_n`` asserts may be acknowledged normally, and the reset then clears what it wrote.
    * - ``rst_uclk_n``
      - 8 ``uclk`` cycles (11.4 ns)
      - Forces ``mc_cmd_valid`` low. Queued commands are kept and resume, in order and without loss or repetition, when ``uclk`` leaves reset.

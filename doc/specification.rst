@@ -599,7 +599,8 @@ Each of the three functional trees has a multiplexer at its root, behind the ``c
 In the ``func`` mode ``scan_mode`` and ``scan_en`` are 0.
 In the ``shift`` mode both are 1, and all three trees run from ``scan_clk``.
 The crossings and the chain hops between trees are then paths within one clock, and their hold is timed.
-The ``shift`` constraints hold ``scan_mode`` and ``scan_en`` at 1.
+The ``shift`` constraints hold ``scan_mode`` at 1 and leave ``scan_en`` free, timed as a tester input like the other ports.
+Holding ``scan_en`` at 1 would leave untimed every flop behind a clock gate (the request slots and front registers of the mesh input and the command-queue words), because the timing analysis passes no clock edge through a clock gate whose test enable is held at 1.
 The kit's scan flop keeps checks on both its functional and its scan input whatever ``scan_en`` is, so both are timed on ``scan_clk``, which also covers capture cycles.
 The tester holds the three resets released in ``shift``, so the reset synchronizers take no release edge in that mode.
 
@@ -622,7 +623,7 @@ Synchronizers are two flops behind a wrapper.
      - Eight 64-bit words in ``fclk`` flops. The 4-bit write pointer crosses in Gray code to ``uclk``, and the read pointer crosses back in Gray code to ``fclk``. The ``uclk`` side reads the word at its read pointer into the output register.
    * - Register request
      - ``cfg_clk`` to ``fclk``
-     - Four-phase handshake. ``cfg_req`` is synchronized, and ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` are held by the requester while it is high.
+     - Four-phase handshake. ``cfg_req`` is synchronized, and ``cfg_write``, ``cfg_addr`` and ``cfg_wdata`` are held by the requester while it is high. The ``cfg_clk`` half registers them, with the request's void mark, at the edge at which it takes the request.
    * - Acknowledge and read data
      - ``fclk`` to ``cfg_clk``
      - The acknowledge level is synchronized, and the read data is held while it is high.
@@ -634,13 +635,21 @@ The bound of 1.25 ns is one ``fclk`` period, the shortest time between two steps
 A queue word is written at the same edge as the pointer step that publishes it, and the pointer needs at least two ``uclk`` edges to reach the read side, so the word has settled long before it is read.
 The held buses of the register port are stable for at least two cycles of the receiving clock before they are used.
 
-The two reset copies (``rst_fclk_n`` into ``uclk``, and ``rst_cfg_n`` into ``fclk``) cross through synchronizers of their own.
+The reset copies (``rst_fclk_n`` into ``uclk`` and ``cfg_clk``, and ``rst_cfg_n`` into ``fclk``) enter synchronizers of their own.
 
 Resets
 ~~~~~~
 
-Each reset pin is asserted asynchronously and released through its own synchronizer, which uses the kit's flop with an asynchronous reset and is bypassed in ``scan_mode``.
-All other flops have synchronous resets, because no ASAP7 scan flop has an asynchronous one.
+Each reset pin may be asserted and released at any time.
+It reaches the logic of each clock through a two-flop synchronizer on that clock, bypassed in ``scan_mode``, and every flop takes this registered copy.
+A reset therefore reaches all flops of a clock at one edge, within three cycles of that clock after the pin falls, and leaves them at the second edge after the pin rises.
+A reset that reached some flops at one edge and the rest at the next would leave the state that it keeps inconsistent, such as a queue pointer advanced without its word, or an acknowledge with only part of its read data.
+All flops have synchronous resets, because no ASAP7 scan flop has an asynchronous one.
+
+Two places need a reset before any clock edge, and take a level copy as well, from a synchronizer that uses the kit's flop with an asynchronous clear and so asserts at once.
+``mc_cmd_valid`` clears at the first ``uclk`` edge after ``rst_uclk_n`` or ``rst_fclk_n`` falls.
+The ``cfg_clk`` half of the register port registers the level of ``rst_fclk_n`` once, to mark the requests that it takes during an ``fclk`` reset (see below).
+No other flop reads a level copy.
 Synchronizer flops on the crossings carry no reset, because a reset gate between the two stages would shorten the settling time.
 They flush by clocking instead, and the minimum lengths below allow for that.
 
@@ -676,29 +685,34 @@ The lengths count cycles of running clocks, so the clocks that a reset reaches m
      - Needed
      - Minimum
    * - ``rst_fclk_n``
-     - The copy passes the ``uclk`` synchronizer and clears the ``uclk`` side at the fourth ``uclk`` edge (5.71 ns). The cleared read pointer then passes the ``fclk`` side's synchronizer in three ``fclk`` edges (3.75 ns). The ``fclk`` flops clear within two edges, in parallel.
-     - 9.5 ns
+     - The ``cfg_clk`` level copy is registered at the first ``cfg_clk`` edge (10 ns). A request that the ``cfg_clk`` half takes at that edge is not marked, and reaches the ``fclk`` half before the ``fclk`` half leaves reset only if the reset lasts one more ``fclk`` cycle (1.25 ns). In parallel, the ``uclk`` copy clears the ``uclk`` side within three ``uclk`` cycles (4.29 ns), the cleared read pointer then passes the ``fclk`` side's synchronizer in three ``fclk`` edges (3.75 ns), and the ``fclk`` flops clear within three cycles.
+     - 11.25 ns
      - 16 ``fclk`` cycles, 20 ns
    * - ``rst_uclk_n``
-     - The output register clears at the first ``uclk`` edge, and one more edge covers the synchronizer. No crossing has to flush, since the pointers are kept.
-     - 2 ``uclk`` cycles, 2.9 ns
+     - ``mc_cmd_valid`` clears at the first ``uclk`` edge through the level copy, and the queue stops loading its output register within three ``uclk`` cycles through the registered copy. No crossing has to flush, since the pointers are kept.
+     - 3 ``uclk`` cycles, 4.29 ns
      - 8 ``uclk`` cycles, 11.4 ns
    * - ``rst_cfg_n``
-     - The ``fclk`` copy drops the acknowledge at the first ``fclk`` edge (1.25 ns). The ``cfg_clk`` side's acknowledge synchronizer then flushes in three ``cfg_clk`` edges (30 ns).
-     - 31.25 ns
+     - The ``cfg_clk`` half, with its acknowledge synchronizer, clears within three ``cfg_clk`` cycles (30 ns). The ``fclk`` copy drops the acknowledge earlier, within three ``fclk`` cycles (3.75 ns).
+     - 30 ns
      - 4 ``cfg_clk`` cycles, 40 ns
 
-The ``rst_fclk_n`` minimum leaves 10.5 ns of margin, and still holds with a ``uclk`` period of up to 4 ns (250 MHz).
-The ``rst_uclk_n`` minimum is four times what the slice needs.
-The ``rst_cfg_n`` minimum leaves 8.75 ns.
+The ``rst_fclk_n`` minimum leaves 8.75 ns of margin, and still holds with a ``uclk`` period of up to 4 ns (250 MHz) and a ``cfg_clk`` period of up to 18.75 ns.
+The ``rst_uclk_n`` minimum is more than twice what the slice needs.
+The ``rst_cfg_n`` minimum leaves 10 ns.
 If you drive all three resets from one source with all clocks running, 40 ns meets all three minimums.
 
 After ``rst_fclk_n`` is released, the slice initializes the directory in 256 cycles and returns its first request credit only when software has set the enable bit.
 After ``rst_uclk_n`` is released, the synchronizer takes two edges and the output register reloads at the third, so ``mc_cmd_valid`` rises no earlier than the third ``uclk`` cycle.
 After ``rst_cfg_n`` is released, the ``cfg_clk`` half picks up a request that is already high once its synchronizer has released, since the four-phase handshake holds the request until it is acknowledged.
 
-After an ``fclk`` reset, the ``fclk`` half of the register port does not act on a request that it has not yet seen low.
-It completes such a request without effect, with read data 0, and sets ``ACCESS_ABANDONED``, so a write caught by the reset cannot enable the slice early.
+A register access caught by an ``fclk`` reset is completed without effect, with read data 0, and sets ``ACCESS_ABANDONED``, so a write caught by the reset cannot enable the slice early.
+When the ``fclk`` half of the register port leaves reset, it abandons a request that it has already seen and not acknowledged.
+A request may also reach it later, because the ``cfg_clk`` half takes a request only at its next edge, which can fall after the release.
+The ``cfg_clk`` half therefore marks a request void when it takes it while its registered copy of ``rst_fclk_n`` is set, from the first ``cfg_clk`` edge after the pin falls to the third edge after the pin rises, or the fourth if the release meets the synchronizer's aperture.
+The ``fclk`` half completes a void request without effect in the same way.
+Every access that starts while ``rst_fclk_n`` is asserted is abandoned, and one that starts within four ``cfg_clk`` cycles after the release may be abandoned too.
+The ``fclk`` logic enters reset only with its registered copy, so an access that the ``fclk`` half completes within three ``fclk`` cycles after the pin falls is acknowledged normally, and a write that it performed is then cleared with the other registers.
 Responses are discarded only between an ``fclk`` reset and the first setting of the enable bit after it.
 Clearing the enable bit later only holds back request credits, and transactions already accepted complete normally.
 
