@@ -295,6 +295,7 @@ Bring the slice up in this order.
 #. Hold ``scan_mode`` and ``scan_en`` at 0.
 #. Start ``fclk``, ``uclk`` and ``cfg_clk``.
 #. Assert the three resets, and ``rst_fclk_n`` at the mesh stop's ends, for at least their minimum lengths, then release them in any order.
+#. Start the first register access no earlier than four ``cfg_clk`` cycles after ``rst_fclk_n`` is released, because an access that starts earlier may be abandoned (see the interface, Resets).
 #. The slice initializes its directory in 256 ``fclk`` cycles. The mesh stop returns its snoop and completion buffer depths as credit pulses.
 #. Software waits for ``STATUS`` bit 0, writes ``HOME_ID``, ``PRESENT0`` to ``PRESENT3`` and ``ERR_MASK`` as the system needs, and then sets ``CTRL`` bit 0.
 #. The slice returns its eight request credits, one per cycle, and traffic can start.

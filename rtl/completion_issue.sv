@@ -5,6 +5,7 @@ module completion_issue
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         reset_now,
   input  logic [6:0]   home_id,
 
   // Completion of a transaction in ISSUE
@@ -81,8 +82,9 @@ module completion_issue
     message.home = home_id;
   end
 
+  // Drop the output at the first edge after the reset pin falls
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || reset_now) begin
       mesh_cmp_valid <= 1'b0;
     end else begin
       mesh_cmp_valid <= send;

@@ -79,10 +79,12 @@ module ha_slice
 
   // Reset synchronizers. Every flop takes the registered copy of its reset,
   // so a reset that asserts at any moment reaches all of them at one edge.
-  // Only mc_cmd_valid also takes the level copies, which clear it at the
-  // first uclk edge, and the register port registers the cfg_clk level copy
-  // of the fclk reset once to mark requests taken during that reset.
+  // Only the valid and credit outputs also take the level copies, which
+  // clear them at the first edge, and the register port registers the
+  // cfg_clk level copy of the fclk reset once to mark requests taken during
+  // that reset.
   logic fclk_reset;
+  logic fclk_reset_now;
   logic uclk_reset;
   logic uclk_reset_now;
   logic cfg_reset;
@@ -97,7 +99,7 @@ module ha_slice
     .scan_mode    (scan_mode),
     .scan_reset_n (rst_fclk_n),
     .reset        (fclk_reset),
-    .reset_now    ()
+    .reset_now    (fclk_reset_now)
   );
 
   reset_sync u_uclk_reset (
@@ -158,6 +160,7 @@ module ha_slice
   mesh_in u_mesh_in (
     .clk              (fclk_root),
     .reset            (fclk_reset),
+    .reset_now        (fclk_reset_now),
     .scan_en          (scan_en),
     .mesh_req_valid   (mesh_req_valid),
     .mesh_req_data    (mesh_req_data),
@@ -727,6 +730,7 @@ module ha_slice
   snoop_issue u_snoop_issue (
     .clk              (fclk_root),
     .reset            (fclk_reset),
+    .reset_now        (fclk_reset_now),
     .offer_valid      (snoop_offer),
     .offer_job        (snoop_offer_job),
     .fast_enable      (snoop_fast_enable),
@@ -768,6 +772,7 @@ module ha_slice
   completion_issue u_completion_issue (
     .clk              (fclk_root),
     .reset            (fclk_reset),
+    .reset_now        (fclk_reset_now),
     .home_id          (home_id),
     .offer_valid      (completion_offer),
     .offer_message    (completion_offer_message),

@@ -3,6 +3,7 @@
 module mesh_in (
   input  logic        clk,
   input  logic        reset,
+  input  logic        reset_now,
   input  logic        scan_en,
 
   input  logic        mesh_req_valid,
@@ -278,12 +279,19 @@ module mesh_in (
   always_ff @(posedge clk) begin
     if (reset) begin
       owed_q <= 4'd8;
-      mesh_req_credit <= 1'b0;
       overflow_error <= 1'b0;
     end else begin
       owed_q <= owed_q + {3'd0, take} - {3'd0, credit_return};
-      mesh_req_credit <= credit_return;
       overflow_error <= drop;
+    end
+  end
+
+  // Drop the output at the first edge after the reset pin falls
+  always_ff @(posedge clk) begin
+    if (reset || reset_now) begin
+      mesh_req_credit <= 1'b0;
+    end else begin
+      mesh_req_credit <= credit_return;
     end
   end
 

@@ -5,6 +5,7 @@ module snoop_issue
 (
   input  logic         clk,
   input  logic         reset,
+  input  logic         reset_now,
 
   // First job of a transaction in ISSUE
   input  logic         offer_valid,
@@ -140,8 +141,9 @@ module snoop_issue
     message.opcode = flush ? SNP_FLUSH : current.opcode;
   end
 
+  // Drop the output at the first edge after the reset pin falls
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset || reset_now) begin
       mesh_snp_valid <= 1'b0;
     end else begin
       mesh_snp_valid <= send;

@@ -293,6 +293,10 @@ module ha_slice_tb;
     cycles(2);
     sys.armed = 1;
     return_mesh_credits();
+
+    // Keep the first access out of the four cfg_clk cycles after the fclk
+    // release, in which the interface lets the slice abandon it
+    repeat (4) @(posedge cfg_clk);
   endtask
 
   // Return the mesh stop's buffer slots from the fourth cycle after release, while the directory initializes
