@@ -51,14 +51,14 @@ ci:
 	$(MAKE) -j 2 ci-function flow-ci
 	$(MAKE) early
 
-ci-function: unit xcheck
+ci-function: unit xcheck check-resets check-resets-test
 	signoff run $(CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 # Whole sign-off run: the design to GDS and its views, the project's own
 # checks, then signoff. Every step runs, and any failure fails the target.
 signoff: gds layout-image unit-image final-timing views
 	@status=0; \
-	for target in unit xcheck model flow-ci layout-checks layout-checks-test check-views check-views-test; do \
+	for target in unit xcheck check-resets check-resets-test model flow-ci layout-checks layout-checks-test check-views check-views-test; do \
 	  $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	$(MAKE) check-scan scan-shift SCAN_ODB=$(FLOW_DIR)/6_final.odb || { echo "signoff: final scan checks failed"; status=1; }; \

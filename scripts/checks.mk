@@ -127,3 +127,40 @@ check-views-test:
 	@grep -q "^check: FAIL mesh_req_data\[0\] .*setup model .*(+10.0)" $(CHECK_DIR)/views_altered.log
 	@grep -q "^check: FAIL views_altered.lib, 1 of " $(CHECK_DIR)/views_altered.log
 	@echo "check: model check failed on the altered arc alone, as it must"
+
+# Reset levels in the RTL. RESET_RTL_ROOT reads the RTL of another checkout.
+RESET_RTL_ROOT ?= .
+RESET_CHECK_DIR ?= $(CHECK_DIR)/resets
+
+.PHONY: check-resets
+
+check-resets:
+	@mkdir -p $(RESET_CHECK_DIR)
+	@rm -f $(RESET_CHECK_DIR)/ha_slice.json
+	@echo "check: reset levels of the RTL under $(RESET_RTL_ROOT)"
+	@set -o pipefail; RTL_ROOT=$(RESET_RTL_ROOT) NETLIST=$(RESET_CHECK_DIR)/ha_slice.json \
+		yosys -q -l $(RESET_CHECK_DIR)/yosys.log -c scripts/check_resets.tcl 2>&1 | grep '^check:' \
+		|| { echo "check: ERROR Yosys could not elaborate the RTL, see $(RESET_CHECK_DIR)/yosys.log"; exit 1; }
+	@set -o pipefail; python3 scripts/check_resets.py $(RESET_CHECK_DIR)/ha_slice.json scripts/check_resets.allow \
+		2>&1 | tee $(RESET_CHECK_DIR)/check.log
+
+# Show the reset check failing on a copy of the RTL whose command queue loads
+# on the level copy of its resets again
+RESET_BAD_ROOT := $(RESET_CHECK_DIR)/level_load
+
+.PHONY: check-resets-test
+
+check-resets-test:
+	@rm -rf $(RESET_BAD_ROOT)
+	@mkdir -p $(RESET_BAD_ROOT)
+	@cp -r rtl $(RESET_BAD_ROOT)/
+	@sed -i 's/!uclk_reset && !uclk_fifo_reset;/!uclk_reset_now \&\& !uclk_fifo_reset_now;/' $(RESET_BAD_ROOT)/rtl/cmd_fifo.sv
+	@grep -q '!uclk_reset_now && !uclk_fifo_reset_now;' $(RESET_BAD_ROOT)/rtl/cmd_fifo.sv \
+		|| { echo "check: ERROR the altered load line was not written"; exit 1; }
+	@if $(MAKE) --no-print-directory check-resets RESET_RTL_ROOT=$(RESET_BAD_ROOT) \
+		RESET_CHECK_DIR=$(RESET_BAD_ROOT)/out > $(RESET_BAD_ROOT)/check.log 2>&1; then \
+		echo "check: ERROR the reset check passed the altered RTL"; exit 1; fi
+	@for flop in holding_q read_binary_q read_gray_q mc_cmd_data; do \
+		grep -q "u_cmd_fifo.$$flop" $(RESET_BAD_ROOT)/check.log \
+		|| { echo "check: ERROR u_cmd_fifo.$$flop not named on the altered RTL"; exit 1; }; done
+	@echo "check: reset check failed on the altered command queue, as it must"

@@ -67,6 +67,7 @@ The repository builds from its own checkout; `build/` holds every output and can
 | `make signoff` | the whole design to GDS, the hand-off views and the final timing, every own check, then `signoff run` on everything; fails if any step fails |
 | `make bench` | the top-level testbench through `signoff` |
 | `make unit`, `make xcheck` | the unit benches, and the four-state reset check in Icarus |
+| `make check-resets` | the structural reset check on the RTL: the asynchronous level of a reset may clear a register but never decides state that the reset keeps (`RESET_RTL_ROOT` reads the RTL of another checkout) |
 | `make model` | the Murphi models of the protocol and the pipeline (outside CI) |
 | `make synth floorplan pdn place cts route final gds` | the physical flow, one checkpoint per stage |
 | `make final-timing views layout-image` | timing per mode and corner, the LEF abstract and timing models, and the layout picture |
