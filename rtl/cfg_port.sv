@@ -3,6 +3,7 @@
 module cfg_port (
   input  logic        cfg_clk,
   input  logic        cfg_reset,
+  input  logic        cfg_reset_now,
   input  logic        fclk,
   input  logic        fclk_reset,
   input  logic        fclk_cfg_reset,
@@ -98,8 +99,10 @@ module cfg_port (
   // Take an acknowledge only for an open request
   assign ack_start = ack_cfg && request_q && !cfg_ack;
 
+  // Drop the acknowledge at the first edge after rst_cfg_n falls, before the
+  // fclk copy's cleared acknowledge and read data can pass the synchronizer
   always_ff @(posedge cfg_clk) begin
-    if (cfg_reset) begin
+    if (cfg_reset || cfg_reset_now) begin
       cfg_ack <= 1'b0;
     end else if (cfg_ack) begin
       cfg_ack <= ack_cfg;
@@ -109,7 +112,7 @@ module cfg_port (
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (cfg_reset) begin
+    if (cfg_reset || cfg_reset_now) begin
       cfg_rdata <= '0;
     end else if (ack_start) begin
       cfg_rdata <= read_data_q;

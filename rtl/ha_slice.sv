@@ -79,15 +79,16 @@ module ha_slice
 
   // Reset synchronizers. Every flop takes the registered copy of its reset,
   // so a reset that asserts at any moment reaches all of them at one edge.
-  // Only the valid and credit outputs also take the level copies, which
-  // clear them at the first edge, and the register port registers the
-  // cfg_clk level copy of the fclk reset once to mark requests taken during
-  // that reset.
+  // Only the valid, credit and acknowledge outputs also take the level
+  // copies, which clear them at the first edge, and the register port
+  // registers the cfg_clk level copy of the fclk reset once to mark requests
+  // taken during that reset.
   logic fclk_reset;
   logic fclk_reset_now;
   logic uclk_reset;
   logic uclk_reset_now;
   logic cfg_reset;
+  logic cfg_reset_now;
   logic uclk_fifo_reset;
   logic uclk_fifo_reset_now;
   logic fclk_cfg_reset;
@@ -117,7 +118,7 @@ module ha_slice
     .scan_mode    (scan_mode),
     .scan_reset_n (rst_cfg_n),
     .reset        (cfg_reset),
-    .reset_now    ()
+    .reset_now    (cfg_reset_now)
   );
 
   reset_sync u_fifo_reset (
@@ -243,6 +244,7 @@ module ha_slice
   cfg_port u_cfg_port (
     .cfg_clk           (cfg_clk_root),
     .cfg_reset         (cfg_reset),
+    .cfg_reset_now     (cfg_reset_now),
     .fclk              (fclk_root),
     .fclk_reset        (fclk_reset),
     .fclk_cfg_reset    (fclk_cfg_reset),
