@@ -7,8 +7,10 @@ module cfg_port_tb;
   logic rst_cfg_n = 0;
   logic rst_fclk_n = 0;
   logic cfg_reset;
+  logic cfg_reset_now;
   logic fclk_cfg_reset;
   logic fclk_reset;
+  logic cfg_fclk_reset_now;
 
   logic        cfg_req = 0;
   logic        cfg_write = 0;
@@ -43,7 +45,8 @@ module cfg_port_tb;
     .reset_in_n   (rst_cfg_n),
     .scan_mode    (1'b0),
     .scan_reset_n (1'b1),
-    .reset        (cfg_reset)
+    .reset        (cfg_reset),
+    .reset_now    (cfg_reset_now)
   );
 
   reset_sync u_fclk_cfg_reset (
@@ -51,7 +54,8 @@ module cfg_port_tb;
     .reset_in_n   (rst_cfg_n),
     .scan_mode    (1'b0),
     .scan_reset_n (1'b1),
-    .reset        (fclk_cfg_reset)
+    .reset        (fclk_cfg_reset),
+    .reset_now    ()
   );
 
   reset_sync u_fclk_reset (
@@ -59,15 +63,27 @@ module cfg_port_tb;
     .reset_in_n   (rst_fclk_n),
     .scan_mode    (1'b0),
     .scan_reset_n (1'b1),
-    .reset        (fclk_reset)
+    .reset        (fclk_reset),
+    .reset_now    ()
+  );
+
+  reset_sync u_cfg_fclk_reset (
+    .clk          (cfg_clk),
+    .reset_in_n   (rst_fclk_n),
+    .scan_mode    (1'b0),
+    .scan_reset_n (1'b1),
+    .reset        (),
+    .reset_now    (cfg_fclk_reset_now)
   );
 
   cfg_port u_port (
     .cfg_clk           (cfg_clk),
     .cfg_reset         (cfg_reset),
+    .cfg_reset_now     (cfg_reset_now),
     .fclk              (fclk),
     .fclk_reset        (fclk_reset),
     .fclk_cfg_reset    (fclk_cfg_reset),
+    .cfg_fclk_reset_now (cfg_fclk_reset_now),
     .cfg_req           (cfg_req),
     .cfg_write         (cfg_write),
     .cfg_addr          (cfg_addr),
@@ -86,11 +102,22 @@ module cfg_port_tb;
     .irq_fclk          (irq_fclk)
   );
 
+  int section_errors = 0;
+
   task automatic fail(string message);
     errors++;
-    if (errors <= 12) begin
+    section_errors++;
+    if (section_errors <= 12) begin
       $display("error at %0t: %s", $time, message);
     end
+  endtask
+
+  task automatic section(string name);
+    if (section_errors > 12) begin
+      $display("%0d more errors not shown", section_errors - 12);
+    end
+    section_errors = 0;
+    $display("cfg_port: %s", name);
   endtask
 
   // Register block model: sixteen registers, one access at a time
@@ -146,18 +173,56 @@ module cfg_port_tb;
     end
   end
 
+  // Check that cfg_ack is low from the first cfg_clk edge after rst_cfg_n
+  // falls. A fall at the same instant as an edge counts for the next edge.
+  realtime cfg_pin_fall = 0;
+  realtime cfg_last_edge = 0;
+
+  always @(negedge rst_cfg_n) begin
+    cfg_pin_fall = $realtime;
+  end
+
+  always @(posedge cfg_clk) begin
+    if (!rst_cfg_n && cfg_pin_fall < cfg_last_edge && cfg_ack) begin
+      fail("cfg_ack high after the first cfg_clk edge since rst_cfg_n fell");
+    end
+    cfg_last_edge = $realtime;
+  end
+
+  // Record every access presented
+  int          presented = 0;
+  bit          last_write;
+  logic [15:0] last_address;
+  logic [31:0] last_write_data;
+
+  always @(posedge fclk) begin
+    if (access_valid) begin
+      presented++;
+      last_write = access_write;
+      last_address = access_address;
+      last_write_data = access_write_data;
+    end
+  end
+
   // Master, four-phase, given up when its own reset comes
 
   int acknowledged = 0;
 
   task automatic master_access(bit write, logic [15:0] address, logic [31:0] data, output logic [31:0] read_data, output bit completed);
-    int wait_cycles;
     completed = 0;
     read_data = 'x;
     @(negedge cfg_clk);
     if (!rst_cfg_n) begin
       return;
     end
+    handshake(write, address, data, read_data, completed);
+  endtask
+
+  // Raise cfg_req now and follow the handshake to its end
+  task automatic handshake(bit write, logic [15:0] address, logic [31:0] data, output logic [31:0] read_data, output bit completed);
+    int wait_cycles;
+    completed = 0;
+    read_data = 'x;
     cfg_req = 1;
     cfg_write = write;
     cfg_addr = address;
@@ -232,6 +297,10 @@ module cfg_port_tb;
     end
   endtask
 
+  // Minimum reset lengths, 4 cfg_clk and 16 fclk cycles
+  real cfg_minimum_ns = 40.0;
+  real fclk_minimum_ns = 20.0;
+
   task automatic pulse(bit cfg_side, real length_ns);
     if (cfg_side) begin
       rst_cfg_n = 0;
@@ -243,6 +312,203 @@ module cfg_port_tb;
       rst_fclk_n = 1;
     end
   endtask
+
+  function automatic string side_of(real offset_ns);
+    if (offset_ns < 0) begin
+      return "before";
+    end
+    return "after";
+  endfunction
+
+  // Requests around the end of an fclk reset
+
+  // Raise cfg_req at request_ns from the release of an fclk reset of the
+  // minimum length, the release placed release_phase_ns after a cfg_clk
+  // edge. A request raised before the release must be abandoned.
+  task automatic request_near_fclk_release(bit write, real release_phase_ns, real request_ns);
+    logic [3:0]  index;
+    logic [31:0] value;
+    logic [31:0] read_data;
+    logic [31:0] old_value;
+    bit          completed;
+    int          presented_before;
+    int          abandons_before;
+    realtime     release_time;
+    string       where;
+
+    index = write ? 4'd12 : 4'd6;
+    value = tagged_value(index);
+    old_value = registers[index];
+    presented_before = presented;
+    abandons_before = abandons;
+    where = $sformatf("raised %0.3f ns %s the release, release %0.1f ns after a cfg_clk edge",
+                      request_ns < 0 ? -request_ns : request_ns, side_of(request_ns), release_phase_ns);
+    if (write) begin
+      where = {"write ", where};
+    end else begin
+      where = {"read ", where};
+    end
+
+    @(posedge cfg_clk);
+    release_time = $realtime + 30.0 + release_phase_ns;
+    fork
+      begin
+        #(10.0 + release_phase_ns);
+        rst_fclk_n = 0;
+        #(fclk_minimum_ns);
+        rst_fclk_n = 1;
+      end
+      begin
+        #(30.0 + release_phase_ns + request_ns);
+        handshake(write, {12'h0, index}, value, read_data, completed);
+      end
+    join
+    repeat (8) @(posedge fclk);
+
+    if (!completed || read_data != 0 || presented != presented_before || abandons != abandons_before + 1) begin
+      fail($sformatf("%s: acknowledge %b, read data %h, %0d accesses presented, %0d abandoned", where,
+                     completed, read_data, presented - presented_before, abandons - abandons_before));
+    end
+    if (registers[index] != old_value) begin
+      fail($sformatf("%s: register written", where));
+    end
+
+    // Check that a request raised over four cfg_clk cycles after the release is performed
+    if ($realtime < release_time + 41.0) begin
+      #(release_time + 41.0 - $realtime);
+    end
+    old_value = registers[index];
+    presented_before = presented;
+    abandons_before = abandons;
+    handshake(write, {12'h0, index}, value, read_data, completed);
+    repeat (8) @(posedge fclk);
+    if (!completed || presented != presented_before + 1 || abandons != abandons_before
+        || last_write != write || last_address != {12'h0, index} || (write && last_write_data != value)) begin
+      fail($sformatf("%s: next access not performed as asked", where));
+    end else if (!write && read_data != old_value) begin
+      fail($sformatf("%s: next read returned %h, expected %h", where, read_data, old_value));
+    end else if (write && registers[index] != value) begin
+      fail($sformatf("%s: next write did not reach the register", where));
+    end
+    model[index] = registers[index];
+    known[index] = 1;
+  endtask
+
+  // Drop rst_fclk_n near the fclk edge at which a read finishes. The kept
+  // acknowledge and its read data must load together, and at any fall
+  // before that edge they must load, since the registered copy asserts later.
+  task automatic fclk_reset_near_finish(real offset_ns);
+    logic [31:0] value;
+    logic [31:0] read_data;
+    logic [31:0] data_before;
+    bit          completed;
+    bit          finished;
+    bit          waiting;
+    int          abandons_before;
+    string       fall;
+
+    fall = $sformatf("rst_fclk_n fell %0.0f ps %s the finishing edge",
+                     (offset_ns < 0 ? -offset_ns : offset_ns) * 1000, side_of(offset_ns));
+    value = tagged_value(4'd10);
+    registers[10] = value;
+    model[10] = value;
+    known[10] = 1;
+    latency_min = 3;
+    latency_max = 3;
+    abandons_before = abandons;
+    fork
+      master_access(0, 16'h000a, 32'h0, read_data, completed);
+      begin
+        wait (access_done);
+        data_before = u_port.read_data_q;
+        #(1.25 + offset_ns);
+        rst_fclk_n = 0;
+        #(fclk_minimum_ns);
+        rst_fclk_n = 1;
+      end
+      begin
+        wait (access_done);
+        #(1.25 + 0.05);
+        finished = u_port.ack_q && u_port.read_data_q == value;
+        waiting = !u_port.ack_q && u_port.read_data_q == data_before;
+      end
+    join
+    repeat (8) @(posedge fclk);
+    latency_min = 0;
+    latency_max = 8;
+
+    // Check the edge, then what the master was given
+    if (!finished && !waiting) begin
+      fail($sformatf("%s: acknowledge and read data loaded apart", fall));
+    end else if (!finished) begin
+      fail($sformatf("%s: finish blocked at that edge", fall));
+    end
+    if (!completed) begin
+      fail($sformatf("%s: no acknowledge", fall));
+    end else if (read_data == 0 && abandons == abandons_before + 1) begin
+      fail($sformatf("%s: read abandoned", fall));
+    end else if (read_data != value || abandons != abandons_before) begin
+      fail($sformatf("%s: read data %h with %0d abandons", fall, read_data, abandons - abandons_before));
+    end
+  endtask
+
+  // Drop rst_cfg_n near the fclk edge at which a write is accepted.
+  // access_valid and its fields must load together, and at any fall before
+  // that edge they must load.
+  task automatic cfg_reset_near_accept(real offset_ns);
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [31:0] read_data;
+    bit          completed;
+    bit          loaded;
+    bit          clear;
+    int          cancels_before;
+    int          performed_before;
+    string       fall;
+
+    fall = $sformatf("rst_cfg_n fell %0.0f ps %s the accepting edge",
+                     (offset_ns < 0 ? -offset_ns : offset_ns) * 1000, side_of(offset_ns));
+    address = 16'h0a04;
+    value = tagged_value(4'd4);
+    latency_min = 400;
+    latency_max = 600;
+    cancels_before = cancels;
+    performed_before = performed;
+    fork
+      master_access(1, address, value, read_data, completed);
+      begin
+        wait (u_port.request_fclk);
+        #(1.25 + offset_ns);
+        rst_cfg_n = 0;
+        #(cfg_minimum_ns);
+        rst_cfg_n = 1;
+      end
+      begin
+        wait (u_port.request_fclk);
+        #(1.25 + 0.05);
+        loaded = access_valid && access_write && access_address == address && access_write_data == value;
+        clear = !access_valid && access_address != address && access_write_data != value;
+      end
+    join
+    repeat (8) @(posedge cfg_clk);
+    latency_min = 0;
+    latency_max = 8;
+
+    // Check the edge, then that the access was cancelled
+    if (!loaded && !clear) begin
+      fail($sformatf("%s: access_valid and its fields loaded apart", fall));
+    end else if (!loaded) begin
+      fail($sformatf("%s: access not presented at that edge", fall));
+    end else if (cancels != cancels_before + 1 || performed != performed_before) begin
+      fail($sformatf("%s: presented access not cancelled", fall));
+    end
+    if (completed) begin
+      fail($sformatf("%s: write acknowledged across a cfg_clk reset", fall));
+    end
+  endtask
+
+  real release_phases [4] = '{0.6, 3.1, 5.6, 8.1};
+  real reset_offsets [6] = '{-0.04, -0.02, -0.01, -0.005, 0.005, 0.01};
 
   initial begin
     bit          completed;
@@ -262,7 +528,7 @@ module cfg_port_tb;
     rst_cfg_n = 1;
     rst_fclk_n = 1;
 
-    $display("cfg_port: plain writes and reads");
+    section("plain writes and reads");
     for (int step = 0; step < 40; step++) begin
       if ($urandom_range(1)) begin
         write_register(4'($urandom_range(15)), completed);
@@ -275,7 +541,7 @@ module cfg_port_tb;
     end
 
     // A cfg_clk reset during a queued slow access, at the minimum length
-    $display("cfg_port: cfg_clk reset during a queued access");
+    section("cfg_clk reset during a queued access");
     latency_min = 400;
     latency_max = 600;
     cancels_before = cancels;
@@ -284,7 +550,7 @@ module cfg_port_tb;
       read_register(4'd5, completed);
       begin
         #300;
-        pulse(1, 20.0);
+        pulse(1, cfg_minimum_ns);
       end
     join
     if (completed) begin
@@ -302,8 +568,8 @@ module cfg_port_tb;
     end
 
     // An access in the first cycle after a cfg_clk reset
-    $display("cfg_port: access right after a cfg_clk reset");
-    pulse(1, 20.0);
+    section("access right after a cfg_clk reset");
+    pulse(1, cfg_minimum_ns);
     write_register(4'd3, completed);
     read_register(4'd3, completed);
     if (!completed || !known[3]) begin
@@ -311,7 +577,7 @@ module cfg_port_tb;
     end
 
     // An fclk reset during an open access
-    $display("cfg_port: fclk reset during an access");
+    section("fclk reset during an access");
     latency_min = 400;
     latency_max = 600;
     abandons_before = abandons;
@@ -321,7 +587,7 @@ module cfg_port_tb;
       write_register(4'd7, completed);
       begin
         #300;
-        pulse(0, 5.0);
+        pulse(0, fclk_minimum_ns);
       end
     join
     if (!completed || abandons != abandons_before + 1) begin
@@ -337,8 +603,8 @@ module cfg_port_tb;
     read_register(4'd7, completed);
 
     // An access in the first cycle after an fclk reset
-    $display("cfg_port: access right after an fclk reset");
-    pulse(0, 5.0);
+    section("access right after an fclk reset");
+    pulse(0, fclk_minimum_ns);
     write_register(4'd11, completed);
     read_register(4'd11, completed);
     if (!completed) begin
@@ -346,7 +612,7 @@ module cfg_port_tb;
     end
 
     // Both resets together during an access
-    $display("cfg_port: both resets during an access");
+    section("both resets during an access");
     latency_min = 400;
     latency_max = 600;
     fork
@@ -354,8 +620,8 @@ module cfg_port_tb;
       begin
         #200;
         fork
-          pulse(0, 30.0);
-          pulse(1, 20.0);
+          pulse(0, fclk_minimum_ns);
+          pulse(1, cfg_minimum_ns);
         join
       end
     join
@@ -367,8 +633,31 @@ module cfg_port_tb;
       fail("access after both resets not completed");
     end
 
+    // Raise requests in the last cfg_clk cycle of an fclk reset and earlier
+    section("requests during an fclk reset");
+    foreach (release_phases[phase]) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        for (real request_ns = -0.25; request_ns > -10.0; request_ns -= 0.5) begin
+          request_near_fclk_release(kind == 1, release_phases[phase], request_ns);
+        end
+        request_near_fclk_release(kind == 1, release_phases[phase], -12.3);
+        request_near_fclk_release(kind == 1, release_phases[phase], -15.2);
+        request_near_fclk_release(kind == 1, release_phases[phase], -18.1);
+      end
+    end
+
+    // Drop each reset just before the edge that finishes or accepts
+    section("fclk reset at the finishing edge");
+    foreach (reset_offsets[point]) begin
+      fclk_reset_near_finish(reset_offsets[point]);
+    end
+    section("cfg_clk reset at the accepting edge");
+    foreach (reset_offsets[point]) begin
+      cfg_reset_near_accept(reset_offsets[point]);
+    end
+
     // Random resets of random length across random accesses
-    $display("cfg_port: random resets in mid-traffic");
+    section("random resets in mid-traffic");
     for (int round = 0; round < 150; round++) begin
       latency_max = $urandom_range(1) ? 8 : 60;
       latency_min = 0;
@@ -383,11 +672,11 @@ module cfg_port_tb;
         begin
           #($urandom_range(0, 120) * 1.0);
           case ($urandom_range(4))
-            0: pulse(1, $urandom_range(20, 60) * 1.0);
-            1: pulse(0, $urandom_range(2, 60) * 1.0);
+            0: pulse(1, $urandom_range(40, 80) * 1.0);
+            1: pulse(0, $urandom_range(20, 60) * 1.0);
             2: fork
-                 pulse(1, $urandom_range(20, 60) * 1.0);
-                 pulse(0, $urandom_range(2, 60) * 1.0);
+                 pulse(1, $urandom_range(40, 80) * 1.0);
+                 pulse(0, $urandom_range(20, 60) * 1.0);
                join
             default: ;
           endcase
@@ -399,7 +688,7 @@ module cfg_port_tb;
     end
 
     // Interrupt level into cfg_clk
-    $display("cfg_port: interrupt");
+    section("interrupt");
     repeat (4) @(posedge cfg_clk);
     irq_fclk = 1;
     repeat (3) @(posedge cfg_clk);
@@ -414,6 +703,7 @@ module cfg_port_tb;
       fail("interrupt not cleared");
     end
 
+    section("done");
     if (errors == 0) begin
       $display("TEST PASS");
     end else begin

@@ -16,8 +16,10 @@ module clocking_tb;
   logic scan_mode = 0;
   logic scan_reset_n = 1;
   logic reset;
+  logic reset_now;
   int   errors = 0;
   int   gated_edges = 0;
+  realtime last_edge = 0;
 
   always #0.625 clk = !clk;
   always #5 clk_scan = !clk_scan;
@@ -48,8 +50,21 @@ module clocking_tb;
     .reset_in_n   (reset_in_n),
     .scan_mode    (scan_mode),
     .scan_reset_n (scan_reset_n),
-    .reset        (reset)
+    .reset        (reset),
+    .reset_now    (reset_now)
   );
+
+  // Flag a registered reset change between clock edges
+  always @(posedge clk) begin
+    last_edge = $realtime;
+  end
+
+  always @(reset) begin
+    if (!scan_mode && $realtime != last_edge) begin
+      errors++;
+      $display("error at %0t: registered reset changed between clock edges", $time);
+    end
+  end
 
   always @(posedge gated_clk) begin
     gated_edges++;
@@ -61,6 +76,8 @@ module clocking_tb;
       $display("error at %0t: %s", $time, message);
     end
   endtask
+
+  real fall_phases [5] = '{0.01, 0.3, 0.6, 0.95, 1.24};
 
   initial begin
     // Select each clock at the root
@@ -119,35 +136,61 @@ module clocking_tb;
     #0.1;
     expect_that(data_out == 3'b000, "synchronizer reset did not clear");
 
-    // Asynchronous assert, release on the second edge
+    // Drop the pin at several phases of the clock
     $display("clocking: reset synchronizer");
-    @(negedge clk);
-    #0.1;
-    reset_in_n = 0;
-    #0.05;
-    expect_that(reset == 1, "reset not asserted without a clock");
-    @(negedge clk);
-    reset_in_n = 1;
-    @(posedge clk);
-    #0.1;
-    expect_that(reset == 1, "reset released after one edge");
-    @(posedge clk);
-    #0.1;
-    expect_that(reset == 0, "reset not released after two edges");
+    foreach (fall_phases[phase]) begin
+      int edges;
+      @(posedge clk);
+      #(fall_phases[phase]);
+      reset_in_n = 0;
+      #0.005;
+      expect_that(reset_now == 1, $sformatf("level reset not asserted at once, fall %0.3f ns after an edge", fall_phases[phase]));
+      expect_that(reset == 0, $sformatf("registered reset asserted without an edge, fall %0.3f ns after an edge", fall_phases[phase]));
 
-    // The tester owns the reset in scan mode
+      // Count edges until the registered copy asserts
+      edges = 0;
+      while (reset == 0 && edges < 4) begin
+        @(posedge clk);
+        #0.01;
+        edges++;
+        expect_that(reset_now == 1, "level reset released while the pin is low");
+      end
+      expect_that(edges == 2 || edges == 3, $sformatf("registered reset asserted after %0d edges, fall %0.3f ns after an edge", edges, fall_phases[phase]));
+
+      // Release both on the second edge after the rise
+      repeat (2) @(posedge clk);
+      #(fall_phases[phase]);
+      reset_in_n = 1;
+      #0.005;
+      expect_that(reset == 1 && reset_now == 1, "reset released without an edge");
+      @(posedge clk);
+      #0.01;
+      expect_that(reset == 1 && reset_now == 1, "reset released after one edge");
+      @(posedge clk);
+      #0.01;
+      expect_that(reset == 0, "registered reset not released after two edges");
+      expect_that(reset_now == 0, "level reset not released after two edges");
+    end
+
+    // Check that the tester owns both copies in scan mode
+    $display("clocking: reset synchronizer in scan mode");
     scan_mode = 1;
     scan_reset_n = 0;
     #0.1;
-    expect_that(reset == 1, "scan reset not passed");
+    expect_that(reset == 1 && reset_now == 1, "scan reset not passed");
     scan_reset_n = 1;
     #0.1;
-    expect_that(reset == 0, "scan reset not released");
+    expect_that(reset == 0 && reset_now == 0, "scan reset not released");
     reset_in_n = 0;
+    repeat (3) @(posedge clk);
     #0.1;
-    expect_that(reset == 0, "functional reset seen in scan mode");
+    expect_that(reset == 0 && reset_now == 0, "functional reset seen in scan mode");
     reset_in_n = 1;
+    repeat (2) @(posedge clk);
+    @(negedge clk);
     scan_mode = 0;
+    #0.1;
+    expect_that(reset == 0 && reset_now == 0, "reset asserted when scan mode ends");
 
     if (errors == 0) begin
       $display("TEST PASS");

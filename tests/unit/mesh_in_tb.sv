@@ -39,6 +39,7 @@ module mesh_in_tb;
   mesh_in u_mesh_in (
     .clk             (clk),
     .reset           (reset),
+    .reset_now       (reset),
     .scan_en         (1'b0),
     .mesh_req_valid  (mesh_req_valid),
     .mesh_req_data   (mesh_req_data),
