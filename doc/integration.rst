@@ -282,6 +282,8 @@ Each must be held for its minimum length, counted in cycles of clocks that are r
      - ``cfg_clk`` and ``fclk``
 
 If you drive all three from one source with all clocks running, 40 ns meets all three minimums.
+Drive each reset free of glitches.
+A pulse shorter than its minimum, and in particular one shorter than a clock period, can reach the synchronizer of one clock and miss that of another, and then leave the command queue's two sides out of step.
 
 You must also apply ``rst_fclk_n`` to the mesh stop's ends of the four north channels.
 The slice's credit counters and request buffer restart empty after an ``fclk`` reset, so the mesh stop's credits and flits in flight must restart with them.
