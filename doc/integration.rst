@@ -315,6 +315,7 @@ How the agents drop their lines without this home is a matter for the system, ou
 
 A register access that was in progress when the reset came is completed without effect, with read data 0, and sets ``ACCESS_ABANDONED``.
 Software should repeat it.
+An access whose acknowledge comes within three ``cfg_clk`` cycles after the reset asserted may instead return its read data normally, and a write that it made has then been cleared by the reset, so software should repeat any write that it made around an ``fclk`` reset.
 
 Resets of ``uclk`` or ``cfg_clk`` alone need no action from software.
 Queued memory commands resume after a ``uclk`` reset, and the registers keep their values through a ``cfg_clk`` reset.

@@ -726,13 +726,13 @@ No port accepts a transfer while the logic behind it is in reset or initializing
      - Effect
    * - ``rst_fclk_n``
      - 16 ``fclk`` cycles (20 ns)
-     - Clears the transaction table, the parking queue, the pipeline, the request buffer, the credit counters and every register. Empties the memory command queue, whose ``uclk`` side is reset through a synchronized copy, so ``mc_cmd_valid`` falls at the first rising edge of ``uclk`` after ``rst_fclk_n`` asserts, and no command left in the queue is sent again. After release the slice initializes the directory to Invalid in 256 cycles. Responses are discarded and counted in ``DISCARD_COUNT`` until the enable bit is first set. A register access that had not been acknowledged when the reset asserted, or that starts while it is asserted, is completed after the release without effect, with read data 0, and sets ``ACCESS_ABANDONED``. An acknowledge already given is kept until the master drops ``cfg_req``. An access that starts within four ``cfg_clk`` cycles after the release may be performed or abandoned, and ``ACCESS_ABANDONED`` tells which. Later accesses are performed normally. An access that the slice completes within three ``fclk`` cycles after ``rst_fclk_n`` asserts may be acknowledged normally, and the reset then clears what it wrote.
+     - Clears the transaction table, the parking queue, the pipeline, the request buffer, the credit counters and every register. Empties the memory command queue, whose ``uclk`` side is reset through a synchronized copy, so ``mc_cmd_valid`` falls at the first rising edge of ``uclk`` after ``rst_fclk_n`` asserts, and no command left in the queue is sent again. After release the slice initializes the directory to Invalid in 256 cycles. Responses are discarded and counted in ``DISCARD_COUNT`` until the enable bit is first set. A register access that the slice had not completed when the reset took effect inside, or that starts while the reset is asserted, is completed after the release without effect, with read data 0, and sets ``ACCESS_ABANDONED``. The reset takes effect within three ``fclk`` cycles after the pin falls, and the acknowledge of an access completed before then can still rise with its read data up to three ``cfg_clk`` cycles after the pin falls; a write that such an access made is cleared with the other registers. An acknowledge already given stays high until the master drops ``cfg_req``, and if the master drops it during the reset, ``cfg_ack`` falls after the release. An access that starts within four ``cfg_clk`` cycles after the release may be performed or abandoned, and ``ACCESS_ABANDONED`` tells which. Later accesses are performed normally.
    * - ``rst_uclk_n``
      - 8 ``uclk`` cycles (11.4 ns)
      - Forces ``mc_cmd_valid`` low. Queued commands are kept and resume, in order and without loss or repetition, when ``uclk`` leaves reset.
    * - ``rst_cfg_n``
      - 4 ``cfg_clk`` cycles (40 ns)
-     - Abandons a register access and drops ``cfg_ack``. A queued access that has not completed is cancelled, so the first access after the reset cannot take an old acknowledge. The registers keep their values.
+     - Abandons a register access and drops ``cfg_ack`` at the first ``cfg_clk`` edge after the pin falls. A queued access that has not completed is cancelled, so the first access after the reset cannot take an old acknowledge. The registers keep their values, but an access that the slice presented to them just before the reset took effect inside may already have acted, and if the master still holds ``cfg_req`` after the release the access is presented again.
 
 Resets that overlap act as each would alone; the longest minimum length applies to the last one released.
 

@@ -646,12 +646,12 @@ A reset therefore reaches all flops of a clock at one edge, within three cycles 
 A reset that reached some flops at one edge and the rest at the next would leave the state that it keeps inconsistent, such as a queue pointer advanced without its word, or an acknowledge with only part of its read data.
 All flops have synchronous resets, because no ASAP7 scan flop has an asynchronous one.
 
-Two places need a reset before any clock edge, and take a level copy as well, from a synchronizer that uses the kit's flop with an asynchronous clear and so asserts at once.
-``mc_cmd_valid`` clears at the first ``uclk`` edge after ``rst_uclk_n`` or ``rst_fclk_n`` falls.
-The ``cfg_clk`` half of the register port registers the level of ``rst_fclk_n`` once, to mark the requests that it takes during an ``fclk`` reset (see below).
-No other flop reads a level copy.
-Synchronizer flops on the crossings carry no reset, because a reset gate between the two stages would shorten the settling time.
-They flush by clocking instead, and the minimum lengths below allow for that.
+The outputs that signal a transfer must stop at once, and take a level copy as well, from a synchronizer that uses the kit's flop with an asynchronous clear and so asserts at once.
+``mc_cmd_valid`` clears at the first ``uclk`` edge after ``rst_uclk_n`` or ``rst_fclk_n`` falls, ``mesh_snp_valid``, ``mesh_cmp_valid`` and ``mesh_req_credit`` at the first ``fclk`` edge after ``rst_fclk_n`` falls, and ``cfg_ack`` and ``cfg_rdata`` at the first ``cfg_clk`` edge after ``rst_cfg_n`` falls.
+The ``cfg_clk`` half of the register port also registers the level of ``rst_fclk_n`` once, to mark the requests that it takes during an ``fclk`` reset (see below).
+No other flop reads a level copy, and only flops that it clears read these outputs.
+``make check-resets`` checks this on the RTL.
+The synchronizers on the crossings are cleared by the registered copy of their own clock's reset, both stages together, and the minimum lengths below allow for the cycles that they then take to pass the other side's state again.
 
 Each reset acts alone as follows.
 
@@ -666,7 +666,7 @@ Each reset acts alone as follows.
      - The table, the parking space, the pipeline, the request buffer, the credit counters and all registers, then the directory by initialization. The ``uclk`` side of the command queue through its synchronized copy.
      - Nothing in the slice. A register access in progress is completed without effect after the reset.
    * - ``rst_uclk_n``
-     - The ``uclk`` output register and its handshake state, so ``mc_cmd_valid`` is low.
+     - ``mc_cmd_valid``, so the port is idle. The word in the output register is kept and sent again after the release.
      - The queue words, both pointers and the write-pointer synchronizer, so queued commands resume in order.
    * - ``rst_cfg_n``
      - The ``cfg_clk`` half of the register port, and through a synchronized copy the ``fclk`` half, which cancels a queued access and drops its acknowledge.
