@@ -453,3 +453,43 @@ The strap widths, the 1.125 um gap between M8 straps of the two rails against th
      - minor
      - Removed, and R3's study grid is named.
      -
+
+The change that takes every flop's reset from a two-flop synchronized copy of its pin, marks register requests taken during an ``fclk`` reset as void, and leaves ``scan_en`` free in the shift constraints was reviewed in the same way, by a reviewer given the requirements and the changed specification and interface (at commit ef0a608, with the RTL of commit 4747e0f).
+The reviewer ran zero-delay simulations of the register port, the register block and the reset synchronizers, and of the command queue, with ``fclk`` at 1.25 ns and ``cfg_clk`` at 10 ns.
+A minimum-length ``rst_fclk_n`` with ``cfg_req`` swept from 50 ns before to 50 ns after the fall in 0.25 ns steps left no write in effect, and 648 sweeps of ``rst_uclk_n`` and ``rst_fclk_n`` over a ``uclk`` period lost, repeated or reordered no command.
+The minimum-length table was recomputed and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - H1
+     - A read whose acknowledge was in the ``cfg_clk`` synchronizer when ``rst_cfg_n`` fell was acknowledged at the next ``cfg_clk`` edge with read data 0 and no ``ACCESS_ABANDONED``, because the ``fclk`` copy had already cleared the read data while the ``cfg_clk`` half ran on for two edges.
+     - serious
+     - Fixed in commit 3a72f9e: ``cfg_ack`` and ``cfg_rdata`` also clear on the level copy of ``rst_cfg_n``, at the first ``cfg_clk`` edge after the pin falls.
+     - unit bench ``cfg_port``, the ``cfg_ack`` check (fails on commit 4747e0f)
+   * - H2
+     - A void write is abandoned and sets ``ACCESS_ABANDONED``, and ``rst_fclk_n`` falls again before its acknowledge reaches ``cfg_clk``. The second reset clears ``ERR_STATUS``, the kept acknowledge then rises with read data 0, and nothing sets ``ACCESS_ABANDONED`` again, so the dropped write looks performed.
+     - serious
+     - Open. The same happens in the design before this change with any abandoned access. A fix would keep an abandoned flag beside the kept acknowledge and set ``ACCESS_ABANDONED`` again when the port leaves reset with it set.
+     - README, open items
+   * - H3
+     - The interface said that an access not acknowledged when the reset asserted is abandoned, and that a given acknowledge is kept until the master drops ``cfg_req``. An access that the ``fclk`` half completed just before ``rst_fclk_n`` fell was acknowledged with its data during the reset, and a given acknowledge fell only after the release.
+     - minor
+     - The ``rst_fclk_n`` row now says when the reset takes effect inside, that such an acknowledge can still rise with its data up to three ``cfg_clk`` cycles after the pin falls, and when a given acknowledge falls. The integration notes ask software to repeat a write made around an ``fclk`` reset.
+     - unit bench ``cfg_port``, finishing-edge section
+   * - H4
+     - A write presented to the registers just before ``rst_cfg_n`` took effect is performed, and, with ``cfg_req`` still high after the release, presented and performed again. A write-one-to-clear of ``ERR_STATUS`` can then erase an event that came in between, and a write of ``INJECT`` arms a second injection.
+     - minor
+     - Open in the design, as before this change. The ``rst_cfg_n`` row now states that such an access may have acted and is presented again.
+     - README, open items
+   * - H5
+     - The Resets section named only ``mc_cmd_valid`` and the void mark as readers of a level copy, said that the crossing synchronizers carry no reset, and said that a ``uclk`` reset clears the output register, all unlike the RTL.
+     - minor
+     - Corrected to match the RTL.
+     - ``make check-resets``
