@@ -86,7 +86,7 @@
    "+test=coarse",
    "+test=starve",
    "+test=errors",
-   "+test=reset_fclk",
+   "+test=reset_fclk+reset_access",
    "+test=reset_other",
    "+test=reset_min",
    "+test=random +seed=1",

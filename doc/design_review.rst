@@ -48,7 +48,7 @@ Every finding was accepted, and its fix is part of *Specification of the home ag
      - After an ``fclk`` reset in mid-traffic, an old read's acknowledge retires a reused entry, the new directory forgets lines that agents hold, and 11 credits at the mesh stop face 8 slots.
      - serious
      - No request credit until initialization is done and software sets the enable bit, after agents have dropped the lines and old traffic is answered. Responses are discarded and counted until then. ``rst_fclk_n`` also resets the mesh stop's ends.
-     - ``test=reset_fclk``, ``test=reset_min``
+     - ``test=reset_fclk+reset_access``, ``test=reset_min``
    * - R8
      - A ``cfg_clk`` reset while a directory read is queued lets the old acknowledge complete the next access, so that write is lost.
      - serious
@@ -103,12 +103,12 @@ Every finding was accepted, and its fix is part of *Specification of the home ag
      - A register write caught by an ``fclk`` reset was executed after it and could enable the slice too early.
      - serious
      - The access is completed without effect and sets ``ACCESS_ABANDONED``. A new access is accepted only after the ``fclk`` half has seen the request low.
-     - ``test=reset_fclk``
+     - ``test=reset_fclk+reset_access``
    * - S5
      - Clearing the enable bit during traffic discarded acknowledges and left lines busy for ever.
      - serious
      - Responses are discarded only between an ``fclk`` reset and the first enable after it. Clearing the bit later only holds back credits.
-     - ``test=reset_fclk``, ``test=starve``
+     - ``test=reset_fclk+reset_access``, ``test=starve``
 
 The message and pipeline models are run by ``make model``.
 
@@ -138,7 +138,7 @@ Rows marked open stand in the pending lists until the design changes.
      - An ``fclk`` reset just after an access was acknowledged could complete it a second time, and the master would take the second acknowledge for its next access.
      - serious
      - The register port keeps an acknowledge already given across an ``fclk`` reset, and abandons only a request that is high and not yet acknowledged. The interface now says so.
-     - unit test of the register port, ``test=reset_fclk``, ``test=reset_min``
+     - unit test of the register port, ``test=reset_fclk+reset_access``, ``test=reset_min``
    * - C3
      - After an ``fclk`` reset with an empty queue, a cleared write pointer could cross before the ``uclk`` side is cleared and resend an old command.
      - serious
@@ -148,7 +148,7 @@ Rows marked open stand in the pending lists until the design changes.
      - Credit pulses and responses in the first cycles after an ``fclk`` reset can be lost, leaving the slice with fewer credits than the mesh stop has slots.
      - serious
      - The interface now requires the mesh stop to return credits and send responses from the fourth cycle after release; credits are counted during initialization.
-     - ``test=reset_fclk``, ``test=reset_min``
+     - ``test=reset_fclk+reset_access``, ``test=reset_min``
    * - C5
      - After one lost HEAD cycle, a stream that alternates banks falls into step with the directory writes and enters at two requests in three cycles.
      - serious

@@ -1130,7 +1130,7 @@ Verification
 The top-level testbench is self-checking.
 It carries its own reference model of the directory and the transaction rules, written from *Interface of the home agent slice* alone and independently of the RTL, and it predicts each snoop, memory command, completion and register value.
 Its memory model accepts commands and returns data 52 ``uclk`` cycles later, and its agents follow the interface's agent rules and acknowledge at once.
-Each run is selected by a plusarg.
+Each run is selected by a plusarg, which can name several tests joined by ``+`` that run in that order.
 Only ``test=workload`` prints ``requests_per_kcycle`` and only ``test=latency`` prints ``first_snoop_cycles``, because signoff takes a figure from the workload run before any other.
 
 .. list-table::
@@ -1153,8 +1153,8 @@ Only ``test=workload`` prints ``requests_per_kcycle`` and only ``test=latency`` 
      - Snoop and completion credits withheld, ``mc_cmd_ready`` low, the parking space full, and the enable bit cleared during traffic. A back-invalidation in the last table entry, whose walk waits while the snoop engine holds a snoop without a credit, must complete when the credits return. Three requests parked on a back-invalidation replay in its entry, and the last, a RdUnique to an Owned line with a sharer, must send its SnpUnique from that entry exactly once.
    * - ``test=errors``
      - Injected single and double errors in each protected memory and in responses, protocol errors and credit overflow. Requests that are answered from ISSUE alone (MemRd, CompEvict, MemWr with CompWrBack, CompUpgrade, CompError and SnpShared) must send their first message in cycle 6 when no error is armed, a MemRd within six ``uclk`` periods after that on ``mc_cmd_data``. With one bit of row A flipped through ``INJECT``, each must set ``PAYLOAD_CE`` alone and raise ``CE_COUNT``, and so must a MemRd and a CompEvict with one bit of row B. With two bits of row A, a MemRd must set ``PAYLOAD_UE``, log the syndrome and carry the tag as read. A read that parks behind a slow snoop response while ``INJECT`` is armed for row A must leave it armed until its replay writes row A, and the error must then be counted, as corrected for one bit and as uncorrectable and logged for two, with the snoop carrying the tag as read.
-   * - ``test=reset_fclk``
-     - An ``fclk`` reset in mid-traffic, with late acknowledges and a register write caught by the reset, and a request in the first cycle after it.
+   * - ``test=reset_fclk+reset_access``
+     - An ``fclk`` reset in mid-traffic, with late acknowledges and a register write caught by the reset, and a request in the first cycle after it. Then, from an idle slice, resets of minimum length with an ID read or a ``CTRL`` write of 1 raised at points 0.5 ns apart across the last ``cfg_clk`` cycle of the reset, and at four earlier points. Each access must return 0 and set ``ACCESS_ABANDONED``, ``CTRL`` must read 0, and no request credit may follow the initialization. An ID read raised up to four ``cfg_clk`` cycles after the release may be performed or abandoned, as ``ACCESS_ABANDONED`` shows, and a later one must be performed.
    * - ``test=reset_other``
      - ``uclk`` and ``cfg_clk`` resets alone in mid-traffic, including during a queued directory read, each followed by an access in its first cycle.
    * - ``test=reset_min``

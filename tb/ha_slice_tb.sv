@@ -106,6 +106,7 @@ module ha_slice_tb;
   Home home;
   System sys;
   string test;
+  string tests[$];
   int seed = 1;
   real fclk_period;
   real uclk_period;
@@ -124,6 +125,7 @@ module ha_slice_tb;
     void'($value$plusargs("period_ns=%f", fclk_period));
     if (!$value$plusargs("test=%0s", test))
       test = "random";
+    split_tests(test);
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("failure_limit=%d", failure_limit))
@@ -132,6 +134,17 @@ module ha_slice_tb;
     home = new;
     sys = new(home, seed);
   end
+
+  // Split a run's list of tests, joined by '+'
+  function automatic void split_tests(string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == "+") begin
+        tests.push_back(list.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
 
   // Free-running clocks with unrelated phases
   initial begin
@@ -223,9 +236,15 @@ module ha_slice_tb;
 
   task automatic cfg_access(input bit write, input int address, input bit [31:0] data, output bit [31:0] rdata,
                             input int limit = 600);
+    @(negedge cfg_clk);
+    cfg_handshake(write, address, data, rdata, limit);
+  endtask
+
+  // Raise the request at once, wherever the cfg_clk edges are
+  task automatic cfg_handshake(input bit write, input int address, input bit [31:0] data, output bit [31:0] rdata,
+                               input int limit = 600);
     int waited;
     rdata = '0;
-    @(negedge cfg_clk);
     cfg_write = write;
     cfg_addr = address[15:0];
     cfg_wdata = data;
@@ -2866,6 +2885,115 @@ module ha_slice_tb;
     settle("traffic after the resets");
   endtask
 
+  // Initialization after an fclk reset, with the enable bit left clear
+  task automatic expect_disabled(string what);
+    bit [31:0] data;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, data);
+      polls++;
+      if (polls > 200) begin
+        fail({"STATUS bit 0 (initialization done) never set after the ", what});
+        $finish;
+      end
+    end while (data[0] !== 1'b1);
+    cycles(40);
+    if (sys.credits_seen != 0)
+      fail($sformatf("%0d request credits returned after the initialization that followed the %0s", sys.credits_seen,
+                     what));
+  endtask
+
+  // Register access raised at an offset from the release of an fclk reset of minimum length. The request always
+  // rises 0.3 ns after a cfg_clk edge, so it is taken a whole cycle later and each offset moves that edge against
+  // the release.
+  task automatic access_across_reset(bit write, real offset, output bit abandoned);
+    bit [31:0] data;
+    bit [31:0] status;
+    real length;
+    real request_time;
+    string what;
+    what = $sformatf("%0s raised %0.1f ns %0s the fclk release", write ? "CTRL write" : "ID read",
+                     offset < 0 ? -offset : offset, offset < 0 ? "before" : "after");
+
+    length = 16 * fclk_period;
+    @(posedge cfg_clk);
+    request_time = cfg_period * $ceil((length + offset) / cfg_period) + 0.3;
+    fork
+      begin
+        #(request_time - offset - length);
+        assert_fclk_reset();
+        #(length);
+        release_fclk_reset();
+      end
+      begin
+        #(request_time);
+        cfg_handshake(write, write ? REG_CTRL : REG_ID, write, data);
+      end
+    join
+
+    // Read the outcome once the release is four cfg_clk cycles behind
+    repeat (4) @(posedge cfg_clk);
+    reg_read(REG_ERR_STATUS, status);
+    abandoned = status[11];
+    if (offset < 0) begin
+      if (data != 0 || !abandoned)
+        fail($sformatf("%0s returned 0x%08h with ACCESS_ABANDONED %0d; expected 0 with the bit set", what, data,
+                       abandoned));
+    end else if (offset > 4 * cfg_period) begin
+      if (data != 32'h48410100 || abandoned)
+        fail($sformatf("%0s returned 0x%08h with ACCESS_ABANDONED %0d; expected the ID with the bit clear", what, data,
+                       abandoned));
+    end else if (!(data == 32'h48410100 && !abandoned || data == 0 && abandoned))
+      fail($sformatf("%0s returned 0x%08h with ACCESS_ABANDONED %0d; expected the ID with the bit clear or 0 with it set",
+                     what, data, abandoned));
+    reg_write(REG_ERR_STATUS, 32'h800);
+    if (write)
+      expect_reg(REG_CTRL, '1, 0, {"CTRL after the ", what});
+    expect_disabled(what);
+  endtask
+
+  task automatic test_reset_access();
+    real offsets[$];
+    real last_abandoned;
+    bit abandoned;
+    settle("traffic before the register accesses");
+
+    // Points 0.5 ns apart across the last cfg_clk cycle of the reset, and a few earlier ones
+    offsets = '{-19.5, -17.0, -14.5, -12.0};
+    for (int step = 20; step > 0; step--)
+      offsets.push_back(-0.5 * step);
+
+    note("reset_access: ID read raised at each point of an fclk reset");
+    foreach (offsets[i])
+      access_across_reset(0, offsets[i], abandoned);
+
+    note("reset_access: CTRL write of 1 raised at each point of an fclk reset");
+    foreach (offsets[i])
+      access_across_reset(1, offsets[i], abandoned);
+
+    // Either outcome within four cfg_clk cycles of the release, and a normal read after them
+    note("reset_access: ID read raised after the fclk release");
+    offsets.delete();
+    for (int step = 0; step < 16; step++)
+      offsets.push_back(2.5 * step);
+    offsets.push_back(40.5);
+    offsets.push_back(43.0);
+    offsets.push_back(45.5);
+    offsets.push_back(48.0);
+    last_abandoned = -1.0;
+    foreach (offsets[i]) begin
+      access_across_reset(0, offsets[i], abandoned);
+      if (abandoned)
+        last_abandoned = offsets[i];
+    end
+    if (last_abandoned < 0)
+      note("reset_access: every read raised after the release was performed");
+    else
+      note($sformatf("reset_access: reads raised up to %0.1f ns after the release were abandoned", last_abandoned));
+    recover_fclk("register accesses across fclk resets");
+  endtask
+
   // Counterexamples of the protocol and pipeline models, replayed
   task automatic test_model();
     bit [32:0] x;
@@ -2946,6 +3074,7 @@ module ha_slice_tb;
   initial begin
     #0.01;
     note($sformatf("test %0s, seed %0d, fclk period %0.4f ns", test, seed, fclk_period));
+    test = tests[0];
     case (test)
       "collide": sys.snoop_depth = 16;
       "coarse": sys.snoop_depth = 2;
@@ -2959,21 +3088,23 @@ module ha_slice_tb;
     if (test == "errors")
       check_registers();
     startup(test == "coarse" ? {28'h0, {100{1'b1}}} : '1, 5 + seed, 0);
-    case (test)
-      "workload": test_workload();
-      "latency": test_latency();
-      "collide": test_collide();
-      "victims": test_victims();
-      "coarse": test_coarse();
-      "starve": test_starve();
-      "errors": test_errors();
-      "reset_fclk": test_reset_fclk();
-      "reset_other": test_reset_other();
-      "reset_min": test_reset_min();
-      "model": test_model();
-      "random": test_random();
-      default: fail($sformatf("unknown test %0s", test));
-    endcase
+    foreach (tests[i])
+      case (tests[i])
+        "workload": test_workload();
+        "latency": test_latency();
+        "collide": test_collide();
+        "victims": test_victims();
+        "coarse": test_coarse();
+        "starve": test_starve();
+        "errors": test_errors();
+        "reset_fclk": test_reset_fclk();
+        "reset_other": test_reset_other();
+        "reset_min": test_reset_min();
+        "reset_access": test_reset_access();
+        "model": test_model();
+        "random": test_random();
+        default: fail($sformatf("unknown test %0s", tests[i]));
+      endcase
     settle("end of run");
     cycles(20);
     expect_reg(REG_STATUS, 32'h4, 32'h4, "STATUS idle at the end of the run");
