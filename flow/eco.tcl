@@ -130,6 +130,32 @@ if {$mode eq "func" && $eco_corner eq "SS"} {
     incr swaps [swap_flavour $driver {R L SL}]
   }
   progress "$swaps drivers of nets over the slew limit swapped toward SLVT"
+
+  # Delay cells on a path that still fails: the resizer keeps them, so take
+  # the next faster flavour of one at a time along each failing path until
+  # its endpoint meets. The hold sessions that follow time what this leaves.
+  set delay_swaps 0
+  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+    set endpoint [get_property $path endpoint]
+    set delay_cells {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        set cell [get_cells -of_objects $pin]
+        if {[string match HB* [get_property $cell ref_name]]} {
+          lappend delay_cells $cell
+        }
+      }
+    }
+    foreach cell $delay_cells {
+      if {[get_property $endpoint slack_max] >= 0} {
+        break
+      }
+      incr delay_swaps [swap_flavour $cell {R L SL}]
+    }
+  }
+  progress "$delay_swaps delay cells on failing paths swapped toward SLVT"
+  report_slacks "after the delay cell swaps"
 }
 
 # Hold: slow the cells of each failing path toward RVT where their setup
