@@ -133,10 +133,11 @@ if {$mode eq "func" && $eco_corner eq "SS"} {
 
   # Delay cells on a path that still fails: the resizer keeps them, so take
   # the next faster flavour of one at a time along each failing path until
-  # its endpoint meets. The hold sessions that follow time what this leaves.
-  set delay_swaps 0
-  foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
-    set endpoint [get_property $path endpoint]
+  # its endpoint meets. The paths are read before the first swap, which
+  # leaves them stale. The hold sessions that follow time what this leaves.
+  set failing {}
+  set paths [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0]
+  foreach path $paths {
     set delay_cells {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -147,6 +148,11 @@ if {$mode eq "func" && $eco_corner eq "SS"} {
         }
       }
     }
+    lappend failing [get_property $path endpoint] $delay_cells
+  }
+  unset paths
+  set delay_swaps 0
+  foreach {endpoint delay_cells} $failing {
     foreach cell $delay_cells {
       if {[get_property $endpoint slack_max] >= 0} {
         break
