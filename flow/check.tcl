@@ -37,7 +37,9 @@ foreach query $unmatched {
 }
 
 # Every endpoint is constrained and every register clocked
-set setup_report $report_dir/check_setup_$mode.txt
+# A bad-input case writes a report of its own, since it may run beside the
+# check of the committed constraints
+set setup_report $report_dir/check_setup_$mode[expr {[info exists ::env(CHECK_SDC)] ? "_[file rootname [file tail $sdc]]" : ""}].txt
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $setup_report
 set findings [string trim [exec cat $setup_report]]
 if {$findings ne ""} {
