@@ -41,12 +41,47 @@ foreach query $unmatched {
 # check of the committed constraints
 set setup_report $report_dir/check_setup_$mode[expr {[info exists ::env(CHECK_SDC)] ? "_[file rootname [file tail $sdc]]" : ""}].txt
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks > $setup_report
-set findings [string trim [exec cat $setup_report]]
-if {$findings ne ""} {
-  puts $findings
-  if {[string match "*unconstrained endpoint*" $findings]} {
-    puts "check: FAIL unconstrained endpoints in $mode"
+
+# check_setup also lists an endpoint whose only bound is a set_max_delay from
+# an input without a clock, such as a reset synchronizer's first stage. Take
+# such an endpoint as timed when a path to it has a finite slack.
+set findings {}
+set unconstrained {}
+set in_list 0
+foreach line [split [string trim [exec cat $setup_report]] "\n"] {
+  if {[regexp {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.} $line]} {
+    set in_list 1
+    continue
   }
+  if {$in_list && [regexp {^  (\S+)$} $line -> name]} {
+    set pattern [string map {\[ \\\[ \] \\\]} $name]
+    set object [get_pins -quiet $pattern]
+    if {$object eq ""} {
+      set object [get_ports -quiet $pattern]
+    }
+    set slack ""
+    if {$object ne ""} {
+      set paths [find_timing_paths -to $object -path_delay max]
+      if {[llength $paths]} {
+        set slack [get_property [lindex $paths 0] slack]
+      }
+    }
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      puts "check: $name timed by a path delay alone, slack $slack"
+    } else {
+      lappend unconstrained $name
+    }
+    continue
+  }
+  set in_list 0
+  lappend findings $line
+}
+if {[llength $unconstrained]} {
+  puts "check: FAIL [llength $unconstrained] unconstrained endpoints in $mode: [lrange $unconstrained 0 9]"
+  incr failures
+}
+if {[llength $findings]} {
+  puts [join $findings "\n"]
   puts "check: FAIL check_setup in $mode, see $setup_report"
   incr failures
 }
