@@ -106,6 +106,22 @@ proc swap_flavour {cell order} {
 # pessimism removal is off for the repair, as after the trees, because with
 # it each move took seconds.
 if {$mode eq "func" && $eco_corner eq "SS"} {
+  # A small tree padded at its root on the placement estimate can fall below
+  # the 350 ps window once extracted (uclk read 308.2 ps on R25). Take the
+  # next slower flavour of its root pads, one at a time, until its mean
+  # insertion is 5 ps inside the window, before any other swap sees it.
+  set clock_insertion_floor 320.0
+  foreach clock {uclk cfg_clk} {
+    set pad_swaps 0
+    foreach pad [get_cells -quiet clock_pad_${clock}_*] {
+      if {[mean_clock_arrival $clock] >= $clock_insertion_floor} {
+        break
+      }
+      incr pad_swaps [swap_flavour $pad {SL L R}]
+    }
+    progress [format "%s mean insertion %.1f ps after %d root pad swaps" $clock [mean_clock_arrival $clock] $pad_swaps]
+  }
+
   # The swap takes a buffer for a hold delay cell of another footprint, so
   # the delay cells keep theirs
   set delay_cells [get_cells -quiet -filter "ref_name =~ HB*"]
