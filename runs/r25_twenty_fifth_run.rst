@@ -1,0 +1,110 @@
+Run R25: resets through registered copies, void register requests, shift timing with scan_en free
+===================================================================================================
+
+R25 is ``make`` from an empty build at commit 3a72f9e, eight threads, with the ECO stages and the final stage of commit 4101bbd.
+It lays out three changes to the signed-off design of R24 once, and signs the result off again with the whole ``make signoff``.
+
+Faults
+------
+
+A register access that started late in an ``fclk`` reset was performed.
+The ``cfg_clk`` half of the register port takes a request only at its next edge, which can fall after the release, and by then the ``fclk`` half had left its RESTART state and took the request as new.
+On the RTL of commit f31ea9c the unit bench performed 68 of 184 requests raised in the last ``cfg_clk`` cycle of a 20 ns reset, and the top-level bench's new ``reset_access`` test read the ID and found CTRL written for every request raised 0.5 to 8.5 ns before the release.
+The ``cfg_clk`` half now registers a level copy of ``rst_fclk_n`` once and marks a request that it takes while that copy is set as void, and the ``fclk`` half completes a void request without effect (commit efcaeae).
+
+Every reset went straight into the logic as the level of a synchronizer that asserts at once, so at the edge where the pin fell, each flop decided alone whether it saw the reset.
+State that a reset keeps could then split: the command queue's read pointer could advance without its word, and the register port could take an acknowledge with part of its read data.
+Every flop now takes a two-flop synchronized copy of its pin.
+The level copies clear only the outputs that signal a transfer (``mc_cmd_valid``, the mesh valid and credit outputs, ``cfg_ack`` and ``cfg_rdata``, commits efcaeae, 4747e0f and 3a72f9e).
+``make check-resets`` shows that no other register reads a level copy: on f31ea9c it names 559 registers, clock gates and macro inputs, and on this RTL none outside its allow list.
+
+The shift constraints held ``scan_en`` at 1, and the timing analysis passes no clock edge through a clock gate whose test enable is held, so signoff's shift timing left out the flops behind the clock gates.
+``constraints/shift.sdc`` now leaves ``scan_en`` free as a tester input.
+The flow had always freed it for its own repairs and reports, so this changes what signoff times, not what the flow builds.
+
+Route
+-----
+
+The first global route had no overflow (937,671 um).
+The detailed route ended with no violation after twelve passes in 58.6 minutes: 49,873, 13,038, 11,137, 1,271, 322, 136, 74, 51, 22, 22, 14 and 0 violations.
+It used 793,629 um of wire and 1,068,602 vias (R24: eight passes, 52.8 minutes, 773,422 um).
+The supply stage found no marker between a supply and a signal wire.
+
+The ECO
+-------
+
+The first ECO left func SS setup at -14.86 ps on five ``mesh_rsp_data`` inputs into ``u_rsp_in.input_data_q``.
+Each of these paths runs through three HB4xp67 RVT delay cells, which the route-stage hold repair had put in, and which the ECO's setup swap keeps, because the resizer would take a buffer of another footprint for them.
+At func FF the same paths had 130 ps of hold slack.
+
+.. code-block:: text
+
+   Startpoint: mesh_rsp_data[30] (input port clocked by fclk)
+   Endpoint: u_rsp_in.input_data_q[30]$_DFF_P_
+     812.0 1188.9 v input external delay
+     106.1 1297.0 v hold20967/Y (HB4xp67_ASAP7_75t_R)
+     111.7 1408.8 v hold20091/Y (HB4xp67_ASAP7_75t_R)
+     114.7 1523.5 v hold18552/Y (HB4xp67_ASAP7_75t_R)
+      24.1 1547.8 v input402/Y (BUFx2_ASAP7_75t_SL)
+     -14.9   slack (VIOLATED)
+
+Commit aeaf333 lets the func SS session take the next faster flavour of one delay cell at a time along each path that still fails, until its endpoint meets, and the hold sessions after it time the result.
+Its first version read the path properties after a swap had changed the timing graph, and OpenSTA aborted; commit 4101bbd reads the paths first.
+The session then swapped 5 delay cells to LVT, and the ECO wrote 24 swaps at func SS and 4 at func FF, with every routed wire kept.
+
+Final timing
+------------
+
+The flow's final reports, one session for each mode and corner with extracted parasitics, worst slack in ps.
+Shift now has ``scan_en`` free in the committed constraints, as the flow's reports always had.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - R24 setup
+     - R24 hold
+     - R25 setup
+     - R25 hold
+   * - func SS
+     - +23.97
+     - +16.64
+     - +14.66
+     - +21.20
+   * - func TT
+     - +161.96
+     - +13.03
+     - +149.21
+     - +10.70
+   * - func FF
+     - +228.05
+     - +6.66
+     - +218.80
+     - +0.14
+   * - shift SS
+     - +1,678.75
+     - +16.64
+     - +2,049.16
+     - +21.20
+   * - shift TT
+     - +2,509.23
+     - +13.03
+     - +2,831.18
+     - +10.70
+   * - shift FF
+     - +2,909.99
+     - +2.96
+     - +3,219.25
+     - +0.14
+
+Signoff
+-------
+
+SIGNOFF_BLOCK
+
+What was not checked
+--------------------
+
+Signoff's mutant run does not run the unit benches, so survivor 19 of the new draw (``reset_sync.sv:39``, the scan-mode reset inverted) is alive there; the unit bench ``clocking`` fails on that mutant (run by hand on a mutated copy).
+No gate-level run of the new ``reset_access`` test outside signoff's own gatesim was made.
+Metastability is not simulated: the racing edge of a level copy is argued in the specification, and the unit and top-level benches only show the zero-delay outcomes.

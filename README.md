@@ -4,11 +4,21 @@
 It keeps a sparse directory of which of up to 128 caching agents hold each line, orders the requests to each line, and sends snoops, memory commands and completions.
 It is one flat ASAP7 block at 800 MHz with twelve SRAM macros: eight 256x128 directory macros in two banks, two 64x64 payload macros and two 32x46 parking macros.
 
-![Standard cells of run R24 by unit](runs/r24_units.png)
+![Standard cells of run R25 by unit](runs/r25_units.png)
 
-The picture shows run R24's final database, drawn by `make unit-image` (`flow/unit_dump.tcl`, `flow/unit_image.py`), with the die, the twelve macros outlined and named and the standard cells coloured by unit. Requests enter from the mesh pins on the north edge into the mesh input (west) and the transaction table under them, the directory pipeline runs down between the eight directory macros (labelled DIR bank.macro) along the south edge, the payload and parking macros stand in columns at the west and east edges, and memory commands leave at the south edge. `runs/layout.png` is the routed layout of the same run, drawn by `flow/layout_image.py` from its GDS with M2 to M9 in colour.
+The picture shows run R25's final database, drawn by `make unit-image` (`flow/unit_dump.tcl`, `flow/unit_image.py`), with the die, the twelve macros outlined and named and the standard cells coloured by unit. Requests enter from the mesh pins on the north edge into the mesh input (west) and the transaction table under them, the directory pipeline runs down between the eight directory macros (labelled DIR bank.macro) along the south edge, the payload and parking macros stand in columns at the west and east edges, and memory commands leave at the south edge. `runs/layout.png` is the routed layout of the same run, drawn by `flow/layout_image.py` from its GDS with M2 to M9 in colour.
 
-**The design is signed off: SIGNOFF PASS on run R24.** `make signoff` at commit 85d1993 on R24's build, with `--record`, ran every project check and then the signoff run, which passed 29 checks: setup +23.974 ps at func SS, hold +2.959 ps at shift FF over both modes and all corners, static IR drop 2.34% on VDD and 2.19% on VSS, no routing marker, clean DRC and LVS, and the bench, coverage, mutants, gate-level simulation, equivalence and rtl checks (`runs/r24_twenty_fourth_run.rst`). R24 closes the two items that R23 left open. The top supply straps now run on M8 at 6.25 um for each rail, both M8 and M9 at the kit's 2 um maximum width, which took the drop at the corner park-queue macros from 3.76% and 3.12% to 2.19% and 2.34%. A new stage after the detailed route runs the router's checker and removes any grid via stack that stands against a signal wire, as one did on R23 (none did on R24). R24 ran from an empty build at commit 5808462; the stage after the route (0fcd6f1) and a fix to the ECO's reading of bracketed names (9e2056c) came in while it ran, after their stages' inputs had been built, so that make at 85d1993 reran nothing. A whole `make signoff` from an empty build at one commit has not been run since. There is no pending list, because nothing fails.
+**Signoff status.** The last SIGNOFF PASS is run R24's, release 1.0 (below). Run R25 lays out the changes described under "Since release 1.0": its detailed route ended with no violation, its ECO closed setup and the clock window, and its GDS, views and pictures are built and committed, but its whole `make signoff` has not yet finished, so R25 is not signed off. The targets table below still gives R24's figures.
+
+## Since release 1.0
+
+Three faults of the signed-off design were mended in one new layout, run R25 (`runs/r25_twenty_fifth_run.rst`).
+
+- A register access that started in the last `cfg_clk` cycle of an `fclk` reset was performed, because the `cfg_clk` half took it only after the release. The `cfg_clk` half now registers a level copy of `rst_fclk_n` once and marks a request that it takes during the reset as void, and the `fclk` half completes it without effect, with read data 0, setting `ACCESS_ABANDONED`. An access that starts within four `cfg_clk` cycles after the release may now be abandoned (interface, Resets), and the start-up sequence keeps the first access out of that window.
+- Every reset went into the logic as an asynchronously asserted level, so state that a reset keeps (the command queue's pointers, word and holding register, the register port's acknowledge and read data, the access fields under `rst_cfg_n`) could split at the edge where the pin fell. Every flop now takes a two-flop synchronized copy of its reset, and the level copies clear only the outputs that signal a transfer. `make check-resets` checks this on the RTL.
+- The shift constraints held `scan_en` at 1, which left every flop behind a clock gate untimed in signoff's shift timing. They now time `scan_en` as a tester input.
+
+The unit benches, a new top-level test (`reset_access`, in the run `test=reset_fclk+reset_access`) and `make check-resets` each fail on the RTL before the mend. The queue-word crossing's reason in the constraints and the signoff configuration now says that the word and its pointer step change at the same edge. A review of the change (cases H1 to H5 in `doc/design_review.rst`) found one more fault, mended (H1), and one serious and one minor case that stay open (H2, H4, below).
 
 ## Release 1.0
 
