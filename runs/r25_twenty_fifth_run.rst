@@ -1,7 +1,7 @@
 Run R25: resets through registered copies, void register requests, shift timing with scan_en free
 ===================================================================================================
 
-R25 is ``make`` from an empty build at commit 3a72f9e, eight threads, with the ECO stages and the final stage of commit 4101bbd.
+R25 is ``make`` from an empty build at commit 3a72f9e, eight threads, with the ECO stages and the final stage of commit 7dc87dd.
 It lays out three changes to the signed-off design of R24 once, and signs the result off again with the whole ``make signoff``.
 
 Faults
@@ -50,7 +50,14 @@ At func FF the same paths had 130 ps of hold slack.
 
 Commit aeaf333 lets the func SS session take the next faster flavour of one delay cell at a time along each path that still fails, until its endpoint meets, and the hold sessions after it time the result.
 Its first version read the path properties after a swap had changed the timing graph, and OpenSTA aborted; commit 4101bbd reads the paths first.
-The session then swapped 5 delay cells to LVT, and the ECO wrote 24 swaps at func SS and 4 at func FF, with every routed wire kept.
+The session then swapped 5 delay cells to LVT, and func SS read +14.66 ps.
+
+The first ``make signoff`` on that database stopped on two project checks.
+The clock check read ``uclk``'s mean insertion at SS as 308.2 ps against the window of 315 to 385 ps, although the tree stage had padded it to 353.4 ps on the placement estimate with four BUFx4 LVT root pads.
+Commit 7dc87dd lets the func SS session swap a small tree's root pads toward RVT, one at a time, until its mean insertion is 320 ps; it swapped three of ``uclk``'s four, and the clock check then read 330.9 ps.
+The constraint check on the placed database failed too, because OpenSTA's ``check_setup`` lists the D pins of the five new reset synchronizer first stages as unconstrained, although ``report_checks`` times them against the 1,250 ps ``set_max_delay`` from the reset pins (slack +1,199.52 ps at ``u_fclk_reset``) and signoff's constrained check names them as timed by that bound.
+Commit 33f5e78 lets the check take such an endpoint as timed when a path to it has a finite slack, and its unconstrained-output case still fails; commit abe25ec (the bad case's own report name) keeps that case from overwriting the real check's report when both run side by side.
+With the pads, the ECO wrote 27 swaps at func SS and 4 at func FF, with every routed wire kept.
 
 Final timing
 ------------
@@ -84,23 +91,23 @@ Shift now has ``scan_en`` free in the committed constraints, as the flow's repor
    * - shift SS
      - +1,678.75
      - +16.64
-     - +2,049.16
+     - +2,049.39
      - +21.20
    * - shift TT
      - +2,509.23
      - +13.03
-     - +2,831.18
+     - +2,831.08
      - +10.70
    * - shift FF
      - +2,909.99
      - +2.96
-     - +3,219.25
+     - +3,219.78
      - +0.14
 
 Signoff
 -------
 
-SIGNOFF_BLOCK
+The whole ``make signoff`` on this database runs at commit b839ee4; its result is recorded here when it has ended.
 
 What was not checked
 --------------------
