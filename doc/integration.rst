@@ -15,7 +15,7 @@ Outline and pins
 
 The die is 244.08 um (north and south) by 154.17 um, 37,630 um2, with the core of 239.76 x 149.85 um inset 2.16 um on every side.
 Place each copy with its north edge toward its mesh stop and its south edge toward its memory controller.
-The pin positions below are measured on run R24's final database by ``scripts/pin_summary.tcl``, in um along the edge from the die's lower left corner.
+The pin positions below are measured on run R25's final database by ``scripts/pin_summary.tcl``, in um along the edge from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ The pin positions below are measured on run R24's final database by ``scripts/pi
      - north
      - ``fclk``
      - 207
-     - 12.20 to 195.08
+     - 11.05 to 219.76
    * - ``fclk``, ``rst_fclk_n``
      - north
      -
@@ -50,22 +50,22 @@ The pin positions below are measured on run R24's final database by ``scripts/pi
      - west
      - ``cfg_clk``
      - 84
-     - 71.82 to 86.03
+     - 75.18 to 86.03
    * - ``cfg_clk``, ``rst_cfg_n``
      - west
      -
      - 2
-     - 79.02 and 78.83
+     - 85.45 and 85.36
    * - Scan chains (``scan_in``, ``scan_out``)
      - west
      - ``scan_clk``
      - 32
-     - 15.95 to 86.12
+     - 9.32 to 86.12
    * - ``scan_clk``, ``scan_mode``, ``scan_en``
      - west
      -
      - 3
-     - 79.12, 79.21 and 43.12
+     - 85.84, 82.67 and 50.70
 
 Each mesh input goes into a flop next to its pin, and each mesh and ``mc_`` output comes from a flop.
 Signal routing inside the slice stays on M1 to M7.
@@ -102,7 +102,7 @@ Clocks
 The port budgets assume that the neighbours' flops are clocked at the same moment as the slice's registers.
 Drive each clock port so that the mean arrival at the slice's registers, 350 ps after the port, matches the arrival at the flops of the mesh stop, the memory controller or the register network on the other side.
 Each tree's skew is at most 80 ps at every corner.
-On run R24's final database, with extracted parasitics, the trees give the following (the project's clock check, one corner at a time; the macros have a typical view only, so their clock pins are timed at typical delay at every corner).
+On run R25's final database, with extracted parasitics, the trees give the following (the project's clock check, one corner at a time; the macros have a typical view only, so their clock pins are timed at typical delay at every corner).
 Skew is the spread of the registers' arrivals in one domain, and the macro offset is the mean arrival at the 16 macro clock pins against the fclk register mean.
 
 .. list-table::
@@ -114,20 +114,20 @@ Skew is the spread of the registers' arrivals in one domain, and the macro offse
      - cfg_clk mean (skew)
      - Macro clock offset
    * - SS
-     - 348.0 ps (56.5 ps)
-     - 320.9 ps (44.9 ps)
-     - 351.7 ps (54.5 ps)
-     - -39.7 ps
+     - 359.2 ps (71.0 ps)
+     - 330.9 ps (48.1 ps)
+     - 353.5 ps (56.4 ps)
+     - -50.1 ps
    * - TT
-     - 253.9 ps (45.9 ps)
-     - 241.1 ps (31.3 ps)
-     - 257.2 ps (24.7 ps)
-     - -29.2 ps
+     - 263.2 ps (66.9 ps)
+     - 238.8 ps (27.4 ps)
+     - 259.0 ps (24.8 ps)
+     - -37.1 ps
    * - FF
-     - 202.8 ps (46.5 ps)
-     - 196.5 ps (24.6 ps)
-     - 203.1 ps (12.9 ps)
-     - -23.6 ps
+     - 211.3 ps (68.5 ps)
+     - 188.3 ps (18.0 ps)
+     - 204.7 ps (12.3 ps)
+     - -30.2 ps
 
 The macro offsets rest on the kit's typical-only SRAM models, so they are estimates.
 
@@ -142,7 +142,7 @@ Each port is timed against the clock of its interface, with the time that the ne
 These delays do not count from the edge at the clock pin.
 The constraints name one register of each domain as the reference (``-reference_pin``), the one whose clock arrives nearest the domain's mean at every corner, and the timer adds that register's clock arrival to every delay of the domain.
 The budgets therefore follow the slice's clock insertion at each corner.
-On run R24 the ``fclk`` delays count from close to the register mean in the table above, 348.0 ps at SS and 202.8 ps at FF.
+On run R25 the ``fclk`` delays count from close to the register mean in the table above, 359.2 ps at SS and 211.3 ps at FF.
 Before the trees are built the constraints leave the reference out, and the delays count from the ideal edge.
 
 The neighbour's figures are taken at the slice's pins, from or to the edge at the neighbour's own flops, and include the chip-level wire.
@@ -348,7 +348,7 @@ Scan test
 The slice's flops are mux-D scan flops (SDFH) on 16 chains, from ``scan_in[n]`` to ``scan_out[n]`` on the west edge.
 The chains are stitched by location after placement.
 Each takes one band of the core and runs through the band's ``cfg_clk`` flops, then its ``uclk`` flops, then its ``fclk`` flops, so every chain ends on an ``fclk`` flop (*Specification of the home agent slice*, section Scan).
-On run R24's final database 21 flops stay off the chains: the 10 flops of the five reset synchronizers, and the first stages of the 11 crossing synchronizer bits, which are kept plain so that they feed only their second stage.
+On run R25's final database 26 flops stay off the chains: the 10 flops with an asynchronous clear of the five level-copy reset synchronizers, and the first stages of the five registered-copy reset synchronizers and of the 11 crossing synchronizer bits, which are kept plain so that they feed only their second stage.
 
 .. list-table::
    :header-rows: 1
@@ -383,7 +383,7 @@ The shift constraints hold ``scan_mode`` at 1 and the resets released, and time 
 Drive and sample the ports within the shift budgets under Port budgets.
 
 The chain check (``make check-scan SCAN_ODB=build/flow/6_final.odb``) traces every chain from its ``scan_in`` through each flop and latch to its ``scan_out``.
-On run R24's final database it passed and found the chains below, 9,774 scan flops in all, every one on a chain and every SE pin on ``scan_en``.
+On run R25's final database it passed and found the chains below, 9,781 scan flops in all, every one on a chain and every SE pin on ``scan_en``.
 The chains are balanced within 1 flop, against a limit of 5%.
 
 .. list-table::
@@ -395,42 +395,52 @@ The chains are balanced within 1 flop, against a limit of 5%.
      - Trees, in chain order
      - Lockup latches
      - ``scan_out`` against ``scan_in``
-   * - 0, 8
-     - 610
-     - ``fclk``
-     - none
-     - not inverted
-   * - 1, 9 to 15
+   * - 0, 1, 8, 10, 11, 13, 14
      - 611
      - ``fclk``
      - none
      - inverted
+   * - 9, 12, 15
+     - 612
+     - ``fclk``
+     - none
+     - not inverted
    * - 2
      - 611
      - ``cfg_clk``, ``fclk``
      - 1
      - inverted
-   * - 3 to 5
+   * - 3
+     - 612
+     - ``cfg_clk``, ``uclk``, ``fclk``
+     - 2
+     - not inverted
+   * - 4
      - 611
      - ``cfg_clk``, ``uclk``, ``fclk``
-     - 2 each
+     - 2
      - inverted
-   * - 6, 7
+   * - 5, 7
      - 611
      - ``uclk``, ``fclk``
      - 1 each
      - inverted
+   * - 6
+     - 612
+     - ``uclk``, ``fclk``
+     - 1
+     - not inverted
 
-A lockup latch (DLLx1) stands wherever a chain passes from one tree to the next, nine on run R24.
+A lockup latch (DLLx1) stands wherever a chain passes from one tree to the next, eight on run R25.
 It is clocked by the tree that the chain leaves and is open while that clock is low, so it holds the bit through the next tree's edge whatever the skew between the trees.
 In shift that skew is the difference in the route from the ``scan_clk`` pin to each root multiplexer.
-The latch passes its bit within the same cycle, so loading a chain takes as many ``scan_clk`` cycles as it has flops, 611 on run R24 (6.11 us at 100 MHz).
+The latch passes its bit within the same cycle, so loading a chain takes as many ``scan_clk`` cycles as it has flops, 612 on run R25 (6.12 us at 100 MHz).
 
 SDFH has only an inverted output, so the bit inverts at every flop, and the chain check found no other inversion on any chain.
 Counted from 1 at ``scan_in``, flop k holds the bit that entered at ``scan_in`` inverted k - 1 times, and ``scan_out`` gives it inverted once for every flop of the chain.
-The 611-flop chains therefore invert from end to end, and the two 610-flop chains do not.
+The 611-flop chains therefore invert from end to end, and the 612-flop chains do not.
 
-The shift simulation (``make scan-shift``) has not been run on run R24's final database, so these chains are traced but not shown to shift on its netlist.
+The shift simulation (``make scan-shift``) shifted 868 cycles of random data through all 16 chains of run R25's final netlist and read every bit back, in ``make signoff``.
 
 Power
 -----
@@ -452,7 +462,7 @@ The workload's power and the macro loads are estimates, because the macros' powe
 Timing closure
 --------------
 
-On run R24's final database, the flow's final report of each mode and corner, one session each with extracted parasitics and ``scan_en`` free in shift, gives these worst slacks.
+On run R25's final database, the flow's final report of each mode and corner, one session each with extracted parasitics and the committed constraints, gives these worst slacks.
 
 .. list-table::
    :header-rows: 1
@@ -465,21 +475,21 @@ On run R24's final database, the flow's final report of each mode and corner, on
      - Hold at TT
      - Hold at FF
    * - ``func``
-     - +23.97 ps
-     - +161.96 ps
-     - +228.05 ps
-     - +16.64 ps
-     - +13.03 ps
-     - +6.66 ps
+     - +14.66 ps
+     - +149.21 ps
+     - +218.80 ps
+     - +21.20 ps
+     - +10.70 ps
+     - +0.14 ps
    * - ``shift``
-     - +1,678.75 ps
-     - +2,509.23 ps
-     - +2,909.99 ps
-     - +16.64 ps
-     - +13.03 ps
-     - +2.96 ps
+     - +2,049.39 ps
+     - +2,831.08 ps
+     - +3,219.78 ps
+     - +21.20 ps
+     - +10.70 ps
+     - +0.14 ps
 
-The hold repair before the detailed route added 2,472 buffers, 252.3 um2 or 2.39% of the standard-cell area (the project's cell check on R24's final database).
+The hold repair before the detailed route added 2,501 buffers, 255.3 um2 or 2.41% of the standard-cell area (the project's cell check on R25's final database).
 Check hold at the chip level with the early models below, or flat with the slice's netlist and parasitics.
 
 Views handed over
@@ -684,7 +694,7 @@ On run R16's hold-stage database, on the placement estimate, the check gives:
 ``make check-views-test`` passed on the ``func`` SS pair, and failed the copy with the raised arc on ``mesh_req_data[0]`` alone (+10.0 ps), as it must.
 These are stand-in results on estimated parasitics.
 
-On run R24's final database with its SPEF, in ``make signoff``, the check passed at every corner in both modes, 27 ports in ``func`` and 6 in ``shift``, with no difference above the 0.1 ps that its printout shows.
+On run R25's final database with its SPEF, in ``make signoff``, the check passed at every corner in both modes, 27 ports in ``func`` and 6 in ``shift``, with no difference above the 0.1 ps that its printout shows.
 A few of its lines in ``func`` at SS, in ps:
 
 .. code-block:: text

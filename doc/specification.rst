@@ -863,7 +863,7 @@ The flow then adds cells.
 On run R8 (commit 58cb2f1) 61,580 standard cells enter placement, after synthesis's buffers are removed, and placement adds 6,139: 5,720 repair buffers, 298 port buffers, 76 wire buffers, 41 scan cells and 4 dummy loads, for 67,703 placed cells before the clock trees.
 The placed count therefore passes 50,000 before any clock-tree or hold cell; the trees, the repairs after them and the hold buffers add the rest (see the record of run R8).
 
-At 46 entries there are 9,728 scan flops on the chains (run R8), and 9,774 on run R24's final database.
+At 46 entries there are 9,728 scan flops on the chains (run R8), and 9,781 on run R25's final database.
 With the other cells the standard cells take 8,311 um2 at synthesis (run R8's floorplan), against the planned 6,000 um2.
 
 The macro areas come from the kit's LEF sizes.
@@ -1052,13 +1052,13 @@ Scan
 ----
 
 Scan uses mux-D scan flops (SDFH) with synchronous functional resets.
-There are 16 chains, on ``scan_in`` and ``scan_out`` at the west edge, balanced within 5%, with 608 flops each at 46 entries on run R8 (9,728 flops) and 610 or 611 on run R24 (9,774 flops).
+There are 16 chains, on ``scan_in`` and ``scan_out`` at the west edge, balanced within 5%, with 608 flops each at 46 entries on run R8 (9,728 flops) and 611 or 612 on run R25 (9,781 flops).
 Chains are stitched by location after global placement.
 The core is cut into 16 bands of equal flop count, one chain each, and within its band a chain takes the ``cfg_clk`` flops, then the ``uclk`` flops, then the ``fclk`` flops, each group running east along the band's upper half and back west along its lower half.
 A lockup latch (DLLx1, open while the launching clock is low) stands wherever a chain passes from one clock tree to another, nine on run R8.
 Because SDFH has only an inverted output, data inverts at every flop of a chain.
 ``scripts/check_scan.tcl`` traces every chain in the database, and ``scripts/scan_shift.sh`` shifts a pattern through all of them on the written netlist.
-The reset synchronizers and the first stages of the crossing synchronizers are the only flops outside the chains (10 and 11 flops on run R24).
+The reset synchronizers' flops with an asynchronous clear and the first stages of the reset and crossing synchronizers are the only flops outside the chains (10 and 16 flops on run R25).
 All macros are disabled while ``scan_en`` is high.
 
 In ``shift`` the three trees hang from one ``scan_clk`` net, so their insertions differ by the route from the ``scan_clk`` port to each root multiplexer.

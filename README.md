@@ -20,6 +20,16 @@ Three faults of the signed-off design were mended in one new layout, run R25 (`r
 
 The unit benches, a new top-level test (`reset_access`, in the run `test=reset_fclk+reset_access`) and `make check-resets` each fail on the RTL before the mend. The queue-word crossing's reason in the constraints and the signoff configuration now says that the word and its pointer step change at the same edge. A review of the change (cases H1 to H5 in `doc/design_review.rst`) found one more fault, mended (H1), and one serious and one minor case that stay open (H2, H4, below).
 
+What stays open after R25:
+
+- H2, serious: when `rst_fclk_n` asserts again while the acknowledge of an abandoned access is still crossing to `cfg_clk`, the second reset clears `ERR_STATUS`, and the kept acknowledge then returns read data 0 without `ACCESS_ABANDONED`, so a dropped write looks performed. The design before this change does the same. It was found by review simulation and is not mended, because this change was limited to the three faults above.
+- H4, minor: a write that the register block has already been given when `rst_cfg_n` takes effect is performed, and performed again after the release if the master still holds `cfg_req`. The interface now states it.
+- The flops that read a level copy (`mc_cmd_valid`, `mesh_snp_valid`, `mesh_cmp_valid`, `mesh_req_credit`, `cfg_ack`, `cfg_rdata` and the register port's registered copy of `rst_fclk_n`) sample an asynchronous level and can go metastable at the edge where the pin falls, as every flop could before. This is not simulated.
+- An access that starts up to four `cfg_clk` cycles after the `fclk` release may now be abandoned (it was four `fclk` cycles), and the `rst_fclk_n` minimum of 16 `fclk` cycles covers `cfg_clk` periods up to 18.75 ns only.
+- The new `reset_access` test and the unit tests of the racing edges are zero-delay simulations, with `fclk` and `cfg_clk` locked 8:1 in the top-level bench.
+- R25's stages ran at several commits: synthesis to the supply stage at 3a72f9e, synthesis again at 19f28b9 after the bench's test list in its inputs changed (the same netlist, so no later stage ran again), and the ECO and final stages at 7dc87dd; `make signoff` at b839ee4 rebuilt nothing. A whole `make signoff` from an empty build at one commit has not been run.
+- The items that release 1.0 left open (below) other than the single-commit run stay open.
+
 ## Release 1.0
 
 Release 1.0 is tagged `v1.0`. It contains the RTL, the testbench, the constraints, the flow to GDS and the hand-off views (`views/`: the LEF abstract and a late and an early timing model for `func` and `shift` at SS, TT and FF), with the specification, the interface and the integration notes. Its design is run R24's: `make signoff` at commit 85d1993 on R24's build gave SIGNOFF PASS, and `signoff run --release` at commit 740d958 on the same build gave SIGNOFF PASS with the release bars, 30 checks passed (the record check among them, against `runs/signoff.csv`). The commits after 85d1993 change only documents, records and run figures, so no stage's inputs differ.
@@ -108,10 +118,12 @@ The repository builds from its own checkout; `build/` holds every output and can
 - Commit 06aee10 keeps every RTL register's name through synthesis, for signoff's rtl check, and moves the functional budget of the idle scan inputs. Runs R3 and R4 start from it, and the rtl check passed on R4's final netlist.
 - Placement, the trees and every repair scale the platform's wire resistance and capacitance: 1.3 after placement and 1.1 on global-route wires, the factors at which each estimate matched extraction on R5's routed netlist, and 1.2 on clock wires (`flow/wire_rc.tcl`, `runs/r5_closure_classes.rst`).
 - Commit 2e81bbf, after the RTL freeze, makes the reader launch and the event counters shallower with the same behaviour in every cycle; its reason (R2's report lines) and measurements are in its commit message.
-- The timing ECO (`make eco`, `flow/eco.tcl`) is in the chain to the final database. It swaps threshold flavours only and checks that no cell moved and no net changed, because an incremental detailed route on this block stopped on pins without an access point (DRT-1231) on R2, R4 and R5. Hold is therefore repaired before the detailed route, in both modes at every corner (`flow/route_hold.tcl`).
+- The timing ECO (`make eco`, `flow/eco.tcl`) is in the chain to the final database. Its func SS session first swaps the root pads of a small tree toward RVT while the tree's extracted mean insertion lies below 320 ps (three of uclk's four pads on R25, 308.2 to 330.9 ps), then swaps cells toward SLVT for setup and slew, and then swaps the hold delay cells of each path that still fails, one at a time, toward SLVT (five on R25, whose `mesh_rsp_data` inputs each ran through three RVT delay cells). It swaps threshold flavours only and checks that no cell moved and no net changed, because an incremental detailed route on this block stopped on pins without an access point (DRT-1231) on R2, R4 and R5. Hold is therefore repaired before the detailed route, in both modes at every corner (`flow/route_hold.tcl`).
 - Between the detailed route and the ECO, `flow/supply_clear.tcl` runs the router's own checker over the routed database and removes each grid via stack (M2 rail to M5 strap) that a marker puts against a signal wire, then checks the removed stacks' surroundings again in a new session. On R23 the router had ended with no violation, yet a signal wire end on M4 stood too close to such a stack's M4 landing. The step stops on a marker that lies at no stack or that stays; on R23's routed database it removed that one stack, and on the same database with the stack kept its second step failed with the two markers.
 - Hold sessions at FF and TT in the functional mode load SS beside them, so that no hold buffer takes setup there; on R5 the FF session alone cost 55 ps of setup at SS. The kit's FF Liberty of the SIMPLE group differs in its XOR and half-adder arcs from the SS one (STA-1111 warnings), so in those sessions the FF timing of those cells is not exact; signoff and the final reports time each corner alone.
-- Own checks, each seen to fail on a bad input in `tests/cases/` (the synchronizer fault of the scan check now follows repair buffers on a chain's tail): the four-state reset check, the floorplan check, the scan-chain check, the scan shift simulation, the cell check (hold-buffer and SLVT shares, outline), the routing-layer check and the clock check.
+- Own checks, each seen to fail on a bad input in `tests/cases/` or in its `-test` target (the synchronizer fault of the scan check now follows repair buffers on a chain's tail): the four-state reset check, the reset level check (`make check-resets`, on a copy of the RTL whose command queue loads on the level again), the constraint check, the floorplan check, the scan-chain check, the scan shift simulation, the cell check (hold-buffer and SLVT shares, outline), the routing-layer check and the clock check.
+- The constraint check takes an endpoint that OpenSTA's `check_setup` lists as unconstrained as timed when `report_checks` finds a path to it with a finite slack. The five reset synchronizer first stages are such endpoints, bounded only by the 1,250 ps `set_max_delay` from the reset pins; signoff's constrained check names the three reset pins as timed by `set_max_delay` alone. Its bad case writes a report of its own, because in R25's first `make signoff` it ran beside the real check and overwrote its report.
+- The reset level check (`scripts/check_resets.tcl`, `scripts/check_resets.py`) elaborates the RTL in Yosys and judges every register, clock gate and macro input that a reset's asynchronous level reaches: cleared by it, a register stage of it, or a finding. A register that the level does not clear but that reads one it clears is a finding unless `scripts/check_resets.allow` gives the pair with its reason (nine pairs, the command queue and the register port reading their own handshake outputs). It does not tell clock domains apart and reads arrays as registers.
 - C5 to C7 of the second plan review are fixed, each with a directed test. The review of those changes and of the timing cuts (D1 to D10 in `doc/design_review.rst`) found the payload reader's throughput lock after memory back-pressure (D1, fixed and tested). D5 (the set hold released when a waiting transaction turns to wait for a victim entry) and D6 (fixed-priority hand-over pick) are fixed, each with a directed test in the victims and collision runs that fails on the RTL before the fix. For D9 the pipeline model passes at three entries and one parking slot (`make model-pipeline-three`, 1,131 s, outside `make model`). These two RTL changes have passed the twelve bench runs, the unit tests, coverage and the mutants, but not yet a gate-level simulation or a routed flow run.
 - Two mutants of the current draw survive, both equivalent at the ports: `dir_init.sv:14` (the initialization counter visits all 256 sets in another order, argued by hand) and `txn_table.sv:356` (`retry_fetch_q[22]` stuck at 0). An entry's retry fetch flag is set at the edge that loads the retry register with that entry and cleared at the edge at which HEAD takes it, and the payload reader's retry kind waits while that register is full, so the flag changes nothing. An induction in Yosys over the table and the payload store, run outside the repository and not by signoff, proves it for those two units with their other inputs free (`runs/m4_retry_fetch_flag.rst`). signoff now proves `park_queue.sv:83` equivalent itself. The other survivors of the previous draw are caught by the owner-alone coarse cases and the starve-bench cases of the last table entry.
 - The core is held at the outline frozen at the RTL freeze (239.76 x 149.85 um, die 37,630 um2 against the goal of 37,700 um2). The RTL changes after the freeze fill it to 56.3% at the floorplan, against the 54% starting utilization; the floorplan check reports that as a miss and fails on any other core setting.
