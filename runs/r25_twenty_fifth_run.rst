@@ -107,11 +107,53 @@ Shift now has ``scan_en`` free in the committed constraints, as the flow's repor
 Signoff
 -------
 
-The whole ``make signoff`` on this database runs at commit b839ee4; its result is recorded here when it has ended.
+``make -j 3 THREAD_COUNT=5 signoff SIGNOFF_FLAGS=--record`` at commit b839ee4, whose views came from this run, rebuilt nothing, ran every project check (all passed, the shift simulation of 868 cycles through the 16 chains of the final netlist among them) and then the signoff run:
+
+.. code-block:: text
+
+   PASS  crossings    12 of 12 items passed, 84 s
+   PASS  bench        18 of 18 items passed, 1140 s
+   PASS  slack        39 of 39 items passed, 1514 s
+   PASS  ir           2 of 2 items passed, 1784 s
+   PASS  gatesim      24 of 24 items passed, 1808 s
+   PASS  drc          3 of 3 items passed, 1853 s
+   PASS  mutants      2 of 2 items passed, 2007 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS ha_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signoff figure
+     - R24
+     - R25
+   * - worst setup (func SS)
+     - +23.974 ps
+     - +14.655 ps, ``mesh_rsp_data[30]`` to ``u_rsp_in.input_data_q[30]``
+   * - worst setup (shift SS)
+     - +4,213 ps, without the flops behind clock gates
+     - +2,049.4 ps, ``scan_en`` to an SE pin
+   * - worst hold
+     - +2.959 ps (shift FF)
+     - +0.138 ps (func and shift FF)
+   * - static IR drop
+     - 2.19% VSS, 2.34% VDD
+     - 2.20% VSS, 2.33% VDD
+   * - timed endpoints
+     - 42,340
+     - 52,195
+   * - power at the workload (TT)
+     - 72.68 mW
+     - 72.71 mW
+   * - mutants
+     - 29 of 30, control 19 of 20
+     - 28 of 30, control 19 of 20
+
+The mutant run drew survivor 19 of the new RTL, ``reset_sync.sv:39`` with the scan-mode reset inverted, beside the two survivors of the earlier draws (``dir_init.sv:14`` and ``txn_table.sv:356``).
+The top-level bench runs only in the functional mode, so it cannot see it; the unit bench ``clocking`` fails on a copy of ``reset_sync.sv`` with that mutation (scan reset not passed, functional reset seen in scan mode), run by hand, because signoff's mutant run does not run the unit benches.
 
 What was not checked
 --------------------
 
-Signoff's mutant run does not run the unit benches, so survivor 19 of the new draw (``reset_sync.sv:39``, the scan-mode reset inverted) is alive there; the unit bench ``clocking`` fails on that mutant (run by hand on a mutated copy).
 No gate-level run of the new ``reset_access`` test outside signoff's own gatesim was made.
 Metastability is not simulated: the racing edge of a level copy is argued in the specification, and the unit and top-level benches only show the zero-delay outcomes.

@@ -8,7 +8,7 @@ It is one flat ASAP7 block at 800 MHz with twelve SRAM macros: eight 256x128 dir
 
 The picture shows run R25's final database, drawn by `make unit-image` (`flow/unit_dump.tcl`, `flow/unit_image.py`), with the die, the twelve macros outlined and named and the standard cells coloured by unit. Requests enter from the mesh pins on the north edge into the mesh input (west) and the transaction table under them, the directory pipeline runs down between the eight directory macros (labelled DIR bank.macro) along the south edge, the payload and parking macros stand in columns at the west and east edges, and memory commands leave at the south edge. `runs/layout.png` is the routed layout of the same run, drawn by `flow/layout_image.py` from its GDS with M2 to M9 in colour.
 
-**Signoff status.** The last SIGNOFF PASS is run R24's, release 1.0 (below). Run R25 lays out the changes described under "Since release 1.0": its detailed route ended with no violation, its ECO closed setup and the clock window, and its GDS, views and pictures are built and committed, but its whole `make signoff` has not yet finished, so R25 is not signed off. The targets table below still gives R24's figures.
+**The design is signed off: SIGNOFF PASS on run R25.** `make signoff` at commit b839ee4 on R25's build, with `--record`, ran every project check and then the signoff run, which passed 29 checks: setup +14.655 ps at func SS, hold +0.138 ps at FF over both modes and all corners, shift timed with `scan_en` free (setup +2,049.4 ps at SS), static IR drop 2.33% on VDD and 2.20% on VSS, no routing marker, clean DRC and LVS, and the bench, coverage, mutants, gate-level simulation, equivalence and rtl checks (`runs/r25_twenty_fifth_run.rst`). R25 lays out the changes described under "Since release 1.0". There is no pending list, because nothing fails. Release 1.0 (below) is R24's design; R25 has not been run with `--release`.
 
 ## Since release 1.0
 
@@ -28,7 +28,7 @@ What stays open after R25:
 - An access that starts up to four `cfg_clk` cycles after the `fclk` release may now be abandoned (it was four `fclk` cycles), and the `rst_fclk_n` minimum of 16 `fclk` cycles covers `cfg_clk` periods up to 18.75 ns only.
 - The new `reset_access` test and the unit tests of the racing edges are zero-delay simulations, with `fclk` and `cfg_clk` locked 8:1 in the top-level bench.
 - R25's stages ran at several commits: synthesis to the supply stage at 3a72f9e, synthesis again at 19f28b9 after the bench's test list in its inputs changed (the same netlist, so no later stage ran again), and the ECO and final stages at 7dc87dd; `make signoff` at b839ee4 rebuilt nothing. A whole `make signoff` from an empty build at one commit has not been run.
-- The items that release 1.0 left open (below) other than the single-commit run stay open.
+- The items that release 1.0 left open (below) other than the single-commit run stay open; R25 uses 2.33% of the 3% IR-drop limit.
 
 ## Release 1.0
 
@@ -54,27 +54,27 @@ Timing is at SS with 5% OCV and the specification's uncertainties, on the routed
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| fclk setup, func | 1.25 ns | signoff: +23.974 ps at SS, +161.959 ps at TT, +228.046 ps at FF over 42,340 timed endpoints (R4 had -140.9 ps at SS with 1,337 failing endpoints) | R24 |
-| Setup, shift | 10 ns | signoff: +4,213 ps at SS; the flow's final report, which frees `scan_en`, +1,678.75 ps at SS | R24 |
-| Hold, func and shift at SS, TT and FF | 0 ps | signoff: func +16.638, +13.033, +6.663 ps and shift +16.638, +13.033, +2.959 ps at SS, TT, FF | R24 |
-| Hold buffers | under 10% of cell area | 2,472 buffers, 2.39% of standard-cell area (cell check on the final database) | R24 |
-| Clock insertion at SS | 350 ps within 10% | own check on the final database: fclk 348.0 ps, uclk 320.9 ps, cfg_clk 351.7 ps | R24 |
-| Clock skew per domain | at most 80 ps | own check on the final database: fclk 56.5, 45.9, 46.5 ps at SS, TT, FF; uclk 44.9, 31.3, 24.6 ps; cfg_clk 54.5, 24.7, 12.9 ps | R24 |
-| Scan chains | 16, balanced within 5% | 16 chains of 610 or 611 flops (9,774), 9 lockup latches; chain check and shift simulation pass on the final database | R24 |
-| Sustained throughput, `bench_requests_per_kcycle` | at least 600 | 613, and 615 over the 1,000 cycles after 100 cycles of memory back-pressure (signoff bench) | R24 |
-| First snoop, `bench_first_snoop_cycles` | at most 7 | 6 (signoff bench) | R24 |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% (19 of 20); the two survivors are equivalent at the ports (below) | R24, M4 |
-| Coverage | 90% of lines and branches | 98.3% of lines, 98.0% of branches | R24 |
+| fclk setup, func | 1.25 ns | signoff: +14.655 ps at SS, +149.21 ps at TT, +218.8 ps at FF over 52,195 timed endpoints (R4 had -140.9 ps at SS with 1,337 failing endpoints) | R25 |
+| Setup, shift | 10 ns | signoff: +2,049.4 ps at SS, with `scan_en` timed and the flops behind clock gates included (R24's +4,213 ps left them out) | R25 |
+| Hold, func and shift at SS, TT and FF | 0 ps | signoff: func +21.196, +10.695, +0.138 ps and shift +21.196, +10.695, +0.138 ps at SS, TT, FF | R25 |
+| Hold buffers | under 10% of cell area | 2,501 buffers, 2.41% of standard-cell area (cell check on the final database) | R25 |
+| Clock insertion at SS | 350 ps within 10% | own check on the final database: fclk 359.2 ps, uclk 330.9 ps (308.2 ps before the ECO's root-pad swaps), cfg_clk 353.5 ps | R25 |
+| Clock skew per domain | at most 80 ps | own check on the final database: fclk 71.0, 66.9, 68.5 ps at SS, TT, FF; uclk 48.1, 27.4, 18.0 ps; cfg_clk 56.4, 24.8, 12.3 ps | R25 |
+| Scan chains | 16, balanced within 5% | 16 chains of 611 or 612 flops (9,781), 8 lockup latches; chain check and shift simulation pass on the final database | R25 |
+| Sustained throughput, `bench_requests_per_kcycle` | at least 600 | 613, and 615 over the 1,000 cycles after 100 cycles of memory back-pressure (signoff bench) | R25 |
+| First snoop, `bench_first_snoop_cycles` | at most 7 | 6 (signoff bench) | R25 |
+| Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20); survivors below | R25, M4 |
+| Coverage | 90% of lines and branches | 98.3% of lines, 97.9% of branches | R25 |
 | Table depth | 32 to 48 | 46 | D1 |
-| Placed cells | about 50,000 | 77,097 standard cells in the final database, from 72,699 synthesized (over plan; the specification's size table gives the reasons) | R24 |
-| Starting utilization, outline | 54%, 1.6:1 long side north | 54.0% at the RTL freeze (P4); 57.3% at the floorplan on today's netlist, because the core stays at the frozen 239.76 x 149.85 um (miss, listed); 63.0% of the core in the final database | P4, R24 |
-| SLVT share | at most 35% of cells | 7.65% | R24 |
-| Signal routing layers | M1 to M7 | M2 to M7 used, 0 router violations after eight passes, 773 mm of wire; signoff routing: 0 violations, 0 opens, 0 shorts | R24 |
-| Constraints | the specification's | signoff sdc 25 of 25, exceptions 3 of 3, constrained 19 of 19 | R24 |
-| Crossings and structure | listed schemes | signoff crossings 9 of 9, structure 7 of 7 on the final netlist | R24 |
-| Static IR drop per rail | 3% | 2.34% VDD at the east park-queue macro, 2.19% VSS at the west one (R23: 3.76% VSS, 3.12% VDD) | R24 |
-| Macro clock arrival | about 20 ps before the registers | 21.8 to 63.9 ps before the fclk register mean at SS, 39.7 ps on average (typical macro views, an estimate) | R24 |
-| Whole signoff | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed: `make signoff` at commit 85d1993 on R24's build, with `--record`, which wrote `runs/signoff.csv` | R24 |
+| Placed cells | about 50,000 | 77,273 standard cells in the final database, from 72,797 synthesized (over plan; the specification's size table gives the reasons) | R25 |
+| Starting utilization, outline | 54%, 1.6:1 long side north | 54.0% at the RTL freeze (P4); 57.3% at the floorplan on today's netlist, because the core stays at the frozen 239.76 x 149.85 um (miss, listed); 62.6% of the core in the final database | P4, R25 |
+| SLVT share | at most 35% of cells | 7.49% | R25 |
+| Signal routing layers | M1 to M7 | M2 to M7 used, 0 router violations after twelve passes, 794 mm of wire; signoff routing: 0 violations, 0 opens, 0 shorts | R25 |
+| Constraints | the specification's | signoff sdc 25 of 25, exceptions 3 of 3, constrained 19 of 19 | R25 |
+| Crossings and structure | listed schemes | signoff crossings 12 of 12, structure 7 of 7 on the final netlist | R25 |
+| Static IR drop per rail | 3% | 2.33% VDD at the east park-queue macro, 2.20% VSS at the west one | R25 |
+| Macro clock arrival | about 20 ps before the registers | 22.9 to 73.8 ps before the fclk register mean at SS, 50.1 ps on average (typical macro views, an estimate) | R25 |
+| Whole signoff | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed: `make signoff` at commit b839ee4 on R25's build, with `--record`, which wrote `runs/signoff.csv` | R25 |
 
 ## Using it
 
@@ -125,13 +125,13 @@ The repository builds from its own checkout; `build/` holds every output and can
 - The constraint check takes an endpoint that OpenSTA's `check_setup` lists as unconstrained as timed when `report_checks` finds a path to it with a finite slack. The five reset synchronizer first stages are such endpoints, bounded only by the 1,250 ps `set_max_delay` from the reset pins; signoff's constrained check names the three reset pins as timed by `set_max_delay` alone. Its bad case writes a report of its own, because in R25's first `make signoff` it ran beside the real check and overwrote its report.
 - The reset level check (`scripts/check_resets.tcl`, `scripts/check_resets.py`) elaborates the RTL in Yosys and judges every register, clock gate and macro input that a reset's asynchronous level reaches: cleared by it, a register stage of it, or a finding. A register that the level does not clear but that reads one it clears is a finding unless `scripts/check_resets.allow` gives the pair with its reason (nine pairs, the command queue and the register port reading their own handshake outputs). It does not tell clock domains apart and reads arrays as registers.
 - C5 to C7 of the second plan review are fixed, each with a directed test. The review of those changes and of the timing cuts (D1 to D10 in `doc/design_review.rst`) found the payload reader's throughput lock after memory back-pressure (D1, fixed and tested). D5 (the set hold released when a waiting transaction turns to wait for a victim entry) and D6 (fixed-priority hand-over pick) are fixed, each with a directed test in the victims and collision runs that fails on the RTL before the fix. For D9 the pipeline model passes at three entries and one parking slot (`make model-pipeline-three`, 1,131 s, outside `make model`). These two RTL changes have passed the twelve bench runs, the unit tests, coverage and the mutants, but not yet a gate-level simulation or a routed flow run.
-- Two mutants of the current draw survive, both equivalent at the ports: `dir_init.sv:14` (the initialization counter visits all 256 sets in another order, argued by hand) and `txn_table.sv:356` (`retry_fetch_q[22]` stuck at 0). An entry's retry fetch flag is set at the edge that loads the retry register with that entry and cleared at the edge at which HEAD takes it, and the payload reader's retry kind waits while that register is full, so the flag changes nothing. An induction in Yosys over the table and the payload store, run outside the repository and not by signoff, proves it for those two units with their other inputs free (`runs/m4_retry_fetch_flag.rst`). signoff now proves `park_queue.sv:83` equivalent itself. The other survivors of the previous draw are caught by the owner-alone coarse cases and the starve-bench cases of the last table entry.
+- Three mutants of the current draw survive. `reset_sync.sv:39` is described below. Two are equivalent at the ports: `dir_init.sv:14` (the initialization counter visits all 256 sets in another order, argued by hand) and `txn_table.sv:356` (`retry_fetch_q[22]` stuck at 0). An entry's retry fetch flag is set at the edge that loads the retry register with that entry and cleared at the edge at which HEAD takes it, and the payload reader's retry kind waits while that register is full, so the flag changes nothing. An induction in Yosys over the table and the payload store, run outside the repository and not by signoff, proves it for those two units with their other inputs free (`runs/m4_retry_fetch_flag.rst`). signoff now proves `park_queue.sv:83` equivalent itself. The other survivors of the previous draw are caught by the owner-alone coarse cases and the starve-bench cases of the last table entry.
 - The core is held at the outline frozen at the RTL freeze (239.76 x 149.85 um, die 37,630 um2 against the goal of 37,700 um2). The RTL changes after the freeze fill it to 56.3% at the floorplan, against the 54% starting utilization; the floorplan check reports that as a miss and fails on any other core setting.
 - The tree stage splits the nets of the leaves and of the tree's two deepest levels at the macros, so that no buffer there drives registers on both sides of a macro (`runs/r8_eighth_run.rst`).
 - Holding the RD registers in their channels (run R10) raised the fclk mean insertion to 404.3 ps and was dropped. Screening the whole table band (run R11) raised the first global route's overflow; screening only its north-west corner (x 40 to 82, y 118 to 152 um, to 80% during global placement) took that corner from 71% to 53% of its area and the first global route's overflow from 267 to 112 on the same netlist (R12 against R13), and is in the flow. On R14 the stall moved just east of the screened corner, with the stacked clock buffers.
 - A hold-back of 35% on M2 to M4 over the table band in global routing (run R15, on R14's database) made the router count more M2 to M4 resources, not fewer (GRT-0113 warnings), and was dropped.
 - The functional hold session at FF puts most of its buffers on scan-chain hops: on R9, 5,178 of the 5,372 endpoints under its 25 ps margin were scan inputs, and it put 5,258 buffers in the densest bins (`runs/r9_ninth_run.rst`). The hold stages now give chain hops a margin of 15 ps of their own (chosen, not yet measured against extraction, since no run since has a routed database); R14 added 866 hold buffers after the global route, and 2,911 in all (2.88% of standard-cell area). The timing ECO may swap a hop's launching flop to RVT where its setup allows, since a hop has no other cell to slow.
 - A natural error in a payload row whose messages leave directly from the request is not read, because reading the row on that path would lengthen the uncontended first snoop (6 of 7 cycles). Injected errors on both rows are read back and counted on every path (`test=errors`, review cases W1 and W2 in `doc/design_review.rst`).
-- The timing models (`make views`) are written by the project's own writer from the flat timing, as a late and an early Liberty file for each mode and corner, and compared with the flat timing of the same database by `make check-views`, which `make signoff` runs. On R24's final database and SPEF the check passes at every corner in both modes, every port within 0.5 ps of the flat timing (each model took 8 to 9 minutes to write at four threads, three side by side). *Integration notes for the home agent slice* (Timing models, Checking the timing models) describes the pair and gives the figures.
-- In R24's `make signoff`, every project check passed: the unit tests, the four-state reset check, the models, the floorplan, scan, layout and clock checks with their failing cases, the model check and its failing case, the timing models against flat timing, and the scan checks on the final database. Its mutant run left `txn_table.sv:356` and `dir_init.sv:14` alive, the two survivors above.
-- There is no pending list (`signoff/pending`), because nothing fails in R24's signoff run. The model check above is the project's own, not a signoff check, so it is listed here.
+- The timing models (`make views`) are written by the project's own writer from the flat timing, as a late and an early Liberty file for each mode and corner, and compared with the flat timing of the same database by `make check-views`, which `make signoff` runs. On R25's final database and SPEF the check passes at every corner in both modes, every port within 0.5 ps of the flat timing (each model took 6 to 7 minutes to write at three threads, four side by side). *Integration notes for the home agent slice* (Timing models, Checking the timing models) describes the pair and gives the figures.
+- In R25's `make signoff`, every project check passed: the unit tests, the four-state reset check, the reset level check and its failing case, the models, the constraint, floorplan, scan, layout and clock checks with their failing cases, the model check and its failing case, the timing models against flat timing, and the scan checks and shift simulation on the final database. Its mutant run left `txn_table.sv:356` and `dir_init.sv:14` alive, the two survivors above, and drew a new one, `reset_sync.sv:39` (the scan-mode reset inverted). The top-level bench runs only in the functional mode and cannot see it; the unit bench `clocking` fails on a copy of `reset_sync.sv` with that mutation (run by hand, since signoff's mutant run does not run the unit benches).
+- There is no pending list (`signoff/pending`), because nothing fails in R25's signoff run. The model check above is the project's own, not a signoff check, so it is listed here.
