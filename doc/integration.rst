@@ -453,7 +453,7 @@ The slice takes the whole 3%, because no chip-level grid lies between those bump
 If you feed the slice through a grid of your own, or space the bumps more widely, your drop adds to the slice's.
 Give the slice team the drop at its pins, and the slice's limit is then tightened by that amount in its sign-off configuration, so that the two levels together stay within 3%.
 
-On run R24's final database, signoff's static drop at the workload's power is 2.34% on VDD, at the east park-queue macro, and 2.19% on VSS, at the west one.
+On run R25's final database, signoff's static drop at the workload's power is 2.33% on VDD, at the east park-queue macro, and 2.20% on VSS, at the west one.
 The drop was analysed with a bump of each rail every 50 um, VDD bumps on the M9 straps at x 18.66, 68.66, 118.66, 168.66 and 218.66 um and VSS bumps at x 31.16, 81.16, 131.16, 181.16 and 231.16 um, in rows at y 25, 75 and 125 um, each fed at three points 6 um apart along its strap.
 Place the chip's bumps of each rail over these straps at that pitch or closer, with at least two V9 cuts at each landing, as the kit's rule for a wide M9 wire asks.
 A copy placed at another phase of the bump array (copies 244.08 um apart shift by 19.08 um against the 25 um strap pitch) needs a grid of yours between the bumps and its straps, and that grid's drop comes out of the 3%.

@@ -987,12 +987,12 @@ M8 6.25 um, M8 and M9 2 um wide                2.34%      2.20%
 ============================================  =========  =========
 
 The grid takes the last row, because M8 and M9 carry no signals and the straps' vias land on the M7 straps, so the routing is unchanged.
-Signoff's drop check on run R24, with this grid, read 2.34% on VDD at the east park-queue macro and 2.19% on VSS at the west one, with 72.7 mW of power at the workload.
+Signoff's drop check on run R25, with this grid, read 2.33% on VDD at the east park-queue macro and 2.20% on VSS at the west one, with 72.7 mW of power at the workload (R24: 2.34% and 2.19%).
 
 In a hierarchy the drops of the levels add, so the limit is shared between them.
 The slice takes the whole 3%, because its analysis starts at the bumps, which sit on its own M9 straps, so no chip-level grid lies in series with it.
 That holds only for a copy placed so that the chip's bumps land on its straps at the positions above. A copy at another phase of the bump array (copies 244.08 um apart shift by 19.08 um against the 25 um strap pitch) needs a chip-level grid in series, and the bump landing itself (V9 and the pad) is the chip's.
-No share of the 3% is yet set aside for them, so the slice's limit stays at 3% until the chip gives its drop; R24's 2.34% leaves 0.66 points.
+No share of the 3% is yet set aside for them, so the slice's limit stays at 3% until the chip gives its drop; R25's 2.33% leaves 0.67 points.
 If the chip instead feeds the slice through a grid of its own, that grid's drop adds to the slice's, and the slice's share must be tightened by the same amount (see *Integration notes for the home agent slice*).
 
 Clock trees

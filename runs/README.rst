@@ -439,3 +439,14 @@ The record of each run is in the file that the last column names.
      - 0 after eight passes; signoff routing clean, IR drop 2.34% VDD and 2.19% VSS; SIGNOFF PASS
      -
      - ``r24_twenty_fourth_run.rst``
+   * - R25
+     - 3a72f9e, from the ECO 7dc87dd
+     - registered reset copies, void register requests, shift constraints with ``scan_en`` free; delay-cell and root-pad ECO; GDS, views, signoff
+     - +14.7 routed and extracted (+8.9 and +24.1 on global-route wires before and after repair)
+     - 0
+     - +2,049.4 (``scan_en`` timed)
+     - +21.2 at SS, +0.1 at FF (extracted)
+     - 0
+     - 0 after twelve passes; signoff routing clean, IR drop 2.33% VDD and 2.20% VSS; SIGNOFF PASS
+     -
+     - ``r25_twenty_fifth_run.rst``
