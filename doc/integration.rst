@@ -272,7 +272,7 @@ Each must be held for its minimum length, counted in cycles of clocks that are r
      - Minimum length
      - Clocks that must run during it
    * - ``rst_fclk_n``
-     - 16 ``fclk`` cycles (20 ns)
+     - 16 ``fclk`` cycles (20 ns), and one ``cfg_clk`` period plus 1.25 ns if that is longer
      - ``fclk``, ``uclk`` and ``cfg_clk``
    * - ``rst_uclk_n``
      - 8 ``uclk`` cycles (11.4 ns)
@@ -281,7 +281,7 @@ Each must be held for its minimum length, counted in cycles of clocks that are r
      - 4 ``cfg_clk`` cycles (40 ns)
      - ``cfg_clk`` and ``fclk``
 
-If you drive all three from one source with all clocks running, 40 ns meets all three minimums.
+If you drive all three from one source with all clocks running at their highest frequencies, 40 ns meets all three minimums.
 Drive each reset free of glitches.
 A pulse shorter than its minimum, and in particular one shorter than a clock period, can reach the synchronizer of one clock and miss that of another, and then leave the command queue's two sides out of step.
 
@@ -332,7 +332,7 @@ What the slice assumes of its neighbours
    * - Mesh stop
      - Flops at its ends of the four north channels, reset by ``rst_fclk_n``. It uses 812 ps of each ``fclk`` cycle on each side, its outputs change no earlier than 60 ps after the edge, and its inputs need no more than 20 ps of hold. It sends at most one request per cycle and only while it holds a credit. After an ``fclk`` reset it holds no request credit and returns at most 31 snoop and 31 completion credits.
    * - Mesh stop, throughput
-     - Eight request credits sustain the goal of 0.6 requests per cycle if the credit loop, from a request on ``mesh_req_data`` to the next request that uses its returned credit, takes at most 13 cycles. The slice's part is planned at two cycles when HEAD takes the request at once, which leaves up to 11 cycles to the mesh stop. One request per cycle would need the whole loop within 8 cycles.
+     - Eight request credits sustain the goal of 0.6 requests per cycle if the credit loop, from a request on ``mesh_req_data`` to the next request that uses its returned credit, takes at most 13 cycles. The slice pulses ``mesh_req_credit`` three cycles after the request when HEAD takes it at once (request in cycle 0, pulse in cycle 3), and about four on average on the workload, so the goal holds while the mesh stop uses a returned credit within 9 cycles of its pulse. One request per cycle would need the whole loop within 8 cycles.
    * - Memory controller
      - It uses 570 ps of each ``uclk`` cycle on each side. It takes a command when ``mc_cmd_valid`` and ``mc_cmd_ready`` are both high, keeps commands to one line in order, sends MemRd data straight to the named agent with its tag and index, and takes MemWr data from the named agent.
    * - Management network

@@ -34,12 +34,12 @@ Every mesh input is captured by a flip-flop without logic in front of it, and ev
      - in
      - 1
      - 
-     - memory controller clock, 700 MHz, asynchronous to ``fclk``
+     - memory controller clock, 250 MHz to 700 MHz, asynchronous to ``fclk``
    * - ``cfg_clk``
      - in
      - 1
      - 
-     - register port clock, 100 MHz, asynchronous
+     - register port clock, 30 MHz to 100 MHz, asynchronous
    * - ``scan_clk``
      - in
      - 1
@@ -140,7 +140,7 @@ A request that arrives while all eight slots are full breaks the credit rule: it
 Response channel
 ~~~~~~~~~~~~~~~~
 
-A response is accepted in every cycle in which ``mesh_rsp_valid`` is high, from the fourth ``fclk`` cycle after ``rst_fclk_n`` is released.
+A response is accepted in every cycle in which ``mesh_rsp_valid`` is high, from the fourth ``fclk`` cycle after ``rst_fclk_n`` is released, where cycle 1 begins at the first rising edge of ``fclk`` after the release.
 There is no flow control.
 
 Snoop and completion channels
@@ -148,7 +148,7 @@ Snoop and completion channels
 
 The slice sends a snoop or a completion only while it holds a credit for that channel.
 It holds none after a reset of ``fclk``.
-The mesh stop returns its buffer depth in pulses on ``mesh_snp_credit`` and ``mesh_cmp_credit`` after the reset, starting no earlier than the fourth ``fclk`` cycle after ``rst_fclk_n`` is released, and one pulse for each slot that it frees later.
+The mesh stop returns its buffer depth in pulses on ``mesh_snp_credit`` and ``mesh_cmp_credit`` after the reset, starting no earlier than the fourth ``fclk`` cycle after ``rst_fclk_n`` is released (counted as for responses), and one pulse for each slot that it frees later.
 Pulses are counted during directory initialization.
 The slice counts up to 31 credits per channel; a pulse beyond that sets ``CREDIT_OVERFLOW``.
 
@@ -156,7 +156,7 @@ Memory command channel
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A command is transferred at each rising edge of ``uclk`` at which ``mc_cmd_valid`` and ``mc_cmd_ready`` are both high, including the edge at which a reset of ``uclk`` takes effect.
-``mc_cmd_data`` holds its value while ``mc_cmd_valid`` is high and ``mc_cmd_ready`` is low, except across a reset of ``uclk`` (see Resets).
+``mc_cmd_valid`` stays high until its command is transferred, and ``mc_cmd_data`` holds its value while ``mc_cmd_valid`` is high and ``mc_cmd_ready`` is low, except across a reset (see Resets).
 Commands reach the memory controller in the order in which the slice issued them.
 
 Message formats
@@ -239,7 +239,7 @@ Bits 25:0 hold the message and bits 31:26 its six check bits.
      - ``dirty``
      - snoop response: the data that the responder sent was dirty
 
-A response with a correctable error is corrected and used, and sets ``RSP_CE``.
+A response with a correctable error is corrected and used, and sets ``RSP_CE``; before the first enable it is then discarded and counted in ``DISCARD_COUNT`` as well.
 A response with an uncorrectable error is dropped, sets ``RSP_UE`` and counts in ``UE_COUNT``, also before the first enable, and is never counted in ``DISCARD_COUNT``.
 
 Snoop (``mesh_snp_data``, 64 bits)
@@ -259,10 +259,10 @@ Snoop (``mesh_snp_data``, 64 bits)
      - snooped agent
    * - 15:9
      - ``requester``
-     - agent that receives forwarded data
+     - agent that receives forwarded data, the request's agent in every snoop of a transaction
    * - 23:16
      - ``tag``
-     - requester's tag, sent with forwarded data
+     - requester's tag, sent with forwarded data, the request's tag in every snoop of a transaction
    * - 29:24
      - ``index``
      - transaction index, returned in the snoop response and with forwarded data
@@ -293,7 +293,7 @@ Completion (``mesh_cmp_data``, 32 bits)
      - requester's tag
    * - 23:18
      - ``index``
-     - transaction index, returned in the acknowledge of an Upgrade
+     - index of the entry that served the request, in every completion, CompError included, and returned in the acknowledge of an Upgrade
    * - 24
      - ``trace``
      - the request's trace flag
@@ -302,7 +302,7 @@ Completion (``mesh_cmp_data``, 32 bits)
      - value of register ``HOME_ID``
 
 CompUpgrade grants an Upgrade without data.
-CompWrBack tells the agent that its written-back data goes to memory (a MemWr naming it has been issued).
+CompWrBack tells the agent that its written-back data goes to memory. It may leave before its MemWr has entered the memory command queue, and the line stays busy until the MemWr has entered.
 CompStale tells the agent to discard the data of a WrBack, because it was no longer the owner.
 CompEvict completes an Evict.
 CompError completes a request that the slice refuses (see Protocol errors).
@@ -487,6 +487,8 @@ Each set holds eight ways.
 A read or Upgrade that misses in a set uses an invalid way if there is one.
 Otherwise it evicts a victim, which is any valid way whose line has no transaction in flight; which one is not specified.
 The victim's holders are invalidated by a back-invalidation: SnpInval to every sharer and, where the victim has an owner, SnpFlush to the owner with a MemWr naming it.
+For a coarse victim it snoops every present agent of the victim's groups, the miss's requester included, and the owner with SnpFlush only.
+Its snoops carry the miss's agent as requester and the miss's tag and trace, and its MemWr the miss's tag, qos, nt and trace.
 Until every response of the back-invalidation has arrived, the victim line counts as busy, and requests for it wait.
 A WrBack or Evict that misses in the directory allocates no way and is answered with CompStale or CompEvict.
 A request that finds all eight ways of its set in flight waits and is tried again.
@@ -560,7 +562,7 @@ An access is a four-phase handshake.
 The master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, and holds all four until ``cfg_ack`` rises.
 It then drops ``cfg_req``, the slice drops ``cfg_ack``, and the next request may start once ``cfg_ack`` is low.
 Registers are served during directory initialization; a ``DIR_READ`` waits until initialization has ended.
-Unlisted addresses read as 0 and ignore writes.
+Unlisted addresses read as 0 and ignore writes, and so do the bits outside the listed fields.
 An access completes when ``cfg_ack`` rises; ``cfg_rdata`` is valid while ``cfg_ack`` is high.
 All registers are in the ``fclk`` domain and are reset by ``rst_fclk_n`` alone.
 
@@ -591,7 +593,7 @@ All registers are in the ``fclk`` domain and are reset by ``rst_fclk_n`` alone.
      - ``STATUS``
      - RO
      - 
-     - [0] initialization done, [1] enabled since reset (responses are no longer discarded), [2] idle (no transaction, no waiting request)
+     - [0] initialization done, [1] enabled since reset (responses are no longer discarded), [2] idle (no transaction, no waiting request; memory commands still waiting in the ``uclk`` queue are not counted)
    * - 0x004
      - ``HOME_ID``
      - RW
@@ -601,7 +603,7 @@ All registers are in the ``fclk`` domain and are reset by ``rst_fclk_n`` alone.
      - ``PRESENT0`` to ``PRESENT3``
      - RW
      - 0xFFFFFFFF
-     - agents 32n to 32n+31 present in the system
+     - agents 32n to 32n+31 present in the system; a snoop walk in flight when it is written may use the old or the new value
    * - 0x010
      - ``ERR_STATUS``
      - W1C
@@ -616,7 +618,7 @@ All registers are in the ``fclk`` domain and are reset by ``rst_fclk_n`` alone.
      - ``ERR_LOG``
      - RO
      - 0
-     - first uncorrectable error since ``ERR_STATUS`` bit 1, 3, 5 or 7 was last clear: [1:0] memory (0 directory, 1 payload, 2 parking, 3 response), [2] bank, [10:3] set or row, [13:11] way, [20:14] syndrome, [31] valid
+     - first uncorrectable error since ``ERR_STATUS`` bits 1, 3, 5 and 7 were last all clear, kept until an uncorrectable error finds them all clear: [1:0] memory (0 directory, 1 payload, 2 parking, 3 response), [2] bank, [10:3] set or row, [13:11] way, [20:14] syndrome, [31] valid
    * - 0x013
      - ``CE_COUNT``
      - RW
@@ -646,12 +648,12 @@ All registers are in the ``fclk`` domain and are reset by ``rst_fclk_n`` alone.
      - ``MON_COUNT``
      - RW
      - 0
-     - requests accepted with a matching partid (and pmg), wrapping; a write clears it
+     - requests taken from the request buffer with a matching partid (and pmg), refused ones included, wrapping; a write clears it
    * - 0x01A
      - ``REQ_COUNT``
      - RW
      - 0
-     - requests accepted, wrapping; a write clears it
+     - requests taken from the request buffer, refused ones included (a request dropped for ``REQ_OVERFLOW`` is not taken), wrapping; a write clears it
    * - 0x020
      - ``INJECT``
      - RW
@@ -675,9 +677,11 @@ All registers are in the ``fclk`` domain and are reset by ``rst_fclk_n`` alone.
 
 ``ERR_STATUS`` bits: [0] ``DIR_CE``, [1] ``DIR_UE``, [2] ``PAYLOAD_CE``, [3] ``PAYLOAD_UE``, [4] ``PARK_CE``, [5] ``PARK_UE``, [6] ``RSP_CE``, [7] ``RSP_UE``, [8] ``PROTOCOL``, [9] ``REQ_OVERFLOW``, [10] ``RSP_DISCARDED``, [11] ``ACCESS_ABANDONED``, [12] ``CREDIT_OVERFLOW``.
 ``cfg_irq`` is high while any bit of ``ERR_STATUS`` and ``ERR_MASK`` is set in both, a few ``cfg_clk`` cycles after the fact.
+In ``ERR_LOG``, a payload row gives the table index in [10:3] and the syndrome of the uncorrectable row, row A's if both are, and a parking row gives the slot in [10:3]. Bits [2] and [13:11] are 0 for both and for a response, and [10:3] is 0 for a response.
 
 Writing ``INJECT`` with bit 0 set arms it.
-The next write of the target memory inverts the chosen bit (or both bits) of the 64-bit code word that it writes (46-bit for a parking row), and bit 0 clears.
+The next write of the target memory inverts the chosen bit (or both bits) of the 64-bit code word that it writes (46-bit for payload row A and a parking row, whose bits 46 to 63 flip nothing), and bit 0 clears.
+Equal bit numbers with bit 15 set flip one bit.
 For the directory, the word is the entry that the write updates.
 
 Error protection
@@ -706,6 +710,7 @@ A nonzero syndrome equal to a column is corrected; any other nonzero syndrome is
      - (32,26)
      - the response message
 
+Each read of a directory set that enters the pipeline (a request, a replay, a retry or a ``DIR_READ``) counts at most one corrected and one uncorrectable error, for any of the set's eight ways.
 A directory way whose entry is uncorrectable, or holds state 6 or 7, is taken as Invalid for that access, and the error is logged.
 Its holders are then no longer tracked, which software must treat as a fatal error.
 A payload or parking row with an uncorrectable error is used as read, and logged.
@@ -725,14 +730,14 @@ No port accepts a transfer while the logic behind it is in reset or initializing
      - Minimum length
      - Effect
    * - ``rst_fclk_n``
-     - 16 ``fclk`` cycles (20 ns)
-     - Clears the transaction table, the parking queue, the pipeline, the request buffer, the credit counters and every register. Empties the memory command queue, whose ``uclk`` side is reset through a synchronized copy, so ``mc_cmd_valid`` falls at the first rising edge of ``uclk`` after ``rst_fclk_n`` asserts, and no command left in the queue is sent again. After release the slice initializes the directory to Invalid in 256 cycles. Responses are discarded and counted in ``DISCARD_COUNT`` until the enable bit is first set. A register access that the slice had not completed when the reset took effect inside, or that starts while the reset is asserted, is completed after the release without effect, with read data 0, and sets ``ACCESS_ABANDONED``. The reset takes effect within three ``fclk`` cycles after the pin falls, and the acknowledge of an access completed before then can still rise with its read data up to three ``cfg_clk`` cycles after the pin falls; a write that such an access made is cleared with the other registers. An acknowledge already given stays high until the master drops ``cfg_req``, and if the master drops it during the reset, ``cfg_ack`` falls after the release. An access that starts within four ``cfg_clk`` cycles after the release may be performed or abandoned, and ``ACCESS_ABANDONED`` tells which. Later accesses are performed normally.
+     - 16 ``fclk`` cycles (20 ns), and one ``cfg_clk`` period plus 1.25 ns if that is longer (34.6 ns at 30 MHz)
+     - Clears the transaction table, the parking queue, the pipeline, the request buffer, the credit counters and every register. Empties the memory command queue, whose ``uclk`` side is reset through a synchronized copy, so ``mc_cmd_valid`` falls at the first rising edge of ``uclk`` after ``rst_fclk_n`` asserts, and no command left in the queue is sent again. After release the slice initializes the directory to Invalid in 256 cycles. Responses are discarded and counted in ``DISCARD_COUNT`` until the enable bit is first set. A register access that the slice had not completed when the reset took effect inside, or that starts while the reset is asserted, is completed after the release without effect, with read data 0, and sets ``ACCESS_ABANDONED``. The reset takes effect within three ``fclk`` cycles after the pin falls. An access counts as acknowledged once the ``fclk`` half has sent its acknowledge, which reaches ``cfg_ack`` up to three ``cfg_clk`` cycles later; such an access completes normally, and the reset clears what a write wrote, as it clears every register. An acknowledge already given stays high until the master drops ``cfg_req``, and if the master drops it during the reset, ``cfg_ack`` falls after the release. An access that starts within four ``cfg_clk`` cycles after the release may be performed or abandoned, and ``ACCESS_ABANDONED`` tells which. Later accesses are performed normally.
    * - ``rst_uclk_n``
      - 8 ``uclk`` cycles (11.4 ns)
      - Forces ``mc_cmd_valid`` low. Queued commands are kept and resume, in order and without loss or repetition, when ``uclk`` leaves reset.
    * - ``rst_cfg_n``
      - 4 ``cfg_clk`` cycles (40 ns)
-     - Abandons a register access and drops ``cfg_ack`` at the first ``cfg_clk`` edge after the pin falls. A queued access that has not completed is cancelled, so the first access after the reset cannot take an old acknowledge. The registers keep their values, but an access that the slice presented to them just before the reset took effect inside may already have acted, and if the master still holds ``cfg_req`` after the release the access is presented again.
+     - Abandons a register access and drops ``cfg_ack`` at the first ``cfg_clk`` edge after the pin falls. A queued access that has not completed is cancelled, so the first access after the reset cannot take an old acknowledge. The registers keep their values, but an access that the slice presented to them just before the reset took effect inside may already have acted, and if the master still holds ``cfg_req`` after the release the access is presented again. A write that the ``fclk`` half has already performed keeps its effect, so software that repeats it writes it twice.
 
 Resets that overlap act as each would alone; the longest minimum length applies to the last one released.
 

@@ -687,7 +687,7 @@ The lengths count cycles of running clocks, so the clocks that a reset reaches m
    * - ``rst_fclk_n``
      - The ``cfg_clk`` level copy is registered at the first ``cfg_clk`` edge (10 ns). A request that the ``cfg_clk`` half takes at that edge is not marked, and reaches the ``fclk`` half before the ``fclk`` half leaves reset only if the reset lasts one more ``fclk`` cycle (1.25 ns). In parallel, the ``uclk`` copy clears the ``uclk`` side within three ``uclk`` cycles (4.29 ns), the cleared read pointer then passes the ``fclk`` side's synchronizer in three ``fclk`` edges (3.75 ns), and the ``fclk`` flops clear within three cycles.
      - 11.25 ns
-     - 16 ``fclk`` cycles, 20 ns
+     - 16 ``fclk`` cycles, 20 ns, and one ``cfg_clk`` period plus 1.25 ns if that is longer
    * - ``rst_uclk_n``
      - ``mc_cmd_valid`` clears at the first ``uclk`` edge through the level copy, and the queue stops loading its output register within three ``uclk`` cycles through the registered copy. No crossing has to flush, since the pointers are kept.
      - 3 ``uclk`` cycles, 4.29 ns
@@ -697,10 +697,10 @@ The lengths count cycles of running clocks, so the clocks that a reset reaches m
      - 30 ns
      - 4 ``cfg_clk`` cycles, 40 ns
 
-The ``rst_fclk_n`` minimum leaves 8.75 ns of margin, and still holds with a ``uclk`` period of up to 4 ns (250 MHz) and a ``cfg_clk`` period of up to 18.75 ns.
+The ``rst_fclk_n`` minimum leaves 8.75 ns of margin at 100 MHz on ``cfg_clk``, and its 20 ns hold with a ``uclk`` period of up to 4 ns (250 MHz) and a ``cfg_clk`` period of up to 18.75 ns. A slower ``cfg_clk``, down to 30 MHz, sets the minimum at one of its periods plus 1.25 ns.
 The ``rst_uclk_n`` minimum is more than twice what the slice needs.
 The ``rst_cfg_n`` minimum leaves 10 ns.
-If you drive all three resets from one source with all clocks running, 40 ns meets all three minimums.
+If you drive all three resets from one source with all clocks running at their highest frequencies, 40 ns meets all three minimums.
 
 After ``rst_fclk_n`` is released, the slice initializes the directory in 256 cycles and returns its first request credit only when software has set the enable bit.
 After ``rst_uclk_n`` is released, the synchronizer takes two edges and the output register reloads at the third, so ``mc_cmd_valid`` rises no earlier than the third ``uclk`` cycle.

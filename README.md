@@ -25,7 +25,7 @@ What stays open after R25:
 - H2, serious: when `rst_fclk_n` asserts again while the acknowledge of an abandoned access is still crossing to `cfg_clk`, the second reset clears `ERR_STATUS`, and the kept acknowledge then returns read data 0 without `ACCESS_ABANDONED`, so a dropped write looks performed. The design before this change does the same. It was found by review simulation and is not mended, because this change was limited to the three faults above.
 - H4, minor: a write that the register block has already been given when `rst_cfg_n` takes effect is performed, and performed again after the release if the master still holds `cfg_req`. The interface now states it.
 - The flops that read a level copy (`mc_cmd_valid`, `mesh_snp_valid`, `mesh_cmp_valid`, `mesh_req_credit`, `cfg_ack`, `cfg_rdata` and the register port's registered copy of `rst_fclk_n`) sample an asynchronous level and can go metastable at the edge where the pin falls, as every flop could before. This is not simulated.
-- An access that starts up to four `cfg_clk` cycles after the `fclk` release may now be abandoned (it was four `fclk` cycles), and the `rst_fclk_n` minimum of 16 `fclk` cycles covers `cfg_clk` periods up to 18.75 ns only.
+- An access that starts up to four `cfg_clk` cycles after the `fclk` release may now be abandoned (it was four `fclk` cycles), and with `cfg_clk` slower than 53 MHz the `rst_fclk_n` minimum grows from 16 `fclk` cycles to one `cfg_clk` period plus 1.25 ns (34.6 ns at 30 MHz). No bench runs `cfg_clk` below 100 MHz.
 - The new `reset_access` test and the unit tests of the racing edges are zero-delay simulations, with `fclk` and `cfg_clk` locked 8:1 in the top-level bench.
 - R25's stages ran at several commits: synthesis to the supply stage at 3a72f9e, synthesis again at 19f28b9 after the bench's test list in its inputs changed (the same netlist, so no later stage ran again), and the ECO and final stages at 7dc87dd; `make signoff` at b839ee4 rebuilt nothing. A whole `make signoff` from an empty build at one commit has not been run.
 - The items that release 1.0 left open (below) other than the single-commit run stay open; R25 uses 2.33% of the 3% IR-drop limit.
@@ -61,7 +61,7 @@ Timing is at SS with 5% OCV and the specification's uncertainties, on the routed
 | Clock insertion at SS | 350 ps within 10% | own check on the final database: fclk 359.2 ps, uclk 330.9 ps (308.2 ps before the ECO's root-pad swaps), cfg_clk 353.5 ps | R25 |
 | Clock skew per domain | at most 80 ps | own check on the final database: fclk 71.0, 66.9, 68.5 ps at SS, TT, FF; uclk 48.1, 27.4, 18.0 ps; cfg_clk 56.4, 24.8, 12.3 ps | R25 |
 | Scan chains | 16, balanced within 5% | 16 chains of 611 or 612 flops (9,781), 8 lockup latches; chain check and shift simulation pass on the final database | R25 |
-| Sustained throughput, `bench_requests_per_kcycle` | at least 600 | 613, and 615 over the 1,000 cycles after 100 cycles of memory back-pressure (signoff bench) | R25 |
+| Sustained throughput, `bench_requests_per_kcycle` | at least 600 | 613, and 615 over the 1,000 cycles that start 200 cycles after `mc_cmd_ready` rises again after 100 cycles of memory back-pressure (signoff bench) | R25 |
 | First snoop, `bench_first_snoop_cycles` | at most 7 | 6 (signoff bench) | R25 |
 | Mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 95% (19 of 20); survivors below | R25, M4 |
 | Coverage | 90% of lines and branches | 98.3% of lines, 97.9% of branches | R25 |
