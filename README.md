@@ -83,7 +83,7 @@ The repository builds from its own checkout; `build/` holds every output and can
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit tests, the four-state reset check, `signoff` lock, design, bench, coverage and mutants, the flow through placement with its constraint, floorplan and scan-chain checks (each with its failing case), and `signoff --early` on the placed database |
+| `make ci` | the test command: unit tests, the four-state reset check, the reset level check with its failing case, `signoff` lock, design, bench, coverage and mutants, the flow through placement with its constraint, floorplan and scan-chain checks (each with its failing case), and `signoff --early` on the placed database |
 | `make signoff` | the whole design to GDS, the hand-off views and the final timing, every own check, then `signoff run` on everything; fails if any step fails |
 | `make bench` | the top-level testbench through `signoff` |
 | `make unit`, `make xcheck` | the unit benches, and the four-state reset check in Icarus |
@@ -97,7 +97,7 @@ The repository builds from its own checkout; `build/` holds every output and can
 | `make unit-image unit-counts` | the standard cells coloured by unit, and the cell counts by unit and by the flow step that added them (`UNIT_ODB` picks the database) |
 | `make cell-count` | flops and cells by unit from a hierarchical synthesis, as in the specification's size table |
 
-`.ci/run` runs `make ci`. From a clean clone of commit 63bd6f4, with an empty HOME and an empty `build/`, it passed in 1,273 s (21.2 minutes), over the aim of 20 minutes, with a whole `signoff run -j 8` running beside it; on 68f0b5b, beside a signoff run too, it took 1,287 s. The time on an idle machine was not measured. In the run on 63bd6f4 the mutants took 972 s, coverage 414 s and the bench 380 s, run side by side by `signoff run -j 6`.
+`.ci/run` runs `make ci`. From a clean clone of commit 5e521f7, with an empty HOME and an empty `build/`, it passed in 1,054 s (17.6 minutes) with nothing else running on the machine; on 63bd6f4, with a whole `signoff run -j 8` beside it, it took 1,273 s. In the run on 63bd6f4 the mutants took 972 s, coverage 414 s and the bench 380 s, run side by side by `signoff run -j 6`.
 
 ## Documents
 
