@@ -8,7 +8,7 @@ It is one flat ASAP7 block at 800 MHz with twelve SRAM macros: eight 256x128 dir
 
 The picture shows run R25's final database, drawn by `make unit-image` (`flow/unit_dump.tcl`, `flow/unit_image.py`), with the die, the twelve macros outlined and named and the standard cells coloured by unit. Requests enter from the mesh pins on the north edge into the mesh input (west) and the transaction table under them, the directory pipeline runs down between the eight directory macros (labelled DIR bank.macro) along the south edge, the payload and parking macros stand in columns at the west and east edges, and memory commands leave at the south edge. `runs/layout.png` is the routed layout of the same run, drawn by `flow/layout_image.py` from its GDS with M2 to M9 in colour.
 
-**The design is signed off: SIGNOFF PASS on run R25.** `make signoff` at commit b839ee4 on R25's build, with `--record`, ran every project check and then the signoff run, which passed 29 checks: setup +14.655 ps at func SS, hold +0.138 ps at FF over both modes and all corners, shift timed with `scan_en` free (setup +2,049.4 ps at SS), static IR drop 2.33% on VDD and 2.20% on VSS, no routing marker, clean DRC and LVS, and the bench, coverage, mutants, gate-level simulation, equivalence and rtl checks (`runs/r25_twenty_fifth_run.rst`). R25 lays out the changes described under "Since release 1.0". There is no pending list, because nothing fails. Release 1.0 (below) is R24's design; R25 has not been run with `--release`.
+**The design is signed off: SIGNOFF PASS on run R25.** `make signoff` at commit b839ee4 on R25's build, with `--record`, ran every project check and then the signoff run, which passed 29 checks: setup +14.655 ps at func SS, hold +0.138 ps at FF over both modes and all corners, shift timed with `scan_en` free (setup +2,049.4 ps at SS), static IR drop 2.33% on VDD and 2.20% on VSS, no routing marker, clean DRC and LVS, and the bench, coverage, mutants, gate-level simulation, equivalence and rtl checks (`runs/r25_twenty_fifth_run.rst`). R25 lays out the changes described under "Since release 1.0". There is no pending list, because nothing fails. `signoff run --release` at commit d6673cc on the same build gave SIGNOFF PASS with the release bars, 30 checks passed (the record check among them, 19 of 19 against `runs/signoff.csv`); release 1.1 (tag `v1.1`) is R25's design. Release 1.0 (below) is R24's.
 
 ## Since release 1.0
 
