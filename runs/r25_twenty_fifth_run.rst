@@ -157,3 +157,9 @@ What was not checked
 
 No gate-level run of the new ``reset_access`` test outside signoff's own gatesim was made.
 Metastability is not simulated: the racing edge of a level copy is argued in the specification, and the unit and top-level benches only show the zero-delay outcomes.
+
+Release
+-------
+
+``signoff run signoff/ha_slice.toml --release -j 8`` at commit d6673cc on R25's build, whose later commits changed only documents, gave SIGNOFF PASS with 30 checks passed, the record check 19 of 19 against ``runs/signoff.csv``.
+Release 1.1 is tagged on the commit that records it.
