@@ -1150,7 +1150,7 @@ Only ``test=workload`` prints ``requests_per_kcycle`` and only ``test=latency`` 
    * - ``test=coarse``
      - Overflow to the coarse states, RdUnique and Upgrades to coarse lines, an Upgrade from the owner of an OwnedCoarse line, and a partial ``PRESENT`` mask. A RdUnique to an OwnedCoarse line whose owner is the only present agent of its marked group must send the SnpUnique to the owner in cycle 6.
    * - ``test=starve``
-     - Snoop and completion credits withheld, ``mc_cmd_ready`` low, the parking space full, and the enable bit cleared during traffic. A back-invalidation in the last table entry, whose walk waits while the snoop engine holds a snoop without a credit, must complete when the credits return. Three requests parked on a back-invalidation replay in its entry, and the last, a RdUnique to an Owned line with a sharer, must send its SnpUnique from that entry exactly once.
+     - Snoop and completion credits withheld, ``mc_cmd_ready`` low, the parking space full, and the enable bit cleared during traffic. A back-invalidation in the last table entry, whose walk waits while the snoop engine holds a snoop without a credit, must complete when the credits return. Three requests parked on a back-invalidation replay in its entry, and the last, a RdUnique to an Owned line with a sharer, must send its SnpUnique from that entry exactly once. A back-invalidation whose owner answers late holds the last entry while a second one takes the entry below it and completes; with a SnpShared holding the snoop engine and reads that memory does not take in every lower entry, a RdShared of an Exclusive line then takes that freed victim entry, and its SnpShared, sent from that entry through the payload reader, must reach the owner alone and leave the line Owned.
    * - ``test=errors``
      - Injected single and double errors in each protected memory and in responses, protocol errors and credit overflow. Requests that are answered from ISSUE alone (MemRd, CompEvict, MemWr with CompWrBack, CompUpgrade, CompError and SnpShared) must send their first message in cycle 6 when no error is armed, a MemRd within six ``uclk`` periods after that on ``mc_cmd_data``. With one bit of row A flipped through ``INJECT``, each must set ``PAYLOAD_CE`` alone and raise ``CE_COUNT``, and so must a MemRd and a CompEvict with one bit of row B. With two bits of row A, a MemRd must set ``PAYLOAD_UE``, log the syndrome and carry the tag as read. A read that parks behind a slow snoop response while ``INJECT`` is armed for row A must leave it armed until its replay writes row A, and the error must then be counted, as corrected for one bit and as uncorrectable and logged for two, with the snoop carrying the tag as read.
    * - ``test=reset_fclk+reset_access``

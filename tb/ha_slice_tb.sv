@@ -1625,6 +1625,7 @@ module ha_slice_tb;
     entry_sweep();
     deferred_victim_walk();
     victim_entry_grant();
+    victim_entry_reuse();
   endtask
 
   // Deferred completion and grant snoop from each table entry
@@ -1761,6 +1762,94 @@ module ha_slice_tb;
     expect_state(victim, DIR_EXCLUSIVE, "last RdUnique replayed in the victim entry");
     cycles(20);
     expect_reg(REG_STATUS, 32'h4, 32'h4, "STATUS idle after the replays in the victim entry");
+  endtask
+
+  // A back-invalidation's entry, freed, is taken by a request of its own, whose grant snoop leaves
+  // through the reader from that entry. A victim takes the highest free entry and a request the
+  // lowest, and a request needs two free entries, so the victim must sit below the last entry: a
+  // back-invalidation whose owner answers late holds the last entry while a second one takes the
+  // entry below. Once both are done, a SnpShared without a credit holds the snoop engine and reads
+  // that memory does not take hold every lower entry, and a RdShared of an Exclusive line takes the
+  // former victim entry. Its SnpShared must reach the owner alone.
+  task automatic victim_entry_reuse();
+    bit [32:0] held[$];
+    bit [32:0] owned;
+    bit [32:0] victim;
+    int seen;
+    int index;
+    int fillers;
+    note("starve: a request in a freed back-invalidation entry, with its grant snoop from the reader");
+    sys.store_percent = 0;
+    fill_set(0, 46, 1, 0, 0);
+    fill_set(1, 46, 1, 8, 0);
+    for (int i = 0; i < 3; i++) begin
+      held.push_back(line_at(0, 47 + i, 1));
+      make_exclusive(24 + i, held[i], 0);
+    end
+    owned = line_at(1, 47, 1);
+    make_exclusive(30, owned, 0);
+
+    // First back-invalidation: its owner answers late, so it holds the last entry
+    for (int a = 0; a < 8; a++)
+      sys.slow_agents[a] = 1;
+    sys.slow_delay = 600;
+    seen = sys.snoops_seen;
+    void'(request(40, OP_RD_SHARED, line_at(0, 46, 9)));
+    while (sys.snoops_seen == seen)
+      @(posedge fclk);
+    index = sys.last_snoop_index;
+    if (index != table_depth - 1)
+      fail($sformatf("the first back-invalidation sent its snoop from entry %0d, expected the last entry %0d",
+                     index, table_depth - 1));
+
+    // Second back-invalidation: its owners answer at once, so it is done while the first still waits
+    seen = sys.snoops_seen;
+    void'(request(41, OP_RD_SHARED, line_at(1, 46, 9)));
+    while (sys.snoops_seen == seen)
+      @(posedge fclk);
+    victim = sys.last_snoop_address;
+    index = sys.last_snoop_index;
+    if (index != table_depth - 2)
+      fail($sformatf("the second back-invalidation (line 0x%09h) sent its snoop from entry %0d, expected entry %0d",
+                     victim, index, table_depth - 2));
+    sys.slow_agents = '0;
+    settle("two back-invalidations");
+    sys.slow_delay = 200;
+
+    // Use up both snoop credits and leave a third SnpShared in the engine. The first two finish
+    // and free their entries; the third holds one.
+    sys.withhold_snoop_credits = 1;
+    foreach (held[i])
+      void'(request(28 + i, OP_RD_SHARED, held[i]));
+    wait_requests_sent();
+    cycles(60);
+
+    // Hold every entry below the former victim entry with reads that memory does not take
+    sys.ready_low = 1;
+    fillers = table_depth - 3;
+    for (int i = 0; i < fillers; i++)
+      void'(request(64 + i % 32, OP_RD_SHARED, line_at(i % 2, 143 + i / 2, 10)));
+    wait_requests_sent();
+    cycles(30);
+
+    // The request that takes the former victim entry waits for the snoop engine
+    sys.snoop_indexes.delete();
+    void'(request(31, OP_RD_SHARED, owned));
+    wait_requests_sent();
+    cycles(30);
+    sys.withhold_snoop_credits = 0;
+    cycles(60);
+    sys.ready_low = 0;
+    settle("grant snoop from a freed victim entry", 40000);
+    if (!sys.snoop_indexes.exists(owned) || sys.snoop_indexes[owned].size() != 1)
+      fail($sformatf("the RdShared of the Exclusive line 0x%09h sent %0d snoops, expected one SnpShared", owned,
+                     sys.snoop_indexes.exists(owned) ? sys.snoop_indexes[owned].size() : 0));
+    else if (sys.snoop_indexes[owned][0] != table_depth - 2)
+      fail($sformatf("the RdShared of line 0x%09h took entry %0d, expected the former victim entry %0d",
+                     owned, sys.snoop_indexes[owned][0], table_depth - 2));
+    expect_state(owned, DIR_OWNED, "RdShared of an Exclusive line in a freed victim entry");
+    cycles(20);
+    expect_reg(REG_STATUS, 32'h4, 32'h4, "STATUS idle after the request in the freed victim entry");
   endtask
 
   // Registers at their reset values, then their access types

@@ -159,10 +159,12 @@ package ha_tb_system_pkg;
     int uclk_reset_cycles;
     int last_snoop_cycle;
     bit [32:0] last_snoop_address;
+    int last_snoop_index;
     int first_snoop_cycle;
     int first_completion_cycle;
     real first_command_time;
     int snoop_cycles[bit [32:0]][$];
+    int snoop_indexes[bit [32:0]][$];
     int serial;
 
     // Random numbers
@@ -481,7 +483,9 @@ package ha_tb_system_pkg;
       snoops_seen++;
       last_snoop_cycle = cycle;
       last_snoop_address = m.address;
+      last_snoop_index = m.index;
       snoop_cycles[m.address].push_back(cycle);
+      snoop_indexes[m.address].push_back(m.index);
       if (first_snoop_cycle < 0)
         first_snoop_cycle = cycle;
       if (slice_snoop_credits <= 0)
