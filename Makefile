@@ -13,10 +13,14 @@ include scripts/scan.mk
 include scripts/checks.mk
 -include model/model.mk
 
-.PHONY: help lock bench unit xcheck mutants early ci ci-function signoff full
+.PHONY: help tools lock bench unit xcheck mutants early ci ci-function signoff full
 
 help:
 	@echo "targets: bench unit xcheck mutants synth floorplan pdn place flow-ci early ci model signoff"
+
+# Install the Debian packages that the checks use where the machine lacks them
+tools:
+	bash scripts/install_tools.sh
 
 # Check the locked limits
 lock:
@@ -56,7 +60,7 @@ ci-function: unit xcheck check-resets check-resets-test
 
 # Whole sign-off run: the design to GDS and its views, the project's own
 # checks, then signoff. Every step runs, and any failure fails the target.
-signoff: gds layout-image unit-image final-timing views
+signoff: tools gds layout-image unit-image final-timing views
 	@status=0; \
 	for target in unit xcheck check-resets check-resets-test model flow-ci layout-checks layout-checks-test check-views check-views-test; do \
 	  $(MAKE) $$target || { echo "signoff: $$target failed"; status=1; }; \

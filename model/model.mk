@@ -30,6 +30,7 @@ endef
 model: model-messages model-pipeline
 
 model-tool:
+	@command -v $(RUMUR) > /dev/null || bash scripts/install_tools.sh
 	@command -v $(RUMUR) > /dev/null || { echo "model: rumur is not installed (apt-get install -y rumur)" >&2; exit 1; }
 	@command -v cc > /dev/null || { echo "model: no C compiler" >&2; exit 1; }
 	@mkdir -p $(MODEL_DIR)

@@ -78,7 +78,7 @@ Timing is at SS with 5% OCV and the specification's uncertainties, on the routed
 
 ## Using it
 
-You need the machine's tools: Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, rumur for the models, and the sign-off command `signoff`, which judges every result.
+You need the machine's tools: Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`), the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, rumur for the models, jq, and the sign-off command `signoff`, which judges every result. rumur is not on a new machine of this kind: `make tools` installs rumur and jq from Debian's packages where they are missing, and `make signoff` and `make model` run it first. Without root or `apt-get` it stops with the package to install, and `make model` then fails.
 The repository builds from its own checkout; `build/` holds every output and can be a link to a cache folder.
 
 | Command | What it does |
@@ -88,6 +88,7 @@ The repository builds from its own checkout; `build/` holds every output and can
 | `make bench` | the top-level testbench through `signoff` |
 | `make unit`, `make xcheck` | the unit benches, and the four-state reset check in Icarus |
 | `make check-resets` | the structural reset check on the RTL: the asynchronous level of a reset may clear a register but never decides state that the reset keeps (`RESET_RTL_ROOT` reads the RTL of another checkout) |
+| `make tools` | installs rumur and jq from Debian's packages where the machine lacks them (needs root) |
 | `make model` | the Murphi models of the protocol and the pipeline (outside CI) |
 | `make synth floorplan pdn place cts route final gds` | the physical flow, one checkpoint per stage |
 | `make final-timing views layout-image` | timing per mode and corner, the LEF abstract and timing models, and the layout picture |
