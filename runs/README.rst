@@ -450,3 +450,14 @@ The record of each run is in the file that the last column names.
      - 0 after twelve passes; signoff routing clean, IR drop 2.33% VDD and 2.20% VSS; SIGNOFF PASS
      -
      - ``r25_twenty_fifth_run.rst``
+   * - R26
+     - 89e0c6d
+     - the whole ``make signoff`` from an empty build at one commit; R25's design, new starve bench case, ``make tools``
+     - +14.7 routed and extracted
+     - 0
+     - +2,049.4 (``scan_en`` timed)
+     - +21.2 at SS, +0.1 at FF (extracted)
+     - 0
+     - 0 after twelve passes; signoff routing clean, IR drop 2.33% VDD and 2.20% VSS; SIGNOFF PASS
+     -
+     - ``r26_twenty_sixth_run.rst``

@@ -8,7 +8,13 @@ It is one flat ASAP7 block at 800 MHz with twelve SRAM macros: eight 256x128 dir
 
 The picture shows run R25's final database, drawn by `make unit-image` (`flow/unit_dump.tcl`, `flow/unit_image.py`), with the die, the twelve macros outlined and named and the standard cells coloured by unit. Requests enter from the mesh pins on the north edge into the mesh input (west) and the transaction table under them, the directory pipeline runs down between the eight directory macros (labelled DIR bank.macro) along the south edge, the payload and parking macros stand in columns at the west and east edges, and memory commands leave at the south edge. `runs/layout.png` is the routed layout of the same run, drawn by `flow/layout_image.py` from its GDS with M2 to M9 in colour.
 
-**The design is signed off: SIGNOFF PASS on run R25.** `make signoff` at commit b839ee4 on R25's build, with `--record`, ran every project check and then the signoff run, which passed 29 checks: setup +14.655 ps at func SS, hold +0.138 ps at FF over both modes and all corners, shift timed with `scan_en` free (setup +2,049.4 ps at SS), static IR drop 2.33% on VDD and 2.20% on VSS, no routing marker, clean DRC and LVS, and the bench, coverage, mutants, gate-level simulation, equivalence and rtl checks (`runs/r25_twenty_fifth_run.rst`). R25 lays out the changes described under "Since release 1.0". There is no pending list, because nothing fails. `signoff run --release` at commit d6673cc on the same build gave SIGNOFF PASS with the release bars, 30 checks passed (the record check among them, 19 of 19 against `runs/signoff.csv`); release 1.1 (tag `v1.1`) is R25's design. Release 1.0 (below) is R24's.
+**The design is signed off: SIGNOFF PASS on run R26.** R26 is `make signoff` as given below, at commit 89e0c6d, from a new checkout with an empty build: it built the design to GDS and its views, ran every project check (all passed) and then the signoff run, which passed 30 checks (the record check among them, 19 of 19 against `runs/signoff.csv`): setup +14.655 ps at func SS, hold +0.138 ps at FF over both modes and all corners, shift timed with `scan_en` free (setup +2,049.4 ps at SS), static IR drop 2.33% on VDD and 2.20% on VSS, no routing marker, clean DRC and LVS, and the bench, coverage, mutants, gate-level simulation, equivalence and rtl checks (`runs/r26_twenty_sixth_run.rst`). R26's RTL, constraints and flow are R25's, and its views and layout pictures are byte for byte R25's. There is no pending list, because nothing fails. Release 1.1 (tag `v1.1`) is R25's design: `make signoff` at commit b839ee4 on R25's build, with `--record`, passed 29 checks (`runs/r25_twenty_fifth_run.rst`), and `signoff run --release` at commit d6673cc on the same build gave SIGNOFF PASS with the release bars, 30 checks passed (the record check among them, 19 of 19 against `runs/signoff.csv`). Release 1.0 (below) is R24's.
+
+## Since release 1.1
+
+- `make signoff` on a new machine exited with 2 although its signoff run passed, because rumur is not installed there and the model step failed. `make tools` installs rumur and jq from Debian's packages where they are missing (it needs root and `apt-get`, and otherwise stops with the package to install), and `make signoff` and `make model` run it first.
+- The starve run has a new case: a request takes a freed back-invalidation entry and sends its grant snoop through the payload reader (specification, Verification). No test reached that case before, so a design that left the entry's victim flag set at its release passed every bench run; on a copy of `txn_table.sv` without that clear the starve run now fails (run by hand, seeds 1 to 7). The RTL is unchanged.
+- Run R26 is the first whole `make signoff` from an empty build at one commit.
 
 ## Since release 1.0
 
@@ -27,8 +33,8 @@ What stays open after R25:
 - The flops that read a level copy (`mc_cmd_valid`, `mesh_snp_valid`, `mesh_cmp_valid`, `mesh_req_credit`, `cfg_ack`, `cfg_rdata` and the register port's registered copy of `rst_fclk_n`) sample an asynchronous level and can go metastable at the edge where the pin falls, as every flop could before. This is not simulated.
 - An access that starts up to four `cfg_clk` cycles after the `fclk` release may now be abandoned (it was four `fclk` cycles), and with `cfg_clk` slower than 53 MHz the `rst_fclk_n` minimum grows from 16 `fclk` cycles to one `cfg_clk` period plus 1.25 ns (34.6 ns at 30 MHz). No bench runs `cfg_clk` below 100 MHz.
 - The new `reset_access` test and the unit tests of the racing edges are zero-delay simulations, with `fclk` and `cfg_clk` locked 8:1 in the top-level bench.
-- R25's stages ran at several commits: synthesis to the supply stage at 3a72f9e, synthesis again at 19f28b9 after the bench's test list in its inputs changed (the same netlist, so no later stage ran again), and the ECO and final stages at 7dc87dd; `make signoff` at b839ee4 rebuilt nothing. A whole `make signoff` from an empty build at one commit has not been run.
-- The items that release 1.0 left open (below) other than the single-commit run stay open; R25 uses 2.33% of the 3% IR-drop limit.
+- R25's stages ran at several commits: synthesis to the supply stage at 3a72f9e, synthesis again at 19f28b9 after the bench's test list in its inputs changed (the same netlist, so no later stage ran again), and the ECO and final stages at 7dc87dd; `make signoff` at b839ee4 rebuilt nothing. R26, a whole `make signoff` from an empty build at 89e0c6d, built the same views and pictures.
+- The items that release 1.0 left open (below) other than the single-commit run stay open; R25 and R26 use 2.33% of the 3% IR-drop limit.
 
 ## Release 1.0
 
@@ -74,7 +80,7 @@ Timing is at SS with 5% OCV and the specification's uncertainties, on the routed
 | Crossings and structure | listed schemes | signoff crossings 12 of 12, structure 7 of 7 on the final netlist | R25 |
 | Static IR drop per rail | 3% | 2.33% VDD at the east park-queue macro, 2.20% VSS at the west one | R25 |
 | Macro clock arrival | about 20 ps before the registers | 22.9 to 73.8 ps before the fclk register mean at SS, 50.1 ps on average (typical macro views, an estimate) | R25 |
-| Whole signoff | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed: `make signoff` at commit b839ee4 on R25's build, with `--record`, which wrote `runs/signoff.csv` | R25 |
+| Whole signoff | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed: `make signoff` at commit 89e0c6d from an empty build, exit 0; 29 checks in R25's `make signoff` with `--record` at b839ee4 | R26, R25 |
 
 ## Using it
 
