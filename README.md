@@ -104,7 +104,7 @@ The repository builds from its own checkout; `build/` holds every output and can
 | `make unit-image unit-counts` | the standard cells coloured by unit, and the cell counts by unit and by the flow step that added them (`UNIT_ODB` picks the database) |
 | `make cell-count` | flops and cells by unit from a hierarchical synthesis, as in the specification's size table |
 
-`.ci/run` runs `make ci`. From a clean clone of commit 5e521f7, with an empty HOME and an empty `build/`, it passed in 1,054 s (17.6 minutes) with nothing else running on the machine; on 63bd6f4, with a whole `signoff run -j 8` beside it, it took 1,273 s. In the run on 63bd6f4 the mutants took 972 s, coverage 414 s and the bench 380 s, run side by side by `signoff run -j 6`.
+`.ci/run` runs `make ci`. From a clean clone of commit 3639b85, with an empty HOME and an empty `build/`, it passed in 1,547 s with nothing else running on the machine. From a clean clone of commit 5e521f7, with an empty HOME and an empty `build/`, it passed in 1,054 s (17.6 minutes) with nothing else running on the machine; on 63bd6f4, with a whole `signoff run -j 8` beside it, it took 1,273 s. In the run on 63bd6f4 the mutants took 972 s, coverage 414 s and the bench 380 s, run side by side by `signoff run -j 6`.
 
 ## Documents
 
